@@ -1,0 +1,189 @@
+Zevio-SRCH implementation plan
+==============================
+
+The searcher is one flat hardened level, ``srch``, in IHP SG13G2 with ten
+single-port SRAM macros. This page derives the sizes and margins of the design:
+lane count, window timing, memories, floorplan, clocks, power grid and scan. The
+function is in ``doc/spec.rst`` and the ports in ``doc/interface.rst``.
+
+Units
+-----
+
+============== =================== ===============================================================
+unit           module              job
+============== =================== ===============================================================
+capture        ``srch_capture``    pairs half-chip samples into one 48-bit word per chip, writes the
+                                   sample buffer, keeps the chip count and frame starts
+code           ``srch_code``       uplink long scrambling code, two bits per chip, eight chips a word
+window         ``srch_window``     one sample word a cycle into an L/2-word shift register, so the
+                                   lanes see consecutive half-chip delays
+lanes          ``srch_lane``       L copies, each despreads one delay on both antennas a cycle
+rotator        ``srch_rotator``    four slices, one per Doppler bin: phasor, complex multiply,
+                                   read-modify-write of the slice's coherent bank
+energy         ``srch_energy``     squares and adds the final coherent sums into the energy banks,
+                                   and scans them into the path list
+path list      ``srch_pathlist``   16 entries, neighbour suppression, report
+sequencer      ``srch_seq``        job state, decision rules, window start, clock enables
+ring node      ``srch_ring``       ring protocol, registers, crossings to and from the core
+============== =================== ===============================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``srch_sram``,
+``srch_clock_gate`` and ``srch_sync``.
+
+Window timing
+-------------
+
+With L lanes a window takes G = ceil(256 / L) groups of 256 cycles. In group g
+and cycle j the window reads chip j + (g + 1) L / 2 - 1 of the symbol, counted
+from its first chip A, and before the group it has read the L / 2 - 1 chips
+below that from the idle banks. Capture adds one chip every 36 cycles. A window
+that starts with C chips captured never waits for capture if, for every g and j,
+
+  min(j + (g + 1) L / 2 - 1, 382) <= C - 1 + floor((256 g + j) / 36)
+
+The worst case is the last group at L of 16 or more, where reads gain L / 2 chips
+a group on capture's 7.1. At 16 lanes it is g = 15, j = 255, which needs
+C >= 270. The earliest safe start R_E adds two chips for sample jitter and
+the write latency, so R_E = 272 at 16 lanes.
+
+Capture overwrites chip x when it writes chip x + 768. A window read of chip x at
+cycle t is safe while C - 1 + floor(t / 36) < x + 768. The first group is the
+tightest at L of 14 or more, since later groups run ahead of capture, and the
+prefill of the first group is read before the window's first cycle. The latest
+start R_L = 760 keeps eight chips of margin for the start-up and the pipeline.
+At 12 lanes the reads fall behind capture by 1.1 chips a group, and R_L drops
+to 736.
+
+========= ===== ===== ======== ============ ====================
+lanes L   R_E   R_L   groups   window time  bound 65,536/L + 300
+========= ===== ===== ======== ============ ====================
+12        256   736   22       5,632        5,761
+14        257   760   19       4,864        4,981
+16        272   760   16       4,096        4,396
+18        284   760   15       3,840        3,940
+20        293   760   13       3,328        3,576
+22        300   760   12       3,072        3,278
+24        307   760   11       2,816        3,030
+========= ===== ===== ======== ============ ====================
+
+The window time is G x 256 cycles plus the tail: the last group's drain through
+the rotator, its read-modify-write pipeline and, for the last symbol of an
+interval, the energy update. Every even lane count leaves at least 100 cycles for
+the tail.
+
+The code buffer holds 2,048 chips. A symbol's code chips 256s to 256s + 255 are
+written as capture passes them. At 16 lanes the last group reads code chip 0 of
+the symbol when capture stands at most B + 760 + 107 chips past it, and the chip
+is overwritten 2,048 chips after it was written, so any window base below 1,181
+chips is safe. The 10-bit window base (up to 1,023 chips, cells out to about
+40 km) lies within that.
+
+Memories
+--------
+
+All ten are IHP single-port macros with one cycle of read latency.
+
+=========================== ==== ==================== ======================= =========================
+instance                    no.  macro                use                     addressing
+=========================== ==== ==================== ======================= =========================
+``u_sample_bank0..2``       3    256x48, 596 x 119 um one chip of both        chip c in bank c mod 3,
+                                                      antennas, both halves   address (c mod 768) / 3
+``u_code_buffer``           1    256x16, 237 x 119 um eight chips of (a, b)   chip c at (c mod 2048) / 8
+``u_coherent_bank0..3``     4    256x64, 784 x 119 um bin b: two antennas x   delay
+                                                      (I, Q) x 16 bits
+``u_energy_bank0..1``       2    256x48, 596 x 119 um two bins x 24 bits      delay
+=========================== ==== ==================== ======================= =========================
+
+The chip count that addresses both buffers is free-running, because a frame of
+38,400 chips is a multiple of 768 but not of 2,048. Interleaving the sample buffer
+by chip means that consecutive window reads visit the three banks in turn, so a
+capture write finds its bank free within two cycles.
+
+The macros' read data arrives about 5.2 ns after the clock at the slow corner.
+Every read is registered in flops next to the macro's pin edge, and logic starts
+in the next cycle. The macros need about 0.9 ns of hold on their inputs at the
+slow corner, which the flow buffers.
+
+The macros take 755,100 um2: five 256x48 at 70,850, four 256x64 at 93,180 and
+the 256x16 at 28,130.
+
+Floorplan
+---------
+
+The core is 2.0 mm by 1.25 mm (1.6:1, 2.5 mm2), so the macros take 30.2% of
+it, and 53% utilization leaves 569,900 um2 for standard cells, clock tree and
+hold buffers. The outline is set from a netlist with scan flops in place plus
+about four points for hold buffers and the clock tree, since scan alone adds
+about two points and the macros' hold buffers another half to one.
+
+Macros lie in four horizontal rows with their pin edge facing the logic, never
+rotated by 90 degrees. The pins of every macro are on its bottom edge, so a row
+whose pins face south is placed as drawn (R0) and one whose pins face north is
+mirrored about the x axis (MX).
+
+============ ============================================================= ==============
+row          macros, west to east                                          pins face
+============ ============================================================= ==============
+north edge   sample bank 1, sample bank 2, gap for decision and report      south
+             pins, energy bank 1
+spine upper  coherent banks 1 and 2                                        north
+spine lower  coherent banks 0 and 3, back to back with the upper row       south
+south edge   sample bank 0, code buffer, gap for ring, clock and test       north
+             pins, energy bank 0
+============ ============================================================= ==============
+
+The north row takes 3 x 596.5 = 1,789 um of the 2,000, which leaves a gap of
+about 210 um for the decision and report pins. The spine rows take 1,569 um, so
+they are centred with about 160 um free at each end and 100 um in the middle,
+and the two logic bands between the rows (1,250 - 4 x 118.8 = 775 um, about
+390 um each) connect at three places. Capture sits at the west edge, where the
+samples enter. The window and lanes sit in the west third between the sample
+banks, each rotator slice in the band beside its own coherent bank, and the
+energy stage and path list in the east third between the energy banks, with the
+path list under the report pins. The sequencer and the clock root sit in the
+middle gap of the spine.
+
+Clocks
+------
+
+``clk`` (7.2338 ns) clocks everything but the ring, and ``ring_clk`` (40 ns) the
+ring node and registers. They are asynchronous. The start and abort requests,
+the job's end and the core's reset flag cross as levels through two-flop
+synchronizers. The configuration fields cross as static signals, read by the
+core where they stand, since the ring refuses writes while a job is busy.
+
+Lanes, window, rotator, energy and path list each sit behind their own clock
+gate near the clock root, enabled by the sequencer only while the unit has work.
+At idle (capture running, no job) all five are closed. Gating near the root
+lengthens the insertion delay and adds skew between gated and free subtrees, and
+the path list's flops talk to free ones. The tree is built for 0.6 ns of skew and
+3.0 ns of insertion delay.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers. At 7.2338 ns less
+0.22 ns of uncertainty, an input with 2.9 ns of outside delay leaves about 4.1 ns
+for the input buffer, routing and setup of the boundary register, and the
+decision ports (3.6 ns) and path report (3.25 ns) leave 3.4 and 3.8 ns. Outputs
+come straight from flops. The ring ports have 20 ns each way of the 40 ns ring
+period. The long paths inside are the SRAM read into its pin-edge register, the
+path list loop and the rotator multiply, which is pipelined from the start.
+
+Power grid
+----------
+
+Metal1 rails feed the rows, with Metal5 and TopMetal1 stripes above them. The
+Metal5 stripes run across every macro's Metal4 supply pins. The block's supply
+pins are on TopMetal1, for the chip top to strap from TopMetal2. Static IR drop
+must stay within 3% on each rail, measured with the feed points that the chip's
+TopMetal2 straps give.
+
+Scan
+----
+
+Every flop is replaced by its scan version after the floorplan and stitched by
+location after the first global placement into nine chains: chains 0 to 7 on
+``clk`` and chain 8 on ``ring_clk``, so no chain crosses a domain and no lockup
+latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` gets
+its own buffer tree.

@@ -1,0 +1,82 @@
+// Correlation lane: despreads one half-chip delay on both antennas.
+//
+// Each step adds (I a + Q b) and (Q a - I b) of both antennas into four 16-bit
+// sums, with the decision already folded into the code pair. The last step of a
+// group copies the sums into the holding register, and the holding registers of
+// all lanes form a chain that the rotator drains from lane 0.
+module srch_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        step_valid,
+  input  logic        step_first,
+  input  logic        step_last,
+  input  logic [1:0]  step_code,
+  input  logic [23:0] sample,
+
+  input  logic        hold_shift,
+  input  logic [63:0] hold_in,
+  output logic [63:0] hold_out
+);
+
+  // With a = b the terms are a (I + Q) and a (Q - I); with a = -b they are
+  // -a (Q - I) and a (I + Q). So each antenna needs one sum and one difference,
+  // and the code only swaps and negates them (bit 1 of the pair stands for -1).
+  logic swap;
+  logic negate_real;
+  logic negate_imaginary;
+
+  assign swap             = step_code[0] ^ step_code[1];
+  assign negate_real      = step_code[1];
+  assign negate_imaginary = step_code[0];
+
+  logic signed [6:0]  plus  [2];
+  logic signed [6:0]  minus [2];
+  logic signed [15:0] term  [4];
+  logic               negate [4];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      plus[k]  = 7'($signed(sample[12*k +: 6])) + 7'($signed(sample[12*k+6 +: 6]));
+      minus[k] = 7'($signed(sample[12*k+6 +: 6])) - 7'($signed(sample[12*k +: 6]));
+      term[2*k]     = 16'(swap ? minus[k] : plus[k]);
+      term[2*k+1]   = 16'(swap ? plus[k] : minus[k]);
+      negate[2*k]   = negate_real;
+      negate[2*k+1] = negate_imaginary;
+    end
+  end
+
+  // accumulate and hold
+  logic [15:0] sum      [4];
+  logic [15:0] sum_next [4];
+  logic [15:0] hold     [4];
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      sum_next[f] = (step_first ? 16'd0 : sum[f]) + (term[f] ^ {16{negate[f]}}) + 16'(negate[f]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int f = 0; f < 4; f++) begin
+        sum[f]  <= '0;
+        hold[f] <= '0;
+      end
+    end else begin
+      for (int f = 0; f < 4; f++) begin
+        if (step_valid) begin
+          sum[f] <= sum_next[f];
+        end
+        if (step_valid && step_last) begin
+          hold[f] <= sum_next[f];
+        end else if (hold_shift) begin
+          hold[f] <= hold_in[16*f +: 16];
+        end
+      end
+    end
+  end
+
+  assign hold_out = {hold[3], hold[2], hold[1], hold[0]};
+
+endmodule
