@@ -25,11 +25,23 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "srch_tb",
-    "files": ["tb/srch_tb.sv"],
+    "files": ["tb/srch_tb_node.sv", "tb/srch_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=decisions",
+      "+test=frame_boundary",
+      "+test=saturation",
+      "+test=code_change",
+      "+test=abort",
+      "+test=core_reset",
+      "+test=short_reset",
+      "+test=ring_reset",
+      "+test=ring_registers",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srch_model.py",
@@ -39,7 +51,7 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/srch.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/srch_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
