@@ -1,6 +1,6 @@
 // Zevio-SRCH uplink path searcher, top level
 module srch #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -90,7 +90,11 @@ module srch_code (
       if (step) begin
         pending       <= 1'b1;
         write_address <= chip_position[10:3];
-        write_data[2*chip_position[2:0] +: 2] <= {bit_b, bit_a};
+        for (int k = 0; k < 8; k++) begin
+          if (chip_position[2:0] == 3'(k)) begin
+            write_data[2*k +: 2] <= {bit_b, bit_a};
+          end
+        end
       end else if (write_enable) begin
         pending <= 1'b0;
       end

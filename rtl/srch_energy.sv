@@ -206,8 +206,13 @@ module srch_energy (
       write_done       <= 1'b0;
     end else begin
       if (s3_valid) begin
-        bank0_write_data[24*s3_odd +: 24] <= energy_next[0];
-        bank1_write_data[24*s3_odd +: 24] <= energy_next[1];
+        if (s3_odd) begin
+          bank0_write_data[47:24] <= energy_next[0];
+          bank1_write_data[47:24] <= energy_next[1];
+        end else begin
+          bank0_write_data[23:0] <= energy_next[0];
+          bank1_write_data[23:0] <= energy_next[1];
+        end
       end
       write_done <= s3_valid && s3_odd && s3_end;
     end

@@ -241,7 +241,11 @@ module srch_rotator #(
       bank_write_data <= '0;
       final_field     <= '0;
     end else if (m3_valid) begin
-      bank_write_data[16*m3_field +: 16] <= coherent_next;
+      for (int k = 0; k < 4; k++) begin
+        if (m3_field == 2'(k)) begin
+          bank_write_data[16*k +: 16] <= coherent_next;
+        end
+      end
       final_field <= coherent_next;
     end
   end
