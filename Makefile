@@ -1,0 +1,132 @@
+# Zevio-SRCH: synthesis, layout and checks of srch
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export THREADS ?= 4
+BUILD := build/srch
+SYNTH := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export TOP := srch
+export RTL_FILES := $(RTL)
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) flow/srch_crossings.sdc
+STAGE_FILES := flow/load.tcl flow/checks.tcl $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+.PHONY: all synth floorplan place ci eqcheck early check-floorplan check-floorplan-bad design-check picture congestion check-guards tool-versions FORCE
+all: place
+
+# Stamps hold a hash of the files and settings that a stage reads. A stamp is
+# rewritten only when that hash changes, so stages follow content, not dates.
+define stamp
+mkdir -p $(@D)
+{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH)/stamp: FORCE
+	@$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) flow/srch_crossings.sdc $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(DONT_USE_CELLS))
+
+$(SYNTH)/srch.v: $(SYNTH)/stamp
+	rm -rf $(SYNTH)/stages
+	mkdir -p $(SYNTH)/reports
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_STAGES=$(SYNTH)/stages SYNTH_REPORTS=$(SYNTH)/reports SYNTH_NETLIST=$@.tmp \
+	  $(SYNTHESIS) 2>&1 | tee $(SYNTH)/synth.log
+	mv $@.tmp $@
+
+synth: $(SYNTH)/srch.v
+
+# layout stages, each from the last one's checkpoint
+# $(1) stage, $(2) its input, $(3) the settings that it reads
+define layout_stage
+$(LAYOUT_DIR)/$(1).stamp: $(2) FORCE
+	@$$(call stamp,$(2) flow/$(word 2,$(subst _, ,$(1))).tcl $(STAGE_FILES),$(3))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
+	$(if $(filter %.odb,$(2)),IN_DB=$(2),NETLIST=$(2)) OUT_DB=$$@.tmp OUT_DEF=$(LAYOUT_DIR)/$(1).def OUT_NETLIST=$(LAYOUT_DIR)/$(1).v REPORTS=$(LAYOUT_DIR)/reports \
+	  $(LAYOUT) flow/$(word 2,$(subst _, ,$(1))).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+	mv $$@.tmp $$@
+endef
+
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) $(SPINE_GAP) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_VERTICAL_LAYER) $(PIN_HORIZONTAL_LAYER)
+$(eval $(call layout_stage,1_floorplan,$(SYNTH)/srch.v,$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb,))
+$(eval $(call layout_stage,3_grid,$(LAYOUT_DIR)/2_scan.odb,))
+$(eval $(call layout_stage,4_global,$(LAYOUT_DIR)/3_grid.odb,$(PLACE_DENSITY) $(PLACE_SEED)))
+$(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_global.odb,$(SCAN_CHAINS_CLK) $(SCAN_CHAINS_RING)))
+$(eval $(call layout_stage,6_detail,$(LAYOUT_DIR)/5_stitch.odb,))
+
+floorplan: $(LAYOUT_DIR)/3_grid.odb
+place: $(LAYOUT_DIR)/6_detail.odb
+
+FORCE:
+
+# equivalence of the placed netlist with the RTL, in functional mode
+$(BUILD)/equivalence/report.json: $(LAYOUT_DIR)/6_detail.odb $(SYNTH)/srch.v
+	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/6_detail.v $(SYNTH)/stages $(RTL) 2>&1 | tail -20
+
+eqcheck: $(BUILD)/equivalence/report.json
+
+# sign-off's early checks of the constraints on the placed layout
+early: $(LAYOUT_DIR)/6_detail.odb
+	signoff run signoff/srch.toml --early $(LAYOUT_DIR)/6_detail.def
+
+# the placed layout against the floorplan and scan plan, and a spoiled copy that must fail
+FLOORPLAN_CHECK = DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/6_detail.odb
+	$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO' | tee $(LAYOUT_DIR)/reports/check_floorplan.txt
+
+check-floorplan-bad: $(LAYOUT_DIR)/6_detail.odb
+	! CASE=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/reports/check_floorplan_bad.txt 2>&1
+	for item in utilization keep_outs macros grid pins layers chains; do \
+	  grep -q "^FAIL $$item:" $(LAYOUT_DIR)/reports/check_floorplan_bad.txt || { echo "the spoiled layout passed $$item"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every spoiled item failed, as it must"
+
+# The flow's own guards, each seen to stop on a spoiled input. The checkpoints
+# are read, never written.
+GUARD = $(LAYOUT) tests/cases/$(1) > $(LAYOUT_DIR)/reports/guard_$(basename $(1)).txt 2>&1
+check-guards: $(LAYOUT_DIR)/3_grid.odb
+	! IN_DB=$(LAYOUT_DIR)/1_floorplan.odb FUNC_SDC=tests/cases/unmatched.sdc $(call GUARD,constraints_check.tcl)
+	grep -q "do not fit the design" $(LAYOUT_DIR)/reports/guard_constraints_check.txt
+	! IN_DB=$(LAYOUT_DIR)/1_floorplan.odb FUNC_SDC=tests/cases/unconstrained.sdc $(call GUARD,constraints_check.tcl)
+	grep -q "not fully constrained" $(LAYOUT_DIR)/reports/guard_constraints_check.txt
+	! IN_DB=$(LAYOUT_DIR)/1_floorplan.odb $(call GUARD,macro_overlap.tcl)
+	grep -q "overlaps" $(LAYOUT_DIR)/reports/guard_macro_overlap.txt
+	! IN_DB=$(LAYOUT_DIR)/3_grid.odb $(call GUARD,supply_open.tcl)
+	grep -q "supply pins are unconnected" $(LAYOUT_DIR)/reports/guard_supply_open.txt
+	@echo "check-guards: the flow stopped on each spoiled input, as it must"
+
+# the RTL and testbench, before any layout
+design-check:
+	signoff run signoff/srch.toml --only lock,design,bench
+
+# the tools' versions, which also fails where one is missing
+tool-versions:
+	$(TOOL_VERSIONS); openroad -version; signoff --version
+
+# the test command: RTL and bench first, then the flow through placement and its checks
+ci: design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad
+
+# layout pictures from the placed DEF; the small one is kept in doc/
+PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl
+picture: $(LAYOUT_DIR)/6_detail.odb
+	IMAGE=$(LAYOUT_DIR)/reports/placed.png IMAGE_WIDTH=1600 $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1
+	IMAGE=doc/srch_placed.png IMAGE_WIDTH=640 $(PICTURE) >> $(LAYOUT_DIR)/picture.log 2>&1
+
+# congestion of the placed layout, from a global route that is not kept
+congestion: $(LAYOUT_DIR)/6_detail.odb
+	IN_DB=$(LAYOUT_DIR)/6_detail.odb REPORTS=$(LAYOUT_DIR)/reports $(LAYOUT) flow/congestion.tcl 2>&1 | tee $(LAYOUT_DIR)/congestion.log
+
+# the project's own checks of targets that sign-off does not measure
+include scripts/checks.mk

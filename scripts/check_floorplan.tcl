@@ -1,0 +1,377 @@
+# Holds a placed layout to the floorplan and scan plan of srch
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failed 0
+proc verdict {item faults detail} {
+  global failed
+  if {[llength $faults]} {
+    puts "FAIL $item: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
+    set failed 1
+  } else {
+    puts "PASS $item: $detail"
+  }
+}
+proc um {value} {
+  format %.2f [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+
+# utilization: cells and macros over the core, with room kept for the clock
+# tree and hold buffers that come after placement
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used [expr {100 * $cell_area / $core_area}]
+set expected [expr {$::env(UTILIZATION_TARGET) - $::env(UTILIZATION_RESERVE)}]
+set faults {}
+if {abs($used - $expected) > $::env(UTILIZATION_TOLERANCE)} {
+  lappend faults [format "%.1f%% placed, where %.1f%% leaves %s points for the tree and hold buffers" $used $expected $::env(UTILIZATION_RESERVE)]
+}
+verdict utilization $faults [format "%.1f%% placed, %.1f%% expected" $used $expected]
+
+# keep-outs: no cell within the halo of a macro
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set keep_outs [lmap macro $macros {
+  set box [$macro getBBox]
+  list [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]
+}]
+set faults {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [corners [$inst getBBox]]
+  foreach keep_out $keep_outs macro $macros {
+    if {[overlaps $box $keep_out]} {
+      lappend faults "[$inst getName] within $::env(MACRO_HALO) um of [$macro getName]"
+    }
+  }
+}
+verdict keep_outs $faults "no cell within $::env(MACRO_HALO) um of a macro"
+
+# macros: the rows of the plan, never turned by 90 degrees, pins towards the logic
+set row_orient {
+  u_sample_bank1 R0 u_sample_bank2 R0 u_energy_bank1 R0
+  u_coherent_bank1 MX u_coherent_bank2 MX
+  u_coherent_bank0 R0 u_coherent_bank3 R0
+  u_sample_bank0 MX u_code_buffer MX u_energy_bank0 MX
+}
+set faults {}
+set placed {}
+foreach macro $macros {
+  regexp {^(u_[a-z_]+[0-9]?)\.} [$macro getName] -> name
+  lappend placed $name
+  set orient [$macro getOrient]
+  if {![dict exists $row_orient $name]} {
+    lappend faults "$name is not in the plan"
+    continue
+  }
+  if {$orient ne [dict get $row_orient $name]} {
+    lappend faults "$name is $orient, the plan has [dict get $row_orient $name]"
+  }
+  # The signal pins lie on one edge; the strip in front of it must be core and free of macros.
+  set clock [[$macro findITerm A_CLK] getBBox]
+  set box [$macro getBBox]
+  if {abs([$clock yMin] - [$box yMin]) < abs([$clock yMax] - [$box yMax])} {
+    set front [list [$box xMin] [expr {[$box yMin] - 2 * $halo}] [$box xMax] [$box yMin]]
+  } else {
+    set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + 2 * $halo}]]
+  }
+  if {[lindex $front 1] < [$core yMin] || [lindex $front 3] > [$core yMax]} {
+    lappend faults "$name faces its pins to the core edge"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [overlaps $front [corners [$other getBBox]]]} {
+      lappend faults "$name faces its pins to [$other getName]"
+    }
+  }
+}
+foreach name [dict keys $row_orient] {
+  if {$name ni $placed} {
+    lappend faults "$name is missing"
+  }
+}
+verdict macros $faults "[llength $macros] macros in their rows, pins facing the logic"
+
+# Metal5 stripes cross every Metal4 supply strap of every macro
+set faults {}
+set straps 0
+foreach macro $macros {
+  set placed_box [$macro getBBox]
+  set mirrored [expr {[$macro getOrient] eq "MX"}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend faults "[$macro getName]/[[$iterm getMTerm] getName] is unconnected"
+      continue
+    }
+    set stripes {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "Metal5"} {
+          lappend stripes [corners $wire]
+        }
+      }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        # only R0 and MX pass the check above, so the strap moves or mirrors in y alone
+        set x0 [expr {[$placed_box xMin] + [$shape xMin]}]
+        set x1 [expr {[$placed_box xMin] + [$shape xMax]}]
+        if {$mirrored} {
+          set strap [list $x0 [expr {[$placed_box yMax] - [$shape yMax]}] $x1 [expr {[$placed_box yMax] - [$shape yMin]}]]
+        } else {
+          set strap [list $x0 [expr {[$placed_box yMin] + [$shape yMin]}] $x1 [expr {[$placed_box yMin] + [$shape yMax]}]]
+        }
+        incr straps
+        set crossed 0
+        foreach stripe $stripes {
+          if {[overlaps $strap $stripe]} {
+            set crossed 1
+            break
+          }
+        }
+        if {!$crossed} {
+          lappend faults "[$macro getName]/[[$iterm getMTerm] getName] at x [um [lindex $strap 0]]"
+        }
+      }
+    }
+  }
+}
+verdict grid $faults "Metal5 crosses all $straps supply straps of the macros"
+
+# pins: each interface on its edge, clear of the macros' rows
+set sides {
+  smp_* west
+  dec_* north path_* north
+  ring_* south clk south rst_n south test_mode south scan_* south
+}
+set faults {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  set side ""
+  foreach {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [lindex [lsort -integer -index 1 [list \
+    [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+    [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+  if {$side eq ""} {
+    lappend faults "$name belongs to no interface"
+  } elseif {$edge ne $side} {
+    lappend faults "$name is on the $edge edge, not $side"
+  }
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {($edge in {north south} && $x > [$macro_box xMin] && $x < [$macro_box xMax] &&
+         ($edge eq "north" ? [$macro_box yMax] == [$core yMax] : [$macro_box yMin] == [$core yMin])) ||
+        ($edge eq "west" && $y > [$macro_box yMin] && $y < [$macro_box yMax] && [$macro_box xMin] == [$core xMin])} {
+      lappend faults "$name lies in front of [$macro getName]"
+    }
+  }
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  set wanted [expr {$edge in {north south} ? $::env(PIN_VERTICAL_LAYER) : $::env(PIN_HORIZONTAL_LAYER)}]
+  if {[$layer getName] ne $wanted} {
+    lappend faults "$name is on [$layer getName], not $wanted"
+  }
+}
+verdict pins $faults "$pin_count signal pins on their edges"
+
+# layers: signals within Metal1 to Metal5, supplies brought out on TopMetal1
+set faults {}
+set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set bottom [$tech findLayer $::env(MIN_ROUTING_LAYER)]
+if {$top eq "NULL" || $bottom eq "NULL"} {
+  lappend faults "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) are not in the technology"
+} elseif {$::env(MAX_ROUTING_LAYER) ne "Metal5" || [$bottom getRoutingLevel] < 1} {
+  lappend faults "signals may route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not within Metal1 to Metal5"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+            lappend faults "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+    }
+    if {![llength [$net getBTerms]]} {
+      lappend faults "supply [$net getName] has no pins"
+    }
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] ne "END_DECODE"} {
+      if {$step in {PATH JUNCTION SHORT VWIRE} && [[$decoder getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+        lappend faults "[$net getName] routes on [[$decoder getLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict layers $faults "signals within $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply pins on TopMetal1"
+
+# scan chains: nine from scan_in to scan_out, each on one clock, every scan flop once
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc single_input {inst} {
+  set inputs [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+# the port that reaches a pin through buffers and clock gates
+proc source_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[set iterm [single_input $inst]] eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+# the scan pins and scan output reached from a net through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[[$inst getMaster] isCore] && ![[$inst getMaster] isSequential] && [single_input $inst] ne ""} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set faults {}
+set flops [lmap inst [$block getInsts] { if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { set inst } else continue }]
+set lengths {}
+set chain_count [expr {$::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_RING)}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set clock [expr {$chain < $::env(SCAN_CHAINS_CLK) ? "clk" : "ring_clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      lappend faults "chain $chain forks or stops after $length flops"
+      break
+    }
+    set next [lindex $next 0]
+    if {$next eq "scan_out\[$chain\]"} {
+      break
+    }
+    if {[string match scan_out* $next]} {
+      lappend faults "chain $chain ends at $next"
+      break
+    }
+    set last $next
+    set name [$last getName]
+    if {[info exists seen($name)]} {
+      lappend faults "$name is in chains $seen($name) and $chain"
+      break
+    }
+    set seen($name) $chain
+    incr length
+    if {[set flop_clock [source_port [$last findITerm CLK]]] ne $clock} {
+      lappend faults "$name in chain $chain is clocked by '$flop_clock', not $clock"
+    }
+    if {[[$last findITerm SCE] getNet] eq "NULL" || [source_port [$last findITerm SCE]] ne "scan_en"} {
+      lappend faults "$name does not shift on scan_en"
+    }
+    set net [[$last findITerm Q] getNet]
+  }
+  if {$last ne "" && [string match *first_stage* [$last getName]]} {
+    lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+foreach inst $flops {
+  if {![info exists seen([$inst getName])]} {
+    lappend faults "[$inst getName] is in no chain"
+  }
+}
+verdict chains $faults "[llength $flops] scan flops in $chain_count chains of [join $lengths {, }]"
+
+if {$failed} {
+  puts "check_floorplan: FAIL"
+  exit 1
+}
+puts "check_floorplan: PASS"

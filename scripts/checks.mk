@@ -1,0 +1,93 @@
+# The project's own checks of the targets that sign-off does not measure.
+# Included by the Makefile after flow/config.mk; each *-bad target runs a
+# deliberately spoiled case from tests/cases and passes only when its check fails.
+
+CHECKS := build/checks
+
+# the specification's targets
+export CLOCK_SKEW_NS := 0.6
+export CLOCK_INSERTION_NS := 3.0
+export IDLE_POWER_PCT := 15
+export ASPECT_RATIO := 1.6
+export ASPECT_TOLERANCE_PCT := 1
+
+# typical corner, for the clock report and power
+export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(subst %,lib,$(addsuffix _typ_1p20V_25C.lib,$(SRAMS)))
+
+# inputs, from the flow's stages
+XPROP_NETLIST ?= $(SYNTH)/srch.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/6_detail.v
+CLOCK_LAYOUT ?= $(LAYOUT_DIR)/7_cts.def
+CLOCK_SPEF_DIR ?=
+ROUTED_DEF ?= $(BUILD)/final/srch.def
+POWER_NETLIST ?= $(BUILD)/final/srch.v
+POWER_DEF ?= $(BUILD)/final/srch.def
+POWER_SPEF ?=
+
+# A netlist of a layout stage is written with that stage's database.
+SCAN_STAGE = $(filter $(LAYOUT_DIR)/%,$(SCAN_NETLIST:.v=.odb))
+POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+OUTLINE_CHECK = DEF=$(1) UTILIZATION_LIMIT=$(UTILIZATION_TARGET) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
+
+.PHONY: checks checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+  idle-power idle-power-bad check-outline check-outline-bad
+
+checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline
+checks-bad: xprop-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad
+
+# four-state reset check, on the RTL and on the synthesized netlist
+xprop:
+	tools/xprop.sh $(CHECKS)/xprop/rtl
+
+xprop-netlist: $(XPROP_NETLIST)
+	tools/xprop.sh $(CHECKS)/xprop/netlist --netlist $(XPROP_NETLIST)
+
+xprop-bad:
+	! tools/xprop.sh $(CHECKS)/xprop/bad --patch tests/cases/xprop_no_reset.patch
+	grep -q 'XPROP FAIL: ' $(CHECKS)/xprop/bad/sim.log
+	@echo "xprop-bad: the register without reset was caught, as it must be"
+
+# scan shift through every chain of the stitched netlist
+scan-shift: $(SCAN_STAGE)
+	tools/scan_shift.sh $(CHECKS)/scan $(SCAN_NETLIST)
+
+scan-shift-bad: $(SCAN_STAGE)
+	! tools/scan_shift.sh $(CHECKS)/scan_bad $(SCAN_NETLIST) tests/cases/scan_bad.tcl
+	grep -q '^FAIL chains: .* is in no chain' $(CHECKS)/scan_bad/trace.log
+	grep -q 'SCAN FAIL chain' $(CHECKS)/scan_bad/sim.log
+	@echo "scan-shift-bad: the flop cut out and the flop that does not shift were caught, as they must be"
+
+# insertion delay and skew of the built clock tree at every corner
+clock-report:
+	scripts/clock_report.sh $(CHECKS)/clock $(CLOCK_LAYOUT) $(CLOCK_SPEF_DIR)
+
+clock-report-bad:
+	! scripts/clock_report.sh $(CHECKS)/clock_bad $(CLOCK_LAYOUT) "$(CLOCK_SPEF_DIR)" tests/cases/clock_bad.tcl
+	for corner in slow typical fast; do \
+	  grep -q "^FAIL clock $$corner: clk port register skew" $(CHECKS)/clock_bad/$$corner.log || { echo "the delayed register passed at $$corner"; exit 1; }; \
+	done
+	@echo "clock-report-bad: the delayed register failed at every corner, as it must"
+
+# idle against full-load standard-cell power, from the workload on the final netlist
+idle-power:
+	tools/idle_power.sh $(CHECKS)/power $(POWER_INPUTS)
+
+idle-power-bad:
+	! tools/idle_power.sh $(CHECKS)/power_bad $(POWER_INPUTS) --case tests/cases/power_bad.sed
+	grep -q '^FAIL power: idle standard-cell power' $(CHECKS)/power_bad/power.log
+	@echo "idle-power-bad: the open clock gate of the lanes was caught, as it must be"
+
+# utilization and outline of the routed layout
+check-outline:
+	mkdir -p $(CHECKS)
+	$(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline.log 2>&1 || { grep -v '^\[INFO' $(CHECKS)/outline.log; exit 1; }
+	grep -E '^(check_outline|FAIL)' $(CHECKS)/outline.log
+
+check-outline-bad:
+	mkdir -p $(CHECKS)
+	! CASE=tests/cases/outline_bad.tcl $(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline_bad.log 2>&1
+	for item in 'utilization' 'die is'; do \
+	  grep -q "^FAIL outline: $$item" $(CHECKS)/outline_bad.log || { echo "the spoiled layout passed $$item"; exit 1; }; \
+	done
+	@echo "check-outline-bad: the spoiled outline failed, as it must"

@@ -1,0 +1,65 @@
+# Zevio-SRCH, level srch: sign-off configuration of the base revision
+include = "signoff/srch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/srch/synth/srch.v"
+def = "build/srch/final/srch.def"
+gds = "build/srch/final/srch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/srch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/srch_shift.sdc"]
+
+# The flow platform's Liberty copies of these two macros give every output a
+# load limit of 6.4e-14 pF, a unit slip, so the kit's own views are named.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.job_req", "u_ring.abort_req", "u_ring.fresh_ack"]
+reason = "start, abort and reset-acknowledge levels of the ring node, each a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.job_ack", "u_seq.job_aborted", "u_seq.job_late", "u_seq.core_active", "u_seq.core_fresh"]
+reason = "job end, its status, the core's activity and its reset flag, levels into the ring node"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.code_number", "u_ring.window_base", "u_ring.coherent_m1", "u_ring.intervals_m1"]
+reason = "configuration registers, which the ring node refuses to write from the START write until the core is idle again"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through two-flop synchronizers"
+
+# full-load window of the workload run; its idle window feeds the idle-power script
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
