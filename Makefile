@@ -109,7 +109,7 @@ check-guards: $(LAYOUT_DIR)/3_grid.odb
 
 # the RTL and testbench, before any layout
 design-check:
-	signoff run signoff/srch.toml --only lock,design,bench
+	signoff run signoff/srch.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rtl-checks
 
 # the tools' versions, which also fails where one is missing
 tool-versions:
