@@ -117,6 +117,7 @@ module srch #(
   srch_ring u_ring (
     .ring_clk       (ring_clk),
     .rst_n          (ring_rst_n_sync),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -157,6 +158,7 @@ module srch #(
   srch_capture u_capture (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .smp_valid        (smp_valid),
     .smp_frame        (smp_frame),
     .smp_ant0_i       (smp_ant0_i),
@@ -233,6 +235,7 @@ module srch #(
   srch_code u_code (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .run           (code_run),
     .code_number   (code_number),
     .chip_written  (chip_written),
@@ -508,6 +511,7 @@ module srch #(
   ) u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .job_req           (job_req),
     .abort_req         (abort_req),
     .fresh_ack         (fresh_ack),

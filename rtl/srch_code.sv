@@ -4,10 +4,12 @@
 // chip i of a frame lands at chip count F + i. The generator loads the job's
 // code number at every frame start while a job runs. Each chip's (a, b) pair is
 // merged into the current 16-bit word, and the whole word is written back after
-// every chip, so a chip is readable a few cycles after its sample.
+// every chip, so a chip is readable a few cycles after its sample. With no job
+// and nothing left to write, the generator's clock stops.
 module srch_code (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic [23:0] code_number,
@@ -29,6 +31,17 @@ module srch_code (
   logic        odd_chip;
   logic        z2_even;
   logic        pending;
+  logic        code_clk;
+
+  // clock gate
+  // It stays open for the cycle that clears running after the job and until
+  // the last word is written.
+  srch_clock_gate u_gate_code (
+    .clk         (clk),
+    .enable      (run || running || pending),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
 
   // state for this chip, reloaded at a frame start
   logic        load;
@@ -54,7 +67,7 @@ module srch_code (
   assign bit_a   = z1;
   assign bit_b   = z1 ^ odd_now ^ z2_pair;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
       x_state  <= '0;
@@ -81,7 +94,7 @@ module srch_code (
   // word merge and write, window read first
   assign write_enable = pending && !window_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending       <= 1'b0;
       write_address <= '0;

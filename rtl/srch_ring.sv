@@ -7,6 +7,7 @@
 module srch_ring (
   input  logic        ring_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
@@ -105,6 +106,7 @@ module srch_ring (
   logic        start_write;
   logic        abort_write;
   logic [15:0] read_value;
+  logic        config_clk;
 
   assign busy = job_req | abort_req | ack_sync | active_sync | fresh_sync | fresh_ack;
   assign register_write = data_slot & access_write;
@@ -112,13 +114,21 @@ module srch_ring (
   assign start_write = register_write & (access_register == CONTROL) & (in_data[1:0] == 2'b01);
   assign abort_write = register_write & (access_register == CONTROL) & (in_data[1:0] == 2'b10);
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  // configuration, clocked only by a write that the node takes
+  srch_clock_gate u_gate_ring_config (
+    .clk         (ring_clk),
+    .enable      (config_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_number <= '0;
       window_base <= '0;
       coherent_m1 <= '0;
       intervals_m1 <= '0;
-    end else if (config_write) begin
+    end else begin
       case (access_register)
         CODE_LO: code_number[15:0] <= in_data;
         CODE_HI: code_number[23:16] <= in_data[7:0];

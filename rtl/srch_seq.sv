@@ -6,12 +6,15 @@
 // interval counters give the rotator and energy stage their write-or-add flags,
 // and after the last symbol the energy banks are scanned into the path list.
 // dec_ready is low from an acceptance until the symbol's last write, or for
-// three cycles after a dropped decision.
+// three cycles after a dropped decision. Only the handshake, the job state and
+// the decision flags run on the free clock. The rest stops at idle, and the
+// classification registers run only while a decision passes through.
 module srch_seq #(
   parameter int LANES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        job_req,
   input  logic        abort_req,
@@ -207,6 +210,7 @@ module srch_seq #(
           if (cancel) begin
             state       <= ABORTING;
             job_aborted <= 1'b1;
+            report_wait <= '0;
           end else if (scan_done) begin
             report_wait <= 3'd4;
           end else if (report_wait != 3'd0) begin
@@ -237,10 +241,36 @@ module srch_seq #(
     end
   end
 
+  // clock gates
+  // Registers on job_clk hold while the state is IDLE. Each of them holds
+  // through IDLE in any case or is loaded again before the next job reads it.
+  // A classification register is read only in the cycle after its stage's
+  // valid, so classify_clk runs in those three cycles alone. The valids stay on
+  // clk, because a decision taken as a job aborts can still be in the pipeline
+  // when the state reaches IDLE.
+  logic taken;
+  logic c1_valid;
+  logic c2_valid;
+  logic job_clk;
+  logic classify_clk;
+
+  srch_clock_gate u_gate_seq_job (
+    .clk         (clk),
+    .enable      (state != IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  srch_clock_gate u_gate_seq_classify (
+    .clk         (clk),
+    .enable      (taken || c1_valid || c2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (classify_clk)
+  );
+
   // decision port
   // dec_valid reaches only dec_ready and taken, each through one gate. The
   // decision stays busy from taken until its symbol finishes.
-  logic       taken;
   logic [7:0] symbol_q;
   logic       bit_q;
   logic       decision_busy;
@@ -251,14 +281,20 @@ module srch_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_ready     <= 1'b0;
-      taken         <= 1'b0;
+      dec_ready <= 1'b0;
+      taken     <= 1'b0;
+    end else begin
+      dec_ready <= !(hold_low || (dec_valid && dec_ready && processing));
+      taken     <= dec_valid && dec_ready && processing;
+    end
+  end
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_q      <= '0;
       bit_q         <= 1'b0;
       decision_busy <= 1'b0;
     end else begin
-      dec_ready     <= !(hold_low || (dec_valid && dec_ready && processing));
-      taken         <= dec_valid && dec_ready && processing;
       symbol_q      <= dec_symbol;
       bit_q         <= dec_bit;
       decision_busy <= hold_low;
@@ -266,6 +302,8 @@ module srch_seq #(
   end
 
   // window base as a buffer position
+  // Loaded from WAIT_FRAME on. A job's first decision reaches stage 2 in the
+  // fourth cycle after IDLE at the earliest, when both stages have settled.
   logic [9:0] base_wrapped;
   logic [9:0] base_wrapped_q;
   logic [7:0] base_address;
@@ -275,7 +313,7 @@ module srch_seq #(
   assign base_wrapped = window_base >= 10'd768 ? window_base - 10'd768 : window_base;
   assign base_third   = base_wrapped_q * 10'd683;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_wrapped_q <= '0;
       base_address   <= '0;
@@ -290,7 +328,6 @@ module srch_seq #(
   // classify, stage 1: r against the current frame
   logic               has_previous;
   logic [16:0]        since_frame;
-  logic               c1_valid;
   logic signed [18:0] c1_r_frame;
   logic [16:0]        c1_base;
   logic [16:0]        c1_frame_count;
@@ -318,7 +355,16 @@ module srch_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c1_valid            <= 1'b0;
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+    end else begin
+      c1_valid <= taken;
+      c2_valid <= c1_valid;
+    end
+  end
+
+  always_ff @(posedge classify_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c1_r_frame          <= '0;
       c1_base             <= '0;
       c1_frame_count      <= '0;
@@ -335,7 +381,6 @@ module srch_seq #(
       c1_bit              <= 1'b0;
       c1_has_previous     <= 1'b0;
     end else begin
-      c1_valid            <= taken;
       c1_r_frame          <= 19'(since_frame) - 19'({symbol_q, 8'd0}) - 19'(window_base);
       c1_base             <= {1'b0, symbol_q, 8'd0} + 17'(window_base);
       c1_frame_count      <= frame_count;
@@ -373,7 +418,6 @@ module srch_seq #(
   logic [16:0]        start_count;
   logic [1:0]         start_bank;
   logic [7:0]         start_address;
-  logic               c2_valid;
   logic               c2_previous;
   logic signed [18:0] c2_r;
   logic [16:0]        c2_a;
@@ -388,9 +432,8 @@ module srch_seq #(
   assign start_bank    = use_previous ? c1_previous_bank : c1_frame_bank;
   assign start_address = use_previous ? c1_previous_address : c1_frame_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge classify_clk or negedge rst_n) begin
     if (!rst_n) begin
-      c2_valid        <= 1'b0;
       c2_previous     <= 1'b0;
       c2_r            <= '0;
       c2_a            <= '0;
@@ -400,7 +443,6 @@ module srch_seq #(
       c2_bit          <= 1'b0;
       c2_has_previous <= 1'b0;
     end else begin
-      c2_valid        <= c1_valid;
       c2_previous     <= use_previous;
       c2_r            <= use_previous ? c1_r_frame + 19'(c1_frame_length) : c1_r_frame;
       c2_a            <= start_count + c1_base;
@@ -456,54 +498,64 @@ module srch_seq #(
     end
   endfunction
 
+  // The late status is a level to the ring and clears as a job starts in
+  // IDLE, so it stays on clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have_last         <= 1'b0;
-      a_last            <= '0;
-      job_late          <= 1'b0;
-      held              <= 1'b0;
-      r_class           <= '0;
-      count_class       <= '0;
-      r_now             <= '0;
-      window_captured   <= '0;
-      window_bank       <= '0;
-      window_address    <= '0;
-      window_code_start <= '0;
-      window_decision   <= 1'b0;
-      window_start      <= 1'b0;
+      job_late <= 1'b0;
+    end else if (state == IDLE && job_req_s && !job_ack && !core_fresh && !fresh_ack_s) begin
+      job_late <= 1'b0;
+    end else if (decide && late && !before_job) begin
+      job_late <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_last       <= 1'b0;
+      held            <= 1'b0;
+      r_now           <= '0;
+      window_captured <= '0;
+      window_start    <= 1'b0;
     end else begin
       window_start <= start_now;
       if (start_now || !processing) begin
         held <= 1'b0;
       end
 
-      if (state == IDLE) begin
+      if (state == WAIT_FRAME) begin
         have_last <= 1'b0;
-        if (job_req_s && !job_ack && !core_fresh && !fresh_ack_s) begin
-          job_late <= 1'b0;
-        end
       end
 
       if (decide && !drop) begin
-        have_last         <= 1'b1;
-        a_last            <= a_selected;
-        held              <= early;
-        r_class           <= r_selected;
-        count_class       <= c2_count;
-        r_now             <= r_selected;
-        window_captured   <= clamp_captured(r_selected);
-        window_bank       <= c2_position[1:0];
-        window_address    <= c2_position[9:2];
-        window_code_start <= c2_code;
-        window_decision   <= c2_bit;
+        have_last       <= 1'b1;
+        held            <= early;
+        r_now           <= r_selected;
+        window_captured <= clamp_captured(r_selected);
       end else begin
         r_now           <= r_running;
         window_captured <= clamp_captured(r_running);
       end
+    end
+  end
 
-      if (decide && late && !before_job) begin
-        job_late <= 1'b1;
-      end
+  always_ff @(posedge classify_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_last            <= '0;
+      r_class           <= '0;
+      count_class       <= '0;
+      window_bank       <= '0;
+      window_address    <= '0;
+      window_code_start <= '0;
+      window_decision   <= 1'b0;
+    end else if (decide && !drop) begin
+      a_last            <= a_selected;
+      r_class           <= r_selected;
+      count_class       <= c2_count;
+      window_bank       <= c2_position[1:0];
+      window_address    <= c2_position[9:2];
+      window_code_start <= c2_code;
+      window_decision   <= c2_bit;
     end
   end
 
@@ -514,7 +566,7 @@ module srch_seq #(
   assign last_interval = interval_index == intervals_m1;
   assign a_distance    = a_last[13:0] - a_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       has_previous    <= 1'b0;
       symbol_active   <= 1'b0;
@@ -570,7 +622,7 @@ module srch_seq #(
   assign drain_lane_last = drain_final || drain_lane == 5'(LANES - 1);
   assign hold_shift      = drain_valid && drain_step == 3'd7;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_delay <= '0;
       drain_valid <= 1'b0;
