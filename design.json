@@ -40,7 +40,8 @@
       "+test=short_reset",
       "+test=ring_reset",
       "+test=ring_registers",
-      "+test=random"
+      "+test=random",
+      "+test=short_list"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,6 +21,7 @@ module srch_tb;
   localparam logic [7:0] OP_RING_RESET = 8'h31;
   localparam logic [7:0] OP_CORE_RESET_ON_START = 8'h32;
   localparam logic [7:0] OP_RING_RESET_IN_FLIGHT = 8'h33;
+  localparam logic [7:0] OP_RESET_BEFORE_REPORT = 8'h34;
   localparam logic [7:0] OP_EXPECT_REPORT = 8'h40;
   localparam logic [7:0] OP_WAIT_REPORT = 8'h41;
   localparam logic [7:0] OP_READY_MODE = 8'h42;
@@ -399,6 +400,26 @@ module srch_tb;
     end
   end
 
+  // cycles from the end of a job's last window to its first path entry
+  longint ready_rise = 0;
+  longint report_delay = 0;
+  bit     ready_seen = 1'b0;
+  bit     valid_seen = 1'b0;
+  bit     report_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (dec_ready === 1'b1 && !ready_seen) begin
+      ready_rise = cycle;
+      report_armed = 1'b1;
+    end
+    if (path_valid === 1'b1 && !valid_seen && report_armed) begin
+      report_delay = cycle - ready_rise;
+      report_armed = 1'b0;
+    end
+    ready_seen = dec_ready === 1'b1;
+    valid_seen = path_valid === 1'b1;
+  end
+
   // ring controller
   typedef struct {
     logic [15:0] data;
@@ -559,8 +580,10 @@ module srch_tb;
 
   task automatic ring_reset_pulse(real length_ns, bit probe, logic [15:0] status);
     logic [15:0] head;
+    logic [15:0] data;
     int waited;
     head = 16'h8000 | (16'd1 << 12) | 16'd1;
+    data = 16'h2C5A;
     receive_queue.delete();
     receive_cycle.delete();
     @(negedge ring_clk);
@@ -574,7 +597,7 @@ module srch_tb;
     @(posedge ring_clk);
     if (probe) begin
       send_queue.push_back('{data: head, gap: 1'b0});
-      send_queue.push_back('{data: 16'h0000, gap: 1'b1});
+      send_queue.push_back('{data: data, gap: 1'b1});
     end
     @(posedge ring_clk);
     @(posedge ring_clk);
@@ -592,11 +615,14 @@ module srch_tb;
           fail($sformatf("STATUS read in the first cycle after the ring reset gave %h, expected %h",
                          receive_queue[1], status));
         $display("note: the access in the first ring cycle after the ring reset was taken");
-      end else if (receive_queue.size() == 0 || (receive_queue.size() == 1 && receive_queue[0] === 16'h0000)) begin
+      end else if (receive_queue.size() == 0) begin
         $display("note: the access in the first ring cycle after the ring reset was dropped in reset");
+      end else if (receive_queue.size() == 1 && receive_queue[0] === data) begin
+        $display("note: the header after the ring reset was dropped in reset and its data word passed on");
       end else begin
-        fail($sformatf("the access in the first ring cycle after the ring reset returned %0d words",
-                       receive_queue.size()));
+        // a word taken in reset must not come out, not even as a cleared one
+        fail($sformatf("the access in the first ring cycle after the ring reset returned %0d words, the first %h",
+                       receive_queue.size(), receive_queue.size() > 0 ? receive_queue[0] : 16'h0000));
       end
       receive_queue.delete();
       receive_cycle.delete();
@@ -782,6 +808,27 @@ module srch_tb;
         end
         OP_RING_RESET_IN_FLIGHT: begin
           ring_reset_in_flight(real'(b) / 1000.0);
+          @(posedge clk);
+        end
+        OP_RESET_BEFORE_REPORT: begin
+          // The reset comes a[15:8] cycles before the first entry would, as timed on an earlier report
+          // of the run, while the scan has ended and the report has not begun.
+          if (report_delay == 0) begin
+            fail("no earlier report to time the reset against");
+          end else begin
+            target = ready_rise + report_delay - longint'(a[15:8]);
+            wait_cycle(target, "reset before the report");
+            if (path_valid !== 1'b0)
+              fail("the report had begun before the reset");
+            if (a[0]) begin
+              #(1.7);
+              ring_rst_n = 1'b0;
+              #(real'(b) / 1000.0);
+              ring_rst_n = 1'b1;
+            end else begin
+              pulse_core_reset(1.7, real'(b) / 1000.0);
+            end
+          end
           @(posedge clk);
         end
         OP_EXPECT_REPORT: begin

@@ -6,7 +6,11 @@ import math
 import os
 import sys
 
-import numpy as np
+# The level design solves many small systems, which run fastest on one thread.
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+
+import numpy as np  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
@@ -62,6 +66,7 @@ CORE_RESET = 0x30
 RING_RESET = 0x31
 CORE_RESET_ON_START = 0x32
 RING_RESET_IN_FLIGHT = 0x33
+RESET_BEFORE_REPORT = 0x34
 EXPECT_REPORT = 0x40
 WAIT_REPORT = 0x41
 READY_MODE = 0x42
@@ -78,6 +83,10 @@ CONTROL, STATUS, CODE_LO, CODE_HI, WINDOW_BASE, COHERENT, INTERVALS, OPTIONS = r
 BUSY, DONE, ABORTED, CORE_RESET_FLAG, LATE = 1, 2, 4, 8, 16
 
 MARK_LOAD_START, MARK_LOAD_END, MARK_IDLE_START, MARK_IDLE_END = range(4)
+
+# from the end of a job's last window to its first path entry, at least and at most
+SCAN_LOW = 256
+SCAN_HIGH = 320
 
 # one ring transaction in core cycles, at least and at most
 RING_LOW = 50
@@ -165,6 +174,80 @@ def random_paths(rng, count, span=250, strength=(3.0, 8.0)):
     return paths
 
 
+def level_samples(code, levels, rng):
+    """Chips A to A + 382 of one window, both halves, whose energy at delay d is levels[d].
+
+    The job has N_c = 1, antenna 1 repeats antenna 0 and the decision is 0, so delay d gets
+    e = (P_I^2 + P_Q^2) >> 7 from its partial sum P = round(S / 16). The delays of one parity
+    read one half of every chip. We solve for lane sums in the middle of each level's ring,
+    round the samples, then move single samples by one step until every sum lies in its ring
+    with room for the rounding of P.
+    """
+    shifts = np.zeros((128, 383), dtype=complex)
+    for m in range(128):
+        shifts[m, m:m + 256] = np.conj(code)
+    halves = []
+    for half in range(2):
+        level = levels[half::2]
+        low = 16 * np.where(level == 0, 0.0, np.sqrt(128 * level) + 0.75)
+        high = 16 * (np.sqrt(128 * (level + 1)) - 0.75)
+        target = (low + high) / 2 * np.exp(2j * np.pi * rng.random(128))
+        x = shifts.conj().T @ np.linalg.solve(shifts @ shifts.conj().T, target)
+        x = np.clip(np.round(x.real), -32, 31) + 1j * np.clip(np.round(x.imag), -32, 31)
+        sums = shifts @ x
+
+        def miss(sums):
+            radius = np.abs(sums)
+            if sums.ndim == 2:
+                return np.maximum(low[:, None] - radius, 0) ** 2 + np.maximum(radius - high[:, None], 0) ** 2
+            return np.maximum(low - radius, 0) ** 2 + np.maximum(radius - high, 0) ** 2
+
+        for _ in range(2000):
+            now = miss(sums)
+            if not now.any():
+                break
+            best = (0.0, None, None)
+            for step in (1, -1, 1j, -1j):
+                change = (miss(sums[:, None] + step * shifts) - now[:, None]).sum(axis=0)
+                moved = x + step
+                change[(np.abs(moved.real + 0.5) > 32) | (np.abs(moved.imag + 0.5) > 32)] = np.inf
+                index = int(np.argmin(change))
+                if change[index] < best[0]:
+                    best = (change[index], index, step)
+            assert best[1] is not None, 'level design stuck'
+            x[best[1]] += best[2]
+            sums = sums + best[2] * shifts[:, best[1]]
+        else:
+            raise AssertionError('level design did not converge')
+        halves.append(x)
+    return halves
+
+
+class Levels:
+    """Silence, with designed windows for given symbols of the first frame."""
+
+    def __init__(self, count, first_frame, base, number, symbols, energy, seed):
+        rng = np.random.default_rng(seed)
+        a, b = model.code_bits(number, SYMBOL * (max(symbols) + 1))
+        code = (1 - 2 * a.astype(np.int64)) + 1j * (1 - 2 * b.astype(np.int64))
+        self.values = np.zeros((count, 2, 2), dtype=np.int64)
+        for k, symbol in enumerate(symbols):
+            # Hermite's identity: the floors of (n + k) / 16 over k = 0..15 add up to n
+            levels = (energy + k) // len(symbols)
+            even, odd = level_samples(code[SYMBOL * symbol:SYMBOL * symbol + SYMBOL], levels, rng)
+            start = first_frame + 2 * (SYMBOL * symbol + base)
+            for half, x in ((0, even), (1, odd)):
+                for antenna in range(2):
+                    self.values[start + half:start + 766:2, antenna, 0] = x.real.astype(np.int64)
+                    self.values[start + half:start + 766:2, antenna, 1] = x.imag.astype(np.int64)
+
+    def bit(self, frame, symbol):
+        return 0
+
+    def samples(self, count):
+        return self.values[:count]
+
+
 class Job:
     def __init__(self, number, base, coherent, intervals):
         self.config = (number, base, coherent, intervals)
@@ -179,6 +262,7 @@ class Job:
         self.late = False
         self.end = None
         self.report_command = None
+        self.length = None
 
 
 class Scenario:
@@ -497,6 +581,25 @@ class Scenario:
                 return offset
         raise AssertionError('no clean reset offset')
 
+    def reset_before_report(self, job, lead, nanoseconds, ring=False):
+        """Reset lead cycles before the job's first entry would come, with its scan ended.
+
+        The bench times the reset from its earlier reports in the run, so one must precede it.
+        """
+        assert job.count == job.model.symbols and job.end is not None
+        self.wait_decisions()
+        self.emit(RESET_BEFORE_REPORT, (lead << 8) | int(ring), int(round(nanoseconds * 1000)))
+        start = (job.end[0] + SCAN_LOW - lead, job.end[1] + SCAN_HIGH - lead)
+        release = start[1] + math.ceil(nanoseconds / CLOCK_NS) + 3
+        if not ring:
+            q = self.sample_at(release + 40) + 1
+            assert not self.frames[self.sample_at(start[0]):q + 1].any(), f'{self.name}: frame sample at the reset'
+            self.restarts.append((start[0] - 10, int(self.times[q])))
+            self._capture()
+            self.busy = (release + 4, release + 4)
+        self.now = (start[0], release + 1)
+        self.abort_job(job)
+
     def ring_reset(self, nanoseconds):
         self.emit(RING_RESET, 0, int(round(nanoseconds * 1000)))
         self.advance(int(nanoseconds / CLOCK_NS) + 1, int(nanoseconds / CLOCK_NS) + 3)
@@ -516,6 +619,7 @@ class Scenario:
             for frame, symbol, bit in job.symbols:
                 job.model.add_symbol(chips, frame, symbol, bit)
             report = job.model.report()
+            assert job.length is None or len(report) == job.length, f'{self.name}: list of {len(report)} entries'
             first = len(self.program) + len(self.entries)
             for index, (delay, doppler_bin, energy) in enumerate(report):
                 last = int(index == len(report) - 1)
@@ -879,6 +983,21 @@ def core_reset():
     sc.wait_decisions()
     sc.wait_report(job)
     sc.job_done(job, DONE)
+
+    # between the end of the scan and the report, then a job that must report in full
+    sc.at(frame(3) - 120)
+    job = sc.start(number, base, 1, 1)
+    sc.decide_r(3, 0, SAFE, expect='start')
+    sc.reset_before_report(job, 6, 50)
+    sc.poll_status(ABORTED | CORE_RESET_FLAG, attempts=10)
+    sc.at(frame(4) - 600)
+    job = sc.start(number, base, 1, 2)
+    sc.decide_r(4, 0, SAFE, expect='start')
+    sc.decide_r(4, 1, SAFE, expect='start')
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
     return sc
 
 
@@ -933,9 +1052,9 @@ def ring_reset():
     base = 33
     number = 0x9ABCDE
     frame = lambda k: first + 2 * frame_length * k
-    count = frame(4) + 2 * (512 + base + 700)
+    count = frame(6) + 2 * (512 + base + 700)
     gaps = piecewise([(0, PACE), (frame(2) + 2 * 700, 4), (frame(3) - 400, PACE), (frame(3) + 2 * 800, 4),
-                      (frame(4) - 400, PACE)])
+                      (frame(4) - 400, PACE), (frame(5) + 2 * 800, 4), (frame(6) - 400, PACE)])
     sc = Scenario('ring_reset', 19, frame_length, first, count, gaps)
     sc.set_air(Air(sc.rng, frame_length, first, base, random_paths(sc.rng, 5), 4.0, lambda k: number))
     power_up(sc)
@@ -957,8 +1076,13 @@ def ring_reset():
     sc.at_chip(0, base + SAFE + 60)
     sc.abort_job(job)
     sc.ring_reset(100)
-    sc.wait(300)
-    sc.poll_status(0, BUSY | DONE | CORE_RESET_FLAG, attempts=80, estimate=WINDOW_HIGH)
+
+    # the window runs on, and the node stays busy and refuses a start until the core is idle
+    sc.ring_read(STATUS, BUSY)
+    sc.ring_write(CONTROL, 1)
+    sc.ring_read(STATUS, BUSY)
+    assert sc.now[1] < sc.busy[0], 'ring_reset: the window ended before the node was read'
+    sc.poll_status(0, attempts=80, estimate=WINDOW_HIGH)
     sc.ring_read(CODE_LO, 0)
     sc.decide_r(0, 2, SAFE, expect='idle')
 
@@ -998,6 +1122,22 @@ def ring_reset():
     job = sc.start(number, base, 1, 2)
     sc.decide_r(4, 0, SAFE, expect='start')
     sc.decide_r(4, 1, SAFE, expect='start')
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
+
+    # between the end of the scan and the report, then a job that must report in full
+    sc.at(frame(5) - 120)
+    job = sc.start(number, base, 1, 1)
+    sc.decide_r(5, 0, SAFE, expect='start')
+    sc.reset_before_report(job, 7, 100, ring=True)
+    sc.wait(300)
+    sc.poll_status(0, BUSY | DONE | CORE_RESET_FLAG, attempts=10)
+    sc.at(frame(6) - 300)
+    job = sc.start(number, base, 1, 2)
+    sc.decide_r(6, 0, SAFE, expect='start')
+    sc.decide_r(6, 1, SAFE, expect='start')
     sc.expect_report(job)
     sc.wait_decisions()
     sc.wait_report(job)
@@ -1085,6 +1225,38 @@ def ring_registers():
     return sc
 
 
+def short_list():
+    frame_length = 8192
+    first = 400
+    base = 40
+    number = 0x1D3B5F
+    symbols = list(range(0, 32, 2))
+    count = first + 2 * (SYMBOL * symbols[-1] + base + 383 + 700)
+    sc = Scenario('short_list', 23, frame_length, first, count, piecewise([(0, 6)]))
+
+    # Six rising stretches of energy, each ending in a drop. Every delay then replaces its weaker
+    # neighbour or is suppressed by it, so the list keeps one entry per stretch.
+    ends = [40, 86, 127, 171, 214, 256]
+    starts = [6, 5, 7, 9, 1, 7]
+    energy = np.zeros(model.DELAYS, dtype=np.int64)
+    begin = 0
+    for end, start in zip(ends, starts):
+        energy[begin:end] = start + np.arange(end - begin)
+        begin = end
+    sc.set_air(Levels(count, first, base, number, symbols, energy, 23))
+    power_up(sc)
+
+    job = sc.start(number, base, 1, len(symbols))
+    job.length = len(ends)
+    for symbol in symbols:
+        sc.decide_r(0, symbol, SAFE, 0, expect='start')
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
+    return sc
+
+
 def random_jobs():
     frame_length = 1536
     first = 500
@@ -1154,7 +1326,7 @@ def random_jobs():
 
 
 RUNS = [workload, decisions, frame_boundary, saturation, code_change, abort, core_reset, short_reset,
-        ring_reset, ring_registers, random_jobs]
+        ring_reset, ring_registers, random_jobs, short_list]
 
 
 def main():

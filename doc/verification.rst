@@ -1,0 +1,211 @@
+Zevio-SRCH verification
+=======================
+
+The top-level testbench ``tb/srch_tb.sv`` drives ``srch`` at its ports only. It
+plays a program and a sample stream for each run, both written by
+``tests/cases/make_cases.py`` from the reference model ``model/srch_model.py``
+for 12 lanes. The program offers decisions, sets the pace of ``path_ready``,
+reads and writes the ring registers and asserts resets, and it carries the path
+list that the model reports for every job. The ring around the searcher is made
+of bench nodes (``tb/srch_tb_node.sv``), so register accesses to the other
+positions pass through the searcher as well.
+
+Checks
+------
+
+The bench checks these in every run:
+
+* Every path entry against the model's list, in order, with ``path_last`` on
+  the final entry only, and ``path_delay``, ``path_bin``, ``path_energy`` and
+  ``path_last`` at 0 while ``path_valid`` is low. An entry must not change while
+  it waits for ``path_ready``.
+* ``dec_ready`` at every cycle: low in core reset and in the two cycles after
+  it, low from an acceptance until the window ends, low for exactly 3 cycles
+  after a dropped decision, and high otherwise. Each decision's outcome (window,
+  held, dropped, late, no job) is given by the model, and a window must last at
+  least ceil(256 / L) x 256 cycles and at most the bound in ``doc/spec.rst``.
+* Every word at ``ring_out`` against an exact model of the node, two ring cycles
+  after it entered, with HOP decremented and read data replaced.
+* STATUS and register reads where the program asks for them.
+
+A run passes when it ends with ``BENCH PASS``. A watchdog stops a run at three
+million cycles.
+
+Runs
+----
+
+A run is named by its plusargs. Cycles are the length of the sample stream as
+the generator writes it. Seconds are the wall time of the run in the bench check
+of ``signoff run signoff/srch.toml --only lock,design,bench,mutants``, 11.5 s
+for all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 6 66
+
+   * - run
+     - cycles
+     - s
+     - covers
+   * - ``test=workload``
+     - 223,954
+     - 1.01
+     - A job of 8 x 2 symbols at the nominal rate, decisions from R_E to R_L,
+       two wrong decisions and a catch-up burst. It prints ``window_cycles``,
+       ``update_latency_cycles`` and the load and idle windows for power.
+   * - ``test=decisions``
+     - 142,782
+     - 0.36
+     - Every decision rule: no job, previous frame before the job, early and
+       held, repeated, R_E, R_L, late, back to back, and decisions taken and
+       dropped during the scan and the report.
+   * - ``test=frame_boundary``
+     - 94,746
+     - 0.44
+     - Window base 1,023 and the last symbols of a frame that is not a multiple
+       of 2,048 chips, with random ``path_ready``.
+   * - ``test=saturation``
+     - 1,101,156
+     - 5.06
+     - Full-scale samples over 16 x 11 symbols, so the coherent and energy
+       fields saturate.
+   * - ``test=code_change``
+     - 137,588
+     - 0.54
+     - A second job with another code started in mid-frame, writes refused
+       while busy, and r = -257 and -256.
+   * - ``test=abort``
+     - 154,756
+     - 0.58
+     - Abort after the report has begun, while waiting for the frame, with
+       decisions stopped, while idle, and with both bits.
+   * - ``test=core_reset``
+     - 153,492
+     - 0.71
+     - Core reset in mid-job with a decision waiting, in mid-report, released
+       between the two samples of a chip, and between the end of the scan and
+       the report, each followed by a job.
+   * - ``test=short_reset``
+     - 158,436
+     - 0.40
+     - A 15 ns core reset in mid-job and a 50 ns one while the start request
+       crosses.
+   * - ``test=ring_reset``
+     - 203,948
+     - 0.78
+     - Words in flight and an access in the first ring cycles after the
+       release, and ring resets in mid-window (the node stays busy and refuses
+       a start), during the report, during the scan and between the end of the
+       scan and the report.
+   * - ``test=ring_registers``
+     - 23,988
+     - 0.02
+     - Defaults, masks, unused addresses, the other nodes, the framing rules
+       and writes refused while busy.
+   * - ``test=random``
+     - 324,683
+     - 1.21
+     - Three jobs of random code, base, N_c and N_i with wrong, repeated and
+       late decisions, the last one at a sample every 5 cycles.
+   * - ``test=short_list``
+     - 108,030
+     - 0.52
+     - A list of six entries, described below.
+
+Short list
+~~~~~~~~~~
+
+With noise or real paths the energy falls from one delay to the next at about
+every other delay, so the list is full long before the scan ends. It stays
+short only if the energy rises from each delay to the next: every candidate then
+replaces its weaker neighbour, and a new entry starts only after a delay that
+was suppressed. ``test=short_list`` builds such a profile. Its job has N_c = 1 and N_i = 16, with decisions on every
+second symbol so that the windows do not share samples. For each symbol the
+generator solves for the samples whose lane sums give a chosen energy at every
+delay, and then moves single samples by one step until every delay's energy is
+exact. The sum over the 16 symbols rises by one from each delay to the next in
+six stretches, each ending in a drop, so the list holds six entries. The
+generator asserts the length from the model.
+
+Reset before the report
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Between the end of the scan and the first entry the sequencer waits a few
+cycles, and a reset there must abort the job without leaving anything behind.
+The bench measures the time from a job's last window to its first entry on an
+earlier report of the same run (266 cycles at 12 lanes), and in the step it
+asserts the reset a set number of cycles before the first entry would come: 6
+for the core reset and 7 for the ring reset, which reaches the core through two
+synchronizer stages. The job after it must report in full.
+
+Mutants
+-------
+
+The mutants check of ``signoff run signoff/srch.toml --only
+lock,design,bench,mutants`` needs every run to pass, so it does not run while
+``test=ring_reset`` fails (below). We ran it with the last step of that run
+replaced by a job that reports normally, on the RTL of commit ``3aea116``:
+
+============= ========== ======== =====
+draw          caught     needed   result
+============= ========== ======== =====
+all modules   27 of 30   26       pass
+control       20 of 20   14       pass
+============= ========== ======== =====
+
+These survivors of the earlier bench are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - mutant
+     - caught by
+     - check
+   * - ``srch_pathlist``: ``entry_available`` stuck at 1 for ``fill_last``
+     - ``test=short_list``
+     - ``path_last`` is 0 while ``path_valid`` is low after the sixth entry.
+   * - ``srch_pathlist``: next value of ``entry_valid[6]`` stuck at 1
+     - ``test=short_list``
+     - There is no seventh entry, and ``path_last`` comes with the sixth.
+   * - ``srch_seq``: ``report_wait`` never reset
+     - ``test=core_reset``
+     - The job after a core reset before the report reports in full.
+   * - ``srch_seq``: RUN compared as ABORTING for ``core_active``
+     - ``test=ring_reset``
+     - STATUS reads BUSY after a ring reset in mid-window, and a START then has
+       no effect.
+   * - ``srch_ring``: ``in_valid`` never reset
+     - ``test=ring_reset``
+     - No word comes out for a word that arrived in reset.
+
+Three survivors remain. No sequence at the ports can show them:
+
+* ``srch_pathlist``: ``cand_pair[0]`` stuck at 1 in ``|cand_pair``, and
+  ``previous_pair_exists`` stuck at 1 in ``lower_pair``. Both change the list
+  only for a candidate at delay 0 or 1 with a valid entry at delay 254 or 255.
+  The first candidate of every scan is delay 0 and clears the list, so at delay
+  0 the list is empty and at delay 1 it holds delay 0 at most. With W = 1 the
+  odd delay 1 does not use ``lower_pair`` at all.
+* ``srch_code``: ``pending`` never reset. The only difference is one extra write
+  of code word 0 in the first cycle of a core reset that came while a word was
+  waiting. After a core reset every job writes each code word that it reads,
+  from its own first frame on, before it reads it, so the extra write is never
+  read.
+
+Open
+----
+
+``test=ring_reset`` fails in its last step on the present RTL. When a ring
+reset or an abort reaches the sequencer in the four cycles after ``scan_done``,
+the job is aborted but ``report_wait`` in ``srch_seq`` keeps its count. The next job then starts
+its report as soon as its own scan begins, and reports part of the previous
+list. The bench shows it with the ring reset::
+
+    BENCH FAIL at 1401569.4 ns, cycle 193747: path entry delay 231 bin 0 energy 403 last 0, expected 230 0 821 0
+
+Clearing ``report_wait`` when SCAN is cancelled removes it. We tried that
+change on the RTL of commit ``3aea116``: the twelve runs pass, and the mutants
+check gives the same 27 of 30 and 20 of 20 with the same three survivors. An
+abort written over the ring can meet the same four cycles, but its timing
+follows the ring clock, so no run aims at it.
