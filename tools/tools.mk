@@ -3,8 +3,9 @@
 # synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# place and route, one Tcl script a stage
+# place and route, one Tcl script a stage, with the tool's own steps as hooks
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # equivalence of a layout's netlist with the RTL
 EQUIVALENCE = tools/eqcheck.sh

@@ -1,0 +1,46 @@
+# Steps of the layout flow that use the layout tool's own commands and options
+
+# slew, capacitance and fanout, with the nets of ports under case analysis
+# (scan_en, test_mode) buffered too
+proc repair_limits {} {
+  repair_design -case_ports
+}
+
+proc report_failing_ends {scene file} {
+  report_failing_paths -scene $scene -file $file
+}
+
+# The tree builder's bound on skew covers the whole tree, gated branches too.
+proc build_clock_tree {max_skew cluster_size buffer_distance} {
+  clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size \
+    -distance_between_buffers $buffer_distance
+}
+
+# extraction handed straight to the timer
+proc time_extracted {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Repair on extracted routes, which routes and extracts again after each round.
+proc repair_extracted_routes {hold_margin route_args rules} {
+  repair_routed_timing -hold_margin $hold_margin -route_args $route_args \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# the router's rule check of the routed design, as a count
+proc routing_violations {report} {
+  with_output_to_variable check {
+    detailed_route -check_only -output_drc $report
+  }
+  puts -nonewline $check
+  set counts [regexp -all -inline -line {Number of violations = \d+\.$} $check]
+  if {![regexp {(\d+)\.$} [lindex $counts end] -> violations]} {
+    error "the router's check gave no count of violations"
+  }
+  return $violations
+}
+
+# opens, dead ends and rings found by metal alone, as a count
+proc wiring_faults {} {
+  check_wiring
+}
