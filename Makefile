@@ -17,9 +17,9 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 export TOP := srch
 export RTL_FILES := $(RTL)
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) flow/srch_crossings.sdc
-STAGE_FILES := flow/load.tcl flow/checks.tcl $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place ci eqcheck early check-floorplan check-floorplan-bad design-check picture congestion check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff ci eqcheck early check-floorplan check-floorplan-bad design-check picture congestion check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
@@ -64,9 +64,53 @@ $(eval $(call layout_stage,3_grid,$(LAYOUT_DIR)/2_scan.odb,))
 $(eval $(call layout_stage,4_global,$(LAYOUT_DIR)/3_grid.odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_global.odb,$(SCAN_CHAINS_CLK) $(SCAN_CHAINS_RING)))
 $(eval $(call layout_stage,6_detail,$(LAYOUT_DIR)/5_stitch.odb,))
+$(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(BUFFER_TREE_CELLS) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_BUF_DISTANCE) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)))
+$(eval $(call layout_stage,8_route,$(LAYOUT_DIR)/7_cts.odb,$(ROUTING_ADJUST_METAL2) $(ROUTING_ADJUST_METAL3) $(ROUTING_ADJUST_UPPER) $(ANTENNA_CELL) $(FILL_CELLS) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(RCX_RULES)))
+$(eval $(call layout_stage,9_final,$(LAYOUT_DIR)/8_route.odb,$(FILL_CELLS)))
 
 floorplan: $(LAYOUT_DIR)/3_grid.odb
 place: $(LAYOUT_DIR)/6_detail.odb
+cts: $(LAYOUT_DIR)/7_cts.odb
+route: $(LAYOUT_DIR)/8_route.odb
+
+# hand-off views: timing views one corner a session, the GDS with the kit's
+# cell and SRAM layouts, and the layout picture
+export FINAL_DIR := $(BUILD)/final
+CORNERS := slow typical fast
+slow_LIBS := $(SLOW_LIBS)
+typical_LIBS := $(TYPICAL_LIBS)
+fast_LIBS := $(FAST_LIBS)
+
+slow_RC := $(RC_SLOW_FACTORS)
+typical_RC := 1 1
+fast_RC := $(RC_FAST_FACTORS)
+
+# Parasitics come from OpenROAD's extractor, since the layout tool cannot
+# scale its rules to a corner.
+$(FINAL_DIR)/spef/%.spef: $(LAYOUT_DIR)/9_final.odb flow/spef.tcl
+	mkdir -p $(@D)
+	CORNER=$* CORNER_LIBS="$($*_LIBS)" RC_FACTORS="$($*_RC)" openroad -threads $(THREADS) -exit flow/spef.tcl > $(LAYOUT_DIR)/spef_$*.log 2>&1
+
+$(FINAL_DIR)/views/srch_%.lib: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/%.spef flow/views.tcl
+	CORNER=$* CORNER_LIBS="$($*_LIBS)" IN_DB=$< $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1
+	test -s $@
+
+$(FINAL_DIR)/srch.gds: $(LAYOUT_DIR)/9_final.odb flow/gds.py
+	DEF=$(FINAL_DIR)/srch.def GDS=$(FINAL_DIR)/srch.tmp.gds $(PYTHON_EXE) flow/gds.py
+	mv $(FINAL_DIR)/srch.tmp.gds $@
+
+doc/srch_layout.png: $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/srch.def IMAGE=$(FINAL_DIR)/srch_layout.png IMAGE_WIDTH=1600 \
+	  openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/srch.def IMAGE=$@ IMAGE_WIDTH=640 \
+	  openroad -exit flow/picture.tcl >> $(LAYOUT_DIR)/picture_final.log 2>&1
+
+final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) doc/srch_layout.png
+
+# Sign-off of the routed block and the project's own checks. Both always run,
+# and either failing fails the target.
+signoff: final
+	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks || status=1; exit $$status
 
 FORCE:
 
@@ -116,7 +160,7 @@ tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-ci: design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad
+ci: design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
 
 # layout pictures from the placed DEF; the small one is kept in doc/
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl

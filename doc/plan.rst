@@ -159,6 +159,16 @@ lengthens the insertion delay and adds skew between gated and free subtrees, and
 the path list's flops talk to free ones. The tree is built for 0.6 ns of skew and
 3.0 ns of insertion delay.
 
+Synthesis infers no clock gates from register enables in this design, so the
+fine-grain gates are written in the RTL, eleven of them behind the same
+wrapper. They hold the registers that load only during a job (the sequencer's
+decision, classification and counter registers, the code generator), on a
+sample or a chip word (capture), or on a configuration write (the ring
+registers), and they sit beside their registers, not at the root. Only 59
+flops of ``clk`` stay on the free clock: the synchronizers, the sequencer's
+state and ``dec_ready``, and capture's input registers. Every gate opens in
+shift mode through ``scan_en``.
+
 Timing budgets
 --------------
 

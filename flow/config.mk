@@ -6,6 +6,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # SRAM views from the kit. The flow platform's copies of the 256x48 and 256x64
 # Liberty give their outputs a load limit of 6.4e-14 pF, a unit slip.
@@ -20,6 +21,9 @@ export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(subst %,lib,$(addsuffix _slow_1p08V_125C.lib,$(SRAMS)))
 export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(subst %,lib,$(addsuffix _fast_1p32V_m55C.lib,$(SRAMS)))
+
+export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(subst %,lib,$(addsuffix _typ_1p20V_25C.lib,$(SRAMS)))
 
 # constraints
 export FUNC_SDC := flow/srch_func.sdc
@@ -65,3 +69,42 @@ export SCAN_CHAINS_RING := 1
 # was about 0.4 ns better than at 0.6, with no more congestion.
 export PLACE_DENSITY := 0.80
 export PLACE_SEED := 1
+
+# buffer trees of scan_en and the resets, one cell a level from the leaves up
+export BUFFER_TREE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# clock tree
+# The tree builder's own skew reads under the skew that the clock report
+# measures with the SRAMs' clock pins, and it lets a tree pass some way over its
+# bound, so it aims at a third of the 0.6 ns target. Liberty's fanout limit of
+# 8 binds the clock nets too.
+export CTS_MAX_SKEW := 0.2
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUF_DISTANCE := 160
+
+# hold repair after the tree, at both corners and in both modes
+export HOLD_MARGIN := 0.03
+export SRAM_HOLD_MARGIN := 0.1
+
+# routing
+# Metal2 carries most pin access and keeps the most capacity in hand, which
+# also shortens detailed routing.
+export ROUTING_ADJUST_METAL2 := 0.65
+export ROUTING_ADJUST_METAL3 := 0.5
+export ROUTING_ADJUST_UPPER := 0.15
+export ANTENNA_CELL := sg13g2_antennanp
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final views
+# The kit's minimum and maximum extraction rule sets scale resistance by 0.77
+# and 1.23 and capacitance by 0.88 and 1.12 about its nominal set. The fast and
+# slow corners' parasitics scale the flow's own rules alike.
+export RC_SLOW_FACTORS := 1.23 1.12
+export RC_FAST_FACTORS := 0.77 0.88
+
+# GDS merge
+PYTHON_EXE ?= python3
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS := $(subst %,gds,$(addsuffix .gds,$(SRAMS)))

@@ -6,7 +6,7 @@ source flow/load.tcl
 # by case analysis, so their nets are named to get trees too.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 
 # setup at the slow corner, on estimated wires and ideal clocks
 repair_timing -setup
@@ -31,7 +31,7 @@ report_checks -path_delay max -corner slow -path_group clk -group_path_count 10 
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS)/placed_setup_clk.txt
 report_checks -path_delay max -corner slow -group_path_count 3 \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS)/placed_setup_groups.txt
-report_failing_paths -scene slow -file $::env(REPORTS)/placed_failing.json
+report_failing_ends slow $::env(REPORTS)/placed_failing.json
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/placed_limits.txt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

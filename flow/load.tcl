@@ -26,5 +26,71 @@ if {[info exists ::env(IN_DB)]} {
 
 source $::env(RC_FILE)
 source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_constraints $::env(FUNC_SDC)
+
+# Both modes, each at both corners, for the stages after placement. Functional
+# mode keeps the scenes slow and fast; shift mode gets its own pair.
+proc read_modes {} {
+  set_mode func
+  read_constraints $::env(FUNC_SDC)
+  set_mode shift
+  if {"shift_slow" ni [lmap scene [sta::get_scenes] { $scene name }]} {
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  }
+  read_constraints $::env(SHIFT_SDC)
+  set_mode func
+}
+
+# Hold repair aims at HOLD_MARGIN, and at SRAM_HOLD_MARGIN into the SRAMs: for
+# the repair alone their clock pins carry the difference on top of the
+# constraints' 0.05 ns of hold uncertainty, in both modes.
+proc with_sram_hold_margin {command} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set uncertainty [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+  set_mode func
+  uplevel 1 $command
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $pins
+  }
+  set_mode func
+}
+
+proc repair_hold {} {
+  with_sram_hold_margin {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+}
+
+# Slack of every scene, and each scene's worst ends, into the stage's reports
+proc report_scenes {stage} {
+  file mkdir $::env(REPORTS)
+  set summary [open $::env(REPORTS)/${stage}_slack.txt w]
+  foreach scene [sta::get_scenes] {
+    set name [$scene name]
+    set line [format "%s %-10s setup WNS %7.3f TNS %9.3f hold WNS %7.3f TNS %9.3f (ns)" $stage $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    puts $line
+    puts $summary $line
+    report_checks -path_delay max -scenes $name -group_path_count 10 -format end > $::env(REPORTS)/${stage}_setup_$name.txt
+    report_checks -path_delay min -scenes $name -group_path_count 10 -format end > $::env(REPORTS)/${stage}_hold_$name.txt
+  }
+  close $summary
+}

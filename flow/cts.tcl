@@ -1,0 +1,239 @@
+# Clock tree, buffer trees of scan_en and the resets, repair in both modes
+
+source flow/load.tcl
+read_modes
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# buffer trees
+proc is_repeater {inst kind} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  expr {[llength $cell] && [get_property [lindex $cell 0] $kind]}
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+proc middle {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# Items are {x y pin}. They are halved along the wider side until every group
+# holds at most size of them.
+proc split_by_place {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {($count * ($groups / 2) + $groups / 2) / $groups}]
+  set sorted [lsort -real -index $axis $items]
+  concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_by_place [lrange $sorted $first end] $size]
+}
+
+# The net's present buffers and inverter pairs go, and its loads get a tree of
+# at most eight loads a buffer, one buffer at the middle of each group, level
+# by level, with the next cell of the list on each level up. A port keeps one
+# buffer of its own at the pin. The new buffers and nets are held, or timing
+# repair shrinks the buffers of these untimed nets to the smallest size.
+proc rebuild_buffer_tree {root cells name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set buffers {}
+  set pending [list $root 0]
+  while {[llength $pending]} {
+    lassign $pending net inverted
+    set pending [lrange $pending 2 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        set kind ""
+      } elseif {[is_repeater $inst is_buffer]} {
+        set kind buffer
+      } elseif {[is_repeater $inst is_inverter]} {
+        set kind inverter
+      } else {
+        set kind ""
+      }
+      if {$kind ne ""} {
+        lappend buffers $inst
+        lappend pending [output_net $inst] [expr {$kind eq "inverter" ? !$inverted : $inverted}]
+      } elseif {$inverted} {
+        error "[$root getName] reaches [$inst getName] inverted"
+      } else {
+        set box [$inst getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+    }
+  }
+  foreach inst $buffers {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  foreach sink $sinks {
+    [lindex $sink 2] disconnect
+  }
+
+  set count 0
+  set depth 0
+  set held {}
+  set level $sinks
+  set top_size [expr {[llength [$root getBTerms]] ? 1 : 8}]
+  while {[llength $level] > $top_size} {
+    set master [[ord::get_db] findMaster [lindex $cells [expr {min($depth, [llength $cells] - 1)}]]]
+    set next {}
+    foreach group [split_by_place $level 8] {
+      lassign [middle $group] x y
+      set buffer [odb::dbInst_create $block $master "${name}_buffer_$count"]
+      $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${name}_$count"]
+      [$buffer findITerm X] connect $net
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      lappend held $buffer $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    set level $next
+    incr depth
+  }
+  foreach item $level {
+    [lindex $item 2] connect $root
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "buffer tree $name: [llength $sinks] loads, $count buffers on $depth levels in place of [llength $buffers]"
+}
+
+# Roots: the scan enable port, and each reset that drives over 64 registers
+# through its buffers.
+proc tree_root {net} {
+  set root $net
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $root
+    }
+    if {[is_repeater $driver is_inverter]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![is_repeater $driver is_buffer]} {
+      return $root
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+    if {!$inverted} {
+      set root $net
+    }
+  }
+}
+
+# A register input other than the clock with an arc to the output is an
+# asynchronous set or clear.
+set reset_pins {}
+foreach edge [get_timing_edges -of_objects [all_registers -edge_triggered -cells]] {
+  set pin [get_property $edge from_pin]
+  if {![get_property $pin is_register_clock] && [get_property [get_property $edge to_pin] direction] eq "output"} {
+    dict set reset_pins [get_full_name $pin] [[tree_root [[sta::sta_to_db_pin $pin] getNet]] getName]
+  }
+}
+set reset_loads {}
+foreach net [dict values $reset_pins] {
+  dict incr reset_loads $net
+}
+rebuild_buffer_tree [[$block findBTerm scan_en] getNet] $::env(BUFFER_TREE_CELLS) scan_enable
+dict for {net loads} $reset_loads {
+  if {$loads > 64} {
+    rebuild_buffer_tree [$block findNet $net] $::env(BUFFER_TREE_CELLS) reset_[incr reset_count]
+  }
+}
+detailed_placement
+
+# The units' clock gates at the top level stand together in the middle of the
+# spine gap, next to the clock root, so that each gated tree starts at the
+# centre. Finer gates inside the units stay by their registers.
+set west_bank [$block findInst u_coherent_bank0.g_macro.u_macro]
+set east_bank [$block findInst u_coherent_bank3.g_macro.u_macro]
+set upper_bank [$block findInst u_coherent_bank1.g_macro.u_macro]
+set gap_x [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2.0 / $dbu}]
+set gap_y [expr {[[$upper_bank getBBox] yMin] / double($dbu)}]
+set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" u_gate_*]
+if {[llength $gates] != 5} {
+  error "[llength $gates] unit clock gates where the design has five"
+}
+set row [expr {-[llength $gates] / 2}]
+foreach gate $gates {
+  set inst [sta::sta_to_db_inst $gate]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  place_inst -name [$inst getName] -location [list [expr {$gap_x - $width / 2}] [expr {$gap_y + $row * $height}]]
+  incr row
+}
+detailed_placement
+foreach gate $gates {
+  [sta::sta_to_db_inst $gate] setPlacementStatus FIRM
+}
+
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_DISTANCE)
+
+# Port budgets follow the tree.
+set ::clock_tree_built 1
+read_modes
+
+estimate_parasitics -placement
+repair_limits
+repair_timing -setup
+
+repair_hold
+
+detailed_placement
+check_placement
+check_macros
+check_constrained
+global_connect
+check_supplies
+
+# reports
+file mkdir $::env(REPORTS)
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $::env(REPORTS)/cts_latency.txt
+report_cts -out_file $::env(REPORTS)/cts_tree.txt
+report_scenes cts
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS)/cts_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/cts_limits.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_NETLIST)

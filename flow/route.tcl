@@ -1,0 +1,91 @@
+# Routing: port diodes, global route and repair, antennas, detailed route, fill
+
+set ::clock_tree_built 1
+source flow/load.tcl
+read_modes
+
+set block [ord::get_db_block]
+
+# The chip top's wires reach the input buffers through the block's pins, and
+# the block's abstract carries no antenna values. Each input gets a diode at
+# its pin, so that the top's router need not protect these gates.
+set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode "port_diode_[string map {[ _ ] {}} [$bterm getName]]"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$bterm getNet]
+  incr diodes
+}
+puts "route: $diodes diodes at the input ports"
+detailed_placement
+global_connect
+
+# global route
+set_global_routing_layer_adjustment Metal2 $::env(ROUTING_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTING_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTING_ADJUST_UPPER)
+file mkdir $::env(REPORTS)
+global_route -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+estimate_parasitics -global_routing
+report_scenes global
+
+# repair on global routes
+repair_design
+repair_timing -setup
+repair_hold
+detailed_placement
+global_route
+estimate_parasitics -global_routing
+report_scenes repaired
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL)
+detailed_placement
+global_connect
+global_route
+check_antennas -report_file $::env(REPORTS)/route_antennas_global.txt
+
+# detailed route on the signal layers, Metal1 for pins alone
+set layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+detailed_route {*}$layers -output_drc $::env(REPORTS)/route_drc.rpt
+time_extracted $::env(RCX_RULES)
+report_scenes detailed
+
+# repair on extracted wires
+with_sram_hold_margin {
+  repair_extracted_routes $::env(HOLD_MARGIN) $layers $::env(RCX_RULES)
+}
+
+# Fill has no decap cells, whose Metal1 breaks the kit's rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_macros
+check_supplies
+
+# checks of the routed layout
+set violations [routing_violations $::env(REPORTS)/route_drc_filled.rpt]
+set antennas [check_antennas -report_file $::env(REPORTS)/route_antennas.txt]
+set faults [wiring_faults]
+puts "route: $violations routing violations, $antennas antenna violations, $faults wiring faults"
+
+time_extracted $::env(RCX_RULES)
+report_scenes routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/route_limits.txt
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_NETLIST)
+if {$violations || $antennas || $faults} {
+  error "the routed layout has $violations routing violations, $antennas antenna violations and $faults wiring faults"
+}

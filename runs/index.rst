@@ -1,0 +1,29 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup slack is
+at the slow corner and hold slack at the fast one, the worst of both modes.
+Figures marked (s) are sign-off's slack group, the others the flow's own.
+Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
+8 threads, and their letters name the layouts that the records compare. Area
+counts standard cells and macros, and cells leave out fill and the ten macros.
+
+===== ======================== ============== =========== ===== ========== ========= ===== ============ ========
+run   record                   stage reached  setup WNS   TNS   hold WNS   overflow  DRC   area (um2)   cells
+===== ======================== ============== =========== ===== ========== ========= ===== ============ ========
+1     r01-lane-count           placement      +0.84 ns    0     not read   not run   n/a   50.4 %       36,827
+2     r02-trial-placement      placement      +0.84 ns    0     not        3 gcells  n/a   50.4 %       36,827
+                                                                repaired
+3     r03-clock-tree-bound     clock tree     +0.63 to    0     not        not run   n/a   not counted  not
+                               (three trials) +0.68 ns          repaired                                  counted
+4 A   r04-first-route          hand-off views +0.730 (s)  0     +0.040 (s) 0         0     1,437,623    39,274
+4 B   r04-first-route          hand-off views +0.815 (s)  0     +0.036 (s) 0         0     1,437,309    not
+                                                                                                          counted
+4 C   r04-first-route          hand-off views +0.771      0     +0.036     0         0     1,437,115    38,984
+5 D   r05-unit-clock-gates     routing        +0.815      0     +0.024     0         0     1,438,551    not
+                                                                                                          counted
+6 E   r06-final-layout         hand-off views +0.675 (s)  0     +0.044 (s) 0         0     1,436,890    39,226
+6 F   r06-final-layout         hand-off views +0.737      0     +0.038     0         0     not counted  not
+                                                                                                          counted
+6 G   r06-final-layout         hand-off views +0.741 (s)  0     +0.046 (s) 0         0     1,440,135    39,322
+===== ======================== ============== =========== ===== ========== ========= ===== ============ ========
