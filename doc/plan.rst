@@ -197,3 +197,21 @@ location after the first global placement into nine chains: chains 0 to 7 on
 ``clk`` and chain 8 on ``ring_clk``, so no chain crosses a domain and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` gets
 its own buffer tree.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that strengthened the bench against the
+surviving mutants, after the first full pass from RTL to GDS and with
+coverage at 99.9% of lines and 99.2% of branches. Its synthesized netlist has
+31,741 cells and 5,808 flops. With scan flops in place it takes 1.367 mm2 with
+the macros, and the routed layout adds the clock tree and hold buffers for
+1.440 mm2 in all.
+
+At 1.6:1 and 53% the core would be 2.717 mm2. The core is 2112.48 um by
+1319.22 um (2,786,826 um2, 1.601:1), sized before the tree and hold buffers
+were known, and it holds the routed layout at 51.7%. The die adds 10.08 um
+and 11.34 um for the pins on each side: 2132.64 um by 1341.90 um, 2,861,770 um2.
+That die area is the one to join the limits as the goal on ``die_area_um2``.
+Later RTL changes need a reason from a report, a review or a failing test.
+

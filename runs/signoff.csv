@@ -1,0 +1,23 @@
+name,figure,value
+srch,bench_idle_end_ns,1.42326e+06
+srch,bench_idle_start_ns,1.27858e+06
+srch,bench_lanes,12
+srch,bench_load_end_ns,1.27561e+06
+srch,bench_load_start_ns,151064
+srch,bench_update_latency_cycles,5689
+srch,bench_window_cycles,5684
+srch,cell_area_um2,685036
+srch,core_area_um2,2.78683e+06
+srch,die_area_um2,2.86179e+06
+srch,excepted_endpoints,420
+srch,exceptions,16
+srch,hold_slack_ns,0.046253
+srch,max_delays_ns,7.2338
+srch,period_ns,7.2338
+srch,power_mw,22.8164
+srch,setup_slack_ns,0.741259
+srch,synth_cells,31741
+srch,timed_endpoints,36228
+srch,update_overhead_cycles,227.667
+srch,window_overhead_cycles,222.667
+srch,wire_length_um,2.02489e+06

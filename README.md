@@ -7,39 +7,48 @@ over 256 half-chip delays once the rake's decision for it arrives, adds the
 results coherently over up to 16 symbols in four Doppler bins, and reports the
 16 strongest paths to the finger manager. It is built at 12 lanes.
 
-![placed layout](doc/srch_placed.png)
+![routed layout](doc/srch_layout.png)
 
-The design is **not signed off**. It is placed at the specification's clock on
-its designed floorplan; the clock tree, routing and GDS are the next stage.
+The base revision gives **SIGNOFF PASS** in a whole `signoff run --record` on
+the routed layout of commit `d602ffe` (figures in `runs/signoff.csv`). The
+project's own idle-power and scan-shift scripts have so far run on the placed
+netlist only, so the block is not yet signed off by the specification's
+definition. The RTL is frozen at commit `45d0960`.
 
 ## Targets and results
 
-Figures come from commit `7d92425` (RTL) and the flow of commit `b23b185`,
-run as `make place` at 8 threads, and the bench's workload run under
-`signoff run --only bench`.
+Figures come from `signoff run signoff/srch.toml` on the layout that `make final`
+builds at 8 threads from commit `d602ffe`, unless the row names another run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner, placed | 7.2338 ns, setup uncertainty 0.22 ns, 5% OCV | WNS +0.84 ns, TNS 0 (ideal clocks) | placed only |
-| hold, slow and fast | 0.05 ns uncertainty | not yet repaired | open |
-| ring clock | 25 MHz, asynchronous | constrained, crossings by synchronizers | placed only |
-| port budgets | samples 2.9 ns, decisions 3.6 ns, report 3.25 ns, ring 20 ns | in the SDC, judged by the early sign-off | placed only |
-| skew, insertion delay | 0.6 ns, 3.0 ns | no tree yet | open |
-| idle standard-cell power | at most 15% of full load | not measured | open |
-| static IR drop | 3% per rail | not measured | open |
-| outline | 1.6:1, 53% utilization | 2112.48 x 1319.22 um core (1.60:1), 50.4% placed | placed only |
-| window overhead | window_cycles - 65,536/L at most 300 | 5,684 - 5,461 = 223 | met |
-| update overhead | update_latency_cycles - 65,536/L at most 300 | 5,689 - 5,461 = 228 | met |
-| size | about 30,000 placed cells | 36,827 placed (before clock tree and hold) | see runs/r01-lane-count.rst |
+| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.741 ns (func), +1.554 ns (shift), TNS 0 | met |
+| hold, slow and fast | 0.05 ns uncertainty | +0.066 ns func fast, +0.046 ns shift fast | met |
+| ring clock | 25 MHz, asynchronous | crossings check passes (synchronizers, static configuration) | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.115 ns | met |
+| skew, insertion delay | 0.6 ns, 3.0 ns | 0.192 ns, 2.16 ns (sign-off); 0.333 ns, 2.295 ns at slow by `scripts/clock_report.sh` | met |
+| idle standard-cell power | at most 15% of full load | 6.9% (1.003 of 14.577 mW) on the placed netlist of the gated RTL; not yet run on the routed layout | met on placement |
+| static IR drop | 3% per rail | 0.096% (1.15 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
+| outline | 1.6:1, 53% utilization | core 2112.48 x 1319.22 um (1.601:1), 51.7% | met |
+| window overhead | at most 300 cycles | 5,684 - 65,536/12 = 223 | met |
+| update overhead | at most 300 cycles | 5,689 - 65,536/12 = 228 | met |
+| size | about 30,000 placed cells | 39,322 placed at 12 lanes (runs/r01-lane-count.rst) | above plan |
+| DRC, LVS, antennas, routing | no violation | pass (kit's main rules; extra rules off) | met |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | met |
+
+Total power at full load is 22.8 mW, of which 5.0 mW is the clock tree.
 
 ## What is open
 
-Each open item stands in `signoff/pending` with its figure.
-
-- Mutants: 25 of 30 caught in the draw over all modules, one short of the bar.
-- Clock tree, routing, GDS and the whole sign-off run.
-- The project's own checks of skew, insertion delay, idle power, IR drop and
-  scan shift run only on a layout with a clock tree.
+- The idle-power script has run on the placed netlist only, and the scan shift
+  simulation on the placed netlist, not on the routed one.
+- The IR-drop feed points assume the chip top's TopMetal2 straps run
+  horizontally, 200 um apart for each net; the chip top must confirm the pitch.
+- DRC ran without the kit's extra rules and without density checks, and the GDS
+  has no metal fill.
+- Hold margin is thin at the fast corner: +0.046 ns on the ring reset removal in
+  shift mode.
+- The late change (wide suppression) and its ECO are not started.
 
 ## Use
 
@@ -49,8 +58,10 @@ The test command, which CI runs on a clean checkout:
 
 It runs the RTL checks of the sign-off (lock, design, bench, mutants), then the
 flow through detailed placement, its guards on spoiled inputs, equivalence of the
-placed netlist with the RTL, the early sign-off of the constraints, and the
-floorplan and scan check.
+placed netlist with the RTL, the early sign-off of the constraints, the
+floorplan and scan check, the four-state reset check and the scan shift through
+every chain. `make final` builds the routed layout, GDS and views, and
+`make signoff` the whole sign-off with the project's own checks.
 
 The project needs the installed `signoff` command for its sign-off, OpenROAD
 for pictures and checks, and the team's synthesis, layout, simulation and
@@ -61,7 +72,7 @@ Build outputs go to `build/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, plan, design review |
+| `doc/` | specification, interface, plan, integration notes, verification, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model in Python |
 | `tb/`, `tests/cases/` | the testbench and its generated cases |
