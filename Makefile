@@ -110,7 +110,7 @@ final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch
 # Sign-off of the routed block and the project's own checks. Both always run,
 # and either failing fails the target.
 signoff: final
-	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks $(ROUTED_CHECK_INPUTS) || status=1; exit $$status
 
 FORCE:
 
@@ -153,7 +153,7 @@ check-guards: $(LAYOUT_DIR)/3_grid.odb
 
 # the RTL and testbench, before any layout
 design-check:
-	signoff run signoff/srch.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rtl-checks
+	signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/rtl-checks
 
 # the tools' versions, which also fails where one is missing
 tool-versions:

@@ -26,4 +26,5 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 6 F   r06-final-layout         hand-off views +0.737      0     +0.038     0         0     not counted  not
                                                                                                           counted
 6 G   r06-final-layout         hand-off views +0.741 (s)  0     +0.046 (s) 0         0     1,440,135    39,322
+7     r07-routed-checks        own checks     +0.742      0     +0.046     0         0     1,440,135    39,322
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

@@ -25,6 +25,10 @@ POWER_NETLIST ?= $(BUILD)/final/srch.v
 POWER_DEF ?= $(BUILD)/final/srch.def
 POWER_SPEF ?=
 
+# the routed layout's outputs, for make signoff
+ROUTED_CHECK_INPUTS := SCAN_NETLIST=$(BUILD)/final/srch.v XPROP_NETLIST=$(BUILD)/final/srch.v \
+  CLOCK_LAYOUT=$(BUILD)/final/srch.def CLOCK_SPEF_DIR=$(BUILD)/final/spef POWER_SPEF=$(BUILD)/final/spef/typical.spef
+
 # A netlist of a layout stage is written with that stage's database.
 SCAN_STAGE = $(filter $(LAYOUT_DIR)/%,$(SCAN_NETLIST:.v=.odb))
 POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POWER_SPEF),--spef $(POWER_SPEF))

@@ -10,10 +10,9 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 ![routed layout](doc/srch_layout.png)
 
 The base revision gives **SIGNOFF PASS** in a whole `signoff run --record` on
-the routed layout of commit `d602ffe` (figures in `runs/signoff.csv`). The
-project's own idle-power and scan-shift scripts have so far run on the placed
-netlist only, so the block is not yet signed off by the specification's
-definition. The RTL is frozen at commit `45d0960`.
+the routed layout of commit `d602ffe` (figures in `runs/signoff.csv`), and the
+project's own checks pass on the same layout, rebuilt from commit `842ad10`
+(runs/r07-routed-checks.rst). The RTL is frozen at commit `45d0960`.
 
 ## Targets and results
 
@@ -27,7 +26,7 @@ builds at 8 threads from commit `d602ffe`, unless the row names another run.
 | ring clock | 25 MHz, asynchronous | crossings check passes (synchronizers, static configuration) | met |
 | port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.115 ns | met |
 | skew, insertion delay | 0.6 ns, 3.0 ns | 0.192 ns, 2.16 ns (sign-off); 0.333 ns, 2.295 ns at slow by `scripts/clock_report.sh` | met |
-| idle standard-cell power | at most 15% of full load | 6.9% (1.003 of 14.577 mW) on the placed netlist of the gated RTL; not yet run on the routed layout | met on placement |
+| idle standard-cell power | at most 15% of full load | 8.9% (1.965 of 22.043 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` (run 7) | met |
 | static IR drop | 3% per rail | 0.096% (1.15 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
 | outline | 1.6:1, 53% utilization | core 2112.48 x 1319.22 um (1.601:1), 51.7% | met |
 | window overhead | at most 300 cycles | 5,684 - 65,536/12 = 223 | met |
@@ -40,8 +39,6 @@ Total power at full load is 22.8 mW, of which 5.0 mW is the clock tree.
 
 ## What is open
 
-- The idle-power script has run on the placed netlist only, and the scan shift
-  simulation on the placed netlist, not on the routed one.
 - The IR-drop feed points assume the chip top's TopMetal2 straps run
   horizontally, 200 um apart for each net; the chip top must confirm the pitch.
 - DRC ran without the kit's extra rules and without density checks, and the GDS
@@ -56,12 +53,13 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the RTL checks of the sign-off (lock, design, bench, mutants), then the
+It runs the RTL checks of the sign-off (lock, design, bench, coverage, mutants), then the
 flow through detailed placement, its guards on spoiled inputs, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the
 floorplan and scan check, the four-state reset check and the scan shift through
 every chain. `make final` builds the routed layout, GDS and views, and
-`make signoff` the whole sign-off with the project's own checks.
+`make signoff` the whole sign-off with the project's own checks on the
+routed layout.
 
 The project needs the installed `signoff` command for its sign-off, OpenROAD
 for pictures and checks, and the team's synthesis, layout, simulation and
