@@ -42,7 +42,7 @@ for size in 256x16 256x48 256x64; do
   models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
 done
 cd "$root"
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "${DESIGN_JSON:-design.json}")
 simulate=(poppy sim -DFUNCTIONAL -nospecify --top srch_tb "${models[@]}" "$simulated" "${bench[@]}" +test=workload)
 
 # windows of the workload, from a whole run of the netlist that must pass

@@ -44,3 +44,13 @@ proc routing_violations {report} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# Edits of a routed design. The layout tool places the cells that changed and
+# routes the nets that changed, detailed routing and extraction included.
+proc open_edits {} {
+  follow_edits
+}
+
+proc finish_edits {rules} {
+  follow_edits -detailed -extract_args [list -ext_model_file $rules]
+}

@@ -31,7 +31,7 @@ if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || { echo "xprop.sh: no netlist $netlist" >&2; exit 1; }
   sources+=("$(realpath "$netlist")")
 else
-  mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+  mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/${DESIGN_JSON:-design.json}")
   [ ${#files[@]} -gt 0 ] || { echo "xprop.sh: design.json lists no RTL" >&2; exit 1; }
   mkdir -p "$folder/design"
   (cd "$root" && cp --parents "${files[@]}" "$folder/design/")
