@@ -9,17 +9,36 @@ SHELL := /bin/bash
 .SECONDARY:
 
 export THREADS ?= 4
-BUILD := build/srch
+
+# The ECO revision (make REVISION=eco) is built from a patched copy of the
+# sources in build/eco/src, and its layout from the base's routed database.
+REVISION ?= base
+BASE_BUILD := build/srch
+ECO_SOURCE := build/eco/src
+ifeq ($(REVISION),eco)
+BUILD := build/eco/srch
+DESIGN := build/eco/design.json
+export FUNC_SDC := $(ECO_SOURCE)/flow/srch_func.sdc
+export SHIFT_SDC := $(ECO_SOURCE)/flow/srch_shift.sdc
+CROSSINGS_SDC := $(ECO_SOURCE)/flow/srch_crossings.sdc
+LAYOUT_PICTURE := doc/srch_eco_layout.png
+else
+BUILD := $(BASE_BUILD)
+DESIGN := design.json
+CROSSINGS_SDC := flow/srch_crossings.sdc
+LAYOUT_PICTURE := doc/srch_layout.png
+endif
 SYNTH := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 export TOP := srch
 export RTL_FILES := $(RTL)
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) flow/srch_crossings.sdc
+export DESIGN_JSON := $(DESIGN)
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place cts route final signoff ci eqcheck early check-floorplan check-floorplan-bad design-check picture congestion check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff eco ci eqcheck early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
@@ -32,7 +51,7 @@ endef
 
 # synthesis
 $(SYNTH)/stamp: FORCE
-	@$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) flow/srch_crossings.sdc $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(DONT_USE_CELLS))
+	@$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(CROSSINGS_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(DONT_USE_CELLS))
 
 $(SYNTH)/srch.v: $(SYNTH)/stamp
 	rm -rf $(SYNTH)/stages
@@ -66,7 +85,34 @@ $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_global.odb,$(SCAN_CHAINS_CLK
 $(eval $(call layout_stage,6_detail,$(LAYOUT_DIR)/5_stitch.odb,))
 $(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(BUFFER_TREE_CELLS) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_BUF_DISTANCE) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)))
 $(eval $(call layout_stage,8_route,$(LAYOUT_DIR)/7_cts.odb,$(ROUTING_ADJUST_METAL2) $(ROUTING_ADJUST_METAL3) $(ROUTING_ADJUST_UPPER) $(ANTENNA_CELL) $(FILL_CELLS) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(RCX_RULES)))
+ifeq ($(REVISION),eco)
+$(eval $(call layout_stage,9_final,$(LAYOUT_DIR)/8_eco.odb,$(FILL_CELLS)))
+else
 $(eval $(call layout_stage,9_final,$(LAYOUT_DIR)/8_route.odb,$(FILL_CELLS)))
+endif
+
+# ECO stage: the base's routed database, its final netlist's neighbour terms
+# and the change wired in at them. The base constraints are loaded first,
+# since the new register does not exist yet.
+ifeq ($(REVISION),eco)
+$(LAYOUT_DIR)/cut.tcl: $(BASE_BUILD)/final/srch.v scripts/eco_cut.py
+	mkdir -p $(@D)
+	python3 scripts/eco_cut.py --netlist $< --liberty $(word 1,$(TYPICAL_LIBS)) --out $@.tmp > $(LAYOUT_DIR)/cut.log
+	mv $@.tmp $@
+
+$(LAYOUT_DIR)/8_eco.stamp: $(LAYOUT_DIR)/cut.tcl FORCE
+	@$(call stamp,$(BASE_BUILD)/layout/9_final.odb $(LAYOUT_DIR)/cut.tcl flow/eco.tcl $(STAGE_FILES) flow/srch_func.sdc flow/srch_shift.sdc flow/srch_crossings.sdc,$(FILL_CELLS) $(ANTENNA_CELL))
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.stamp
+	IN_DB=$(BASE_BUILD)/layout/9_final.odb FUNC_SDC=flow/srch_func.sdc SHIFT_SDC=flow/srch_shift.sdc \
+	ECO_CROSSINGS=$(CROSSINGS_SDC) ECO_CUT=$(LAYOUT_DIR)/cut.tcl \
+	OUT_DB=$@.tmp OUT_DEF=$(LAYOUT_DIR)/8_eco.def OUT_NETLIST=$(LAYOUT_DIR)/8_eco.v REPORTS=$(LAYOUT_DIR)/reports \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco.log
+	for wide in 0 1; do \
+	  python3 scripts/eco_cut.py --verify --wide $$wide --netlist $(LAYOUT_DIR)/8_eco.v --liberty $(word 1,$(TYPICAL_LIBS)) | tail -1; \
+	done
+	mv $@.tmp $@
+endif
 
 floorplan: $(LAYOUT_DIR)/3_grid.odb
 place: $(LAYOUT_DIR)/6_detail.odb
@@ -99,24 +145,45 @@ $(FINAL_DIR)/srch.gds: $(LAYOUT_DIR)/9_final.odb flow/gds.py
 	DEF=$(FINAL_DIR)/srch.def GDS=$(FINAL_DIR)/srch.tmp.gds $(PYTHON_EXE) flow/gds.py
 	mv $(FINAL_DIR)/srch.tmp.gds $@
 
-doc/srch_layout.png: $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/srch.def IMAGE=$(FINAL_DIR)/srch_layout.png IMAGE_WIDTH=1600 \
 	  openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/srch.def IMAGE=$@ IMAGE_WIDTH=640 \
 	  openroad -exit flow/picture.tcl >> $(LAYOUT_DIR)/picture_final.log 2>&1
 
-final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) doc/srch_layout.png
+final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE)
 
 # Sign-off of the routed block and the project's own checks. Both always run,
 # and either failing fails the target.
-signoff: final
-	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks $(ROUTED_CHECK_INPUTS) || status=1; exit $$status
+signoff: final eco
+	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks-routed || status=1; \
+	signoff run signoff/srch_eco.toml || status=$$?; $(MAKE) REVISION=eco eqcheck checks-routed || status=1; \
+	exit $$status
+
+# ECO revision: the patched sources, then its layout from the base's routed
+# database, its hand-off views and its equivalence with the patched RTL
+build/eco/stamp: FORCE
+	@$(call stamp,eco/wide.patch eco/apply.sh design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* flow/*.sdc),)
+
+build/eco/design.json: build/eco/stamp
+	eco/apply.sh $(ECO_SOURCE)
+
+eco: final build/eco/design.json
+	$(MAKE) REVISION=eco synth final
 
 FORCE:
 
-# equivalence of the placed netlist with the RTL, in functional mode
-$(BUILD)/equivalence/report.json: $(LAYOUT_DIR)/6_detail.odb $(SYNTH)/srch.v
-	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/6_detail.v $(SYNTH)/stages $(RTL) 2>&1 | tail -20
+# equivalence with the RTL in functional mode, of the placed netlist, or of
+# the ECO revision's final netlist with the patched RTL
+ifeq ($(REVISION),eco)
+EQUIVALENCE_STAGE := 9_final
+EQUIVALENCE_NETLIST := $(FINAL_DIR)/srch.v
+else
+EQUIVALENCE_STAGE := 6_detail
+EQUIVALENCE_NETLIST := $(LAYOUT_DIR)/6_detail.v
+endif
+$(BUILD)/equivalence/report.json: $(LAYOUT_DIR)/$(EQUIVALENCE_STAGE).odb $(SYNTH)/srch.v
+	$(EQUIVALENCE) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST) $(SYNTH)/stages $(RTL) 2>&1 | tail -20
 
 eqcheck: $(BUILD)/equivalence/report.json
 
@@ -155,12 +222,16 @@ check-guards: $(LAYOUT_DIR)/3_grid.odb
 design-check:
 	signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/rtl-checks
 
+# the ECO revision's RTL and testbench, from the patched copy
+eco-design-check: build/eco/design.json
+	signoff run signoff/srch_eco.toml --only lock,design,bench -j 6 --out build/signoff/eco-rtl-checks
+
 # the tools' versions, which also fails where one is missing
 tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-ci: design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
+ci: design-check eco-design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
 
 # layout pictures from the placed DEF; the small one is kept in doc/
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl

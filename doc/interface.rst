@@ -130,7 +130,8 @@ address name            type  reset    fields
 0x4     WINDOW_BASE     RW    0        bits 9:0: window base B in chips
 0x5     COHERENT        RW    0        bits 3:0: coherent length N_c - 1
 0x6     INTERVALS       RW    0        bits 5:0: intervals N_i - 1
-0x7     OPTIONS         RW    0        bit 0 WIDE, reserved: reads 0, writes ignored
+0x7     OPTIONS         RW    0        bit 0 WIDE: reserved in the base revision (reads 0,
+                                       writes ignored), W = 2 in the ECO revision
 ======= =============== ===== ======== ====================================================
 
 Writing START while BUSY is low sets BUSY in the same ring cycle and sends the

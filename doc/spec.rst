@@ -180,7 +180,9 @@ then reported strongest first, with ``path_last`` on its final entry. It can
 hold fewer than 16 entries.
 
 The wide option of the late change sets W = 2. Its register bit is reserved in
-this revision: it reads 0 and a write to it has no effect.
+the base revision: it reads 0 and a write to it has no effect. In the ECO
+revision (``doc/eco.rst``) OPTIONS.WIDE reads back what was written, and a job
+runs with W = 2 when WIDE was set at its START.
 
 Decisions
 ---------

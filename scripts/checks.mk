@@ -2,7 +2,7 @@
 # Included by the Makefile after flow/config.mk; each *-bad target runs a
 # deliberately spoiled case from tests/cases and passes only when its check fails.
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 
 # the specification's targets
 export CLOCK_SKEW_NS := 0.6
@@ -34,10 +34,14 @@ SCAN_STAGE = $(filter $(LAYOUT_DIR)/%,$(SCAN_NETLIST:.v=.odb))
 POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 OUTLINE_CHECK = DEF=$(1) UTILIZATION_LIMIT=$(UTILIZATION_TARGET) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
 
-.PHONY: checks checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+.PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   idle-power idle-power-bad check-outline check-outline-bad
 
 checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline
+
+# the same on the routed layout's outputs, of the revision that this make builds
+checks-routed:
+	$(MAKE) checks $(ROUTED_CHECK_INPUTS)
 checks-bad: xprop-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad
 
 # four-state reset check, on the RTL and on the synthesized netlist
