@@ -21,3 +21,26 @@ srch,timed_endpoints,36228
 srch,update_overhead_cycles,227.667
 srch,window_overhead_cycles,222.667
 srch,wire_length_um,2.02489e+06
+srch-eco,bench_idle_end_ns,1.42326e+06
+srch-eco,bench_idle_start_ns,1.27858e+06
+srch-eco,bench_lanes,12
+srch-eco,bench_load_end_ns,1.27561e+06
+srch-eco,bench_load_start_ns,151064
+srch-eco,bench_update_latency_cycles,5689
+srch-eco,bench_window_cycles,5684
+srch-eco,cell_area_um2,686373
+srch-eco,core_area_um2,2.78683e+06
+srch-eco,die_area_um2,2.86179e+06
+srch-eco,eco_cells_added_or_moved,187
+srch-eco,excepted_endpoints,2660
+srch-eco,exceptions,16
+srch-eco,hold_slack_ns,0.04625
+srch-eco,max_delays_ns,7.2338
+srch-eco,period_ns,7.2338
+srch-eco,power_mw,22.818
+srch-eco,setup_slack_ns,0.617549
+srch-eco,synth_cells,31837
+srch-eco,timed_endpoints,36234
+srch-eco,update_overhead_cycles,227.667
+srch-eco,window_overhead_cycles,222.667
+srch-eco,wire_length_um,2.03489e+06

@@ -9,10 +9,18 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-The base revision gives **SIGNOFF PASS** in a whole `signoff run --record` on
-the routed layout of commit `d602ffe` (figures in `runs/signoff.csv`), and the
-project's own checks pass on the same layout, rebuilt from commit `842ad10`
-(runs/r07-routed-checks.rst). The RTL is frozen at commit `45d0960`.
+Two revisions are delivered. The base revision gives **SIGNOFF PASS** in a
+whole `signoff run --record` on the routed layout of commit `d602ffe` (figures
+in `runs/signoff.csv`), and the project's own checks pass on the same layout,
+rebuilt from commit `842ad10` (runs/r07-routed-checks.rst). The RTL is frozen at
+commit `45d0960`. The ECO revision adds the ring bit OPTIONS.WIDE, which widens
+the path list's neighbour suppression to two half-chips (`doc/eco.rst`). It is
+made by a script on the base's routed database, with 111 cells added and 76
+moved, and gives **SIGNOFF PASS** in its own whole run, with the same limits
+and a frozen clock tree, ports and outline (layout M of
+runs/r08-eco-wide.rst, built with the flow of commit `76934bf`).
+Its own checks and the equivalence proof of its final netlist with the patched
+RTL pass too.
 
 ## Targets and results
 
@@ -37,6 +45,17 @@ builds at 8 threads from commit `d602ffe`, unless the row names another run.
 
 Total power at full load is 22.8 mW, of which 5.0 mW is the clock tree.
 
+### ECO revision
+
+| target | specification | measured | status |
+|---|---|---|---|
+| function | OPTIONS.WIDE sets W = 2 | bench run `wide` on RTL and final netlist; netlist proved equal to the patched RTL | met |
+| change size | at most 300 cells added or moved | 111 added, 76 moved, 0 removed or resized (sign-off's frozen figures) | met |
+| frozen | clock tree and macros | clock tree, ports, pins and outline unchanged but the new flop; macros and their checks pass | met |
+| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_5__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[0]` | met |
+| setup, hold | as the base | +0.618 ns slow, +0.046 ns fast (shift) | met |
+| every other target | as the base | skew 0.192 ns, IR 0.096%, idle power 8.9%, utilization 51.7%, DRC/LVS/antennas clean | met |
+
 ## What is open
 
 - The IR-drop feed points assume the chip top's TopMetal2 straps run
@@ -45,7 +64,11 @@ Total power at full load is 22.8 mW, of which 5.0 mW is the clock tree.
   has no metal fill.
 - Hold margin is thin at the fast corner: +0.046 ns on the ring reset removal in
   shift mode.
-- The late change (wide suppression) and its ECO are not started.
+- The bench allows 12 runs, so in the ECO revision run `wide` takes the place of
+  `ring_registers` and plays its register checks first.
+- The ECO script finds the nets to change by simulating the base netlist on
+  random patterns. A match there is no proof. The equivalence proofs of the
+  final netlist are.
 
 ## Use
 
@@ -53,13 +76,16 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the RTL checks of the sign-off (lock, design, bench, coverage, mutants), then the
+It runs the RTL checks of the sign-off (lock, design, bench, coverage, mutants) on
+the base and the design and bench checks on the ECO revision, then the
 flow through detailed placement, its guards on spoiled inputs, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the
 floorplan and scan check, the four-state reset check and the scan shift through
 every chain. `make final` builds the routed layout, GDS and views, and
-`make signoff` the whole sign-off with the project's own checks on the
-routed layout.
+`make eco` applies `eco/wide.patch` to a copy of the sources and takes the
+ECO revision from the base's routed database to its own GDS and views.
+`make signoff` runs the whole sign-off of both revisions, the project's own
+checks on each routed layout and the ECO's equivalence proof.
 
 The project needs the installed `signoff` command for its sign-off, OpenROAD
 for pictures and checks, and the team's synthesis, layout, simulation and
@@ -72,6 +98,7 @@ Build outputs go to `build/`.
 |---|---|
 | `doc/` | specification, interface, plan, integration notes, verification, design review |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the ECO revision's patch and the script that applies it |
 | `model/` | the reference model in Python |
 | `tb/`, `tests/cases/` | the testbench and its generated cases |
 | `flow/` | constraints by mode and the layout scripts, one per stage |
