@@ -153,6 +153,11 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
 
 final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE)
 
+# the ECO's cells in the path list, highlighted
+doc/srch_eco_cells.png: build/eco/srch/layout/9_final.odb flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/eco/srch/final/srch.def IMAGE=$@ IMAGE_WIDTH=480 \
+	  openroad -exit flow/picture_eco.tcl > build/eco/srch/layout/picture_eco.log 2>&1
+
 # Sign-off of the routed block and the project's own checks. Both always run,
 # and either failing fails the target.
 signoff: final eco
@@ -169,7 +174,7 @@ build/eco/design.json: build/eco/stamp
 	eco/apply.sh $(ECO_SOURCE)
 
 eco: final build/eco/design.json
-	$(MAKE) REVISION=eco synth final
+	$(MAKE) REVISION=eco synth final doc/srch_eco_cells.png
 
 FORCE:
 

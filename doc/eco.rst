@@ -86,6 +86,12 @@ reaches the 16 new comparisons through two BUF2 of its own, because its flop
 already starts the list's critical loop, and two AND2 give the WIDE term,
 each to 8 entries.
 
+.. image:: srch_eco_cells.png
+   :alt: the ECO's cells in the path list, highlighted
+
+The picture (``make eco``) shows 104 of the 110 new cells, in a box of 195 um
+by 289 um in the path list. The ring node's six lie near the ring ports.
+
 Liberty limits every cell output to a fanout of 8. Each new load therefore
 goes on a copy of its signal with a load to spare: one of the copies that the
 script found, a buffer that the net already drives, or else a new buffer that

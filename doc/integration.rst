@@ -8,19 +8,26 @@ what it delivers. Ports and registers are in ``doc/interface.rst``.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the routed block under ``build/srch/handoff``:
+``make final`` builds the views of the routed block under ``build/srch/final``,
+and ``make eco`` those of the ECO revision (``doc/eco.rst``) under
+``build/eco/srch/final``. Both revisions have the same ports, pins and outline.
 
 =============================== ==================================================
 view                            contents
 =============================== ==================================================
 ``srch.gds``                    layout, merged with the SRAM macros
 ``srch.lef``                    abstract: outline, pins, obstructions
-``srch_slow.lib`` and others    timing views, one per corner, each written alone
+``views/srch_slow.lib`` and     timing views, one per corner, each written alone
+others
 ``srch.v``                      final netlist with the scan chains stitched
-``srch_CORNER.spef``            parasitics for each corner
+``spef/CORNER.spef``            parasitics for each corner
 ``srch_func.sdc``,              constraints by mode
 ``srch_shift.sdc``
 =============================== ==================================================
+
+``make signoff`` adds the idle and full-load power reports of each revision,
+from the workload run on its routed netlist with the typical SPEF, in
+``build/srch/checks/power/power.log`` and ``build/eco/srch/checks/power``.
 
 Clocks and resets
 -----------------
