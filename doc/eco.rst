@@ -164,6 +164,9 @@ power at full load                  22.8 mW                22.8 mW
 idle power, own script              8.9%                   8.9%
 =================================== ====================== ======================
 
+The ten macros are placed exactly as in the base: their lines of the two final
+DEF files are equal (compared once with ``grep``, outside the flow).
+
 The run ``wide`` exercises the new bit on the RTL and, in sign-off's gate-level
 simulation, on the final netlist. Coverage of the patched RTL is 99.9% of lines
 and 99.2% of branches, and the mutants are killed as in the base (28 of 30 and

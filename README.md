@@ -20,7 +20,9 @@ moved, and gives **SIGNOFF PASS** in its own whole run, with the same limits
 and a frozen clock tree, ports and outline (layout M of
 runs/r08-eco-wide.rst, built with the flow of commit `76934bf`).
 Its own checks and the equivalence proof of its final netlist with the patched
-RTL pass too.
+RTL pass too. One `make signoff` on a clean checkout of commit `8e2fd42`
+rebuilt both layouts exactly and signed off both revisions, with every own
+check passing (runs/r09-clean-signoff.rst).
 
 ## Targets and results
 
