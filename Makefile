@@ -75,7 +75,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
 	mv $$@.tmp $$@
 endef
 
-FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) $(SPINE_GAP) \
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) $(MACRO_GAP_X) $(MACRO_GAP_Y) $(SPINE_GAP) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_VERTICAL_LAYER) $(PIN_HORIZONTAL_LAYER)
 $(eval $(call layout_stage,1_floorplan,$(SYNTH)/srch.v,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb,))

@@ -89,13 +89,14 @@ each to 8 entries.
 .. image:: srch_eco_cells.png
    :alt: the ECO's cells in the path list, highlighted
 
-The picture (``make eco``) shows 104 of the 110 new cells, in a box of 195 um
-by 289 um in the path list. The ring node's six lie near the ring ports.
+The picture (``make eco``) shows 103 of the 109 new cells, in a box of 185 um
+by 297 um in the path list. The ring node's six lie near the ring ports.
 
 Liberty limits every cell output to a fanout of 8. Each new load therefore
 goes on a copy of its signal with a load to spare: one of the copies that the
 script found, a buffer that the net already drives, or else a new buffer that
-takes one of the net's loads over (once, for ``u_pathlist.cand_delay_q[7]``).
+takes one of the net's loads over. On the final base layout every new load
+found a copy with a load to spare.
 
 ============================================= =========
 cells added by the ECO script                 count
@@ -105,17 +106,17 @@ bit 6 of entries 3, 4 and 13                  6
 inverters of match nets                       13
 ring node: decode, hold, read                 5
 drivers of the WIDE term and candidate bit 0  5
-buffer for a full net                         1
 register ``u_ring.wide``                      1 flop
 ============================================= =========
 
-The new scan flop takes the clock net of ``u_ring.intervals_m1[0]``, an
-existing leaf of the configuration clock behind ``u_ring.u_gate_ring_config``
-(``clknet_leaf_5__00516_``), or else that of the nearest configuration
-register with a load to spare. Its reset comes from the nearest ring node
-flop, and its scan enable from the nearest flop, whose net has a load to
-spare. It follows ``u_ring.intervals_m1[0]`` on
-scan chain 8, ahead of ``u_ring.done``. The 1,361 cells that drive clock nets
+The new scan flop takes the clock net of ``u_ring.intervals_m1[0]``, a leaf
+of the configuration clock behind ``u_ring.u_gate_ring_config``, or else that
+of the nearest configuration register whose leaf has a load to spare. On the
+final base layout that leaf was full, and the flop joined
+``clknet_leaf_4__00516_`` beside ``u_ring.intervals_m1[5]``. Its reset comes
+from the nearest ring node flop, and its scan enable from the nearest flop,
+whose net has a load to spare. It follows its anchor on scan chain 8, here
+ahead of ``u_ring.intervals_m1[2]``. The cells that drive clock nets
 are locked while the layout tool's ``follow_edits`` places the new cells,
 takes the fillers out, routes the changed nets in detail and extracts, so
 that the clock tree stays where it was. The stage puts the fillers back,

@@ -119,7 +119,10 @@ about two points and the macros' hold buffers another half to one.
 Macros lie in four horizontal rows with their pin edge facing the logic, never
 rotated by 90 degrees. The pins of every macro are on its bottom edge, so a row
 whose pins face south is placed as drawn (R0) and one whose pins face north is
-mirrored about the x axis (MX).
+mirrored about the x axis (MX). Macros side by side in a row stand 4.8 um
+apart, and the two spine rows 4.2 um apart, because the SRAM layouts draw metal
+within 0.06 um of their edges and abutted macros break the kit's Metal1 and
+Metal2 spacing rules (``runs/r10-macro-gaps.rst``).
 
 ============ ============================================================= ==============
 row          macros, west to east                                          pins face

@@ -173,7 +173,6 @@ def main():
         sys.exit('eco_cut: --out is needed')
 
     # terms of the RTL for W = 1 that the change reuses
-
     def previous_pair(bit):
         return ((cand[bit] >> 1) - 1) % 128
 
