@@ -146,23 +146,25 @@ Results
 .. image:: srch_eco_layout.png
    :alt: routed layout of the ECO revision
 
-The figures come from ``signoff run signoff/srch_eco.toml --record`` on layout
-M of ``runs/r08-eco-wide.rst``, beside the base's recorded run.
+The figures come from the two ``signoff run --record`` runs of
+``runs/r10-macro-gaps.rst``, on the layouts that ``make final`` and ``make eco``
+build. ``runs/r08-eco-wide.rst`` records how the ECO script came about, on the
+earlier base layout.
 
 =================================== ====================== ======================
 figure                              base revision          ECO revision
 =================================== ====================== ======================
 verdict                             SIGNOFF PASS           SIGNOFF PASS
-setup WNS, slow                     +0.741 ns              +0.618 ns
+setup WNS, slow                     +0.731 ns              +0.731 ns
 hold WNS, fast                      +0.046 ns              +0.046 ns
-clock skew, insertion delay         0.192 ns, 2.16 ns      0.192 ns, 2.16 ns
-placed cells                        39,322                 39,433
-cells added, moved, removed,        not applicable         111, 76, 0, 0
+clock skew, insertion delay         0.185 ns, 2.11 ns      0.185 ns, 2.11 ns
+placed cells                        39,348                 39,458
+cells added, moved, removed,        not applicable         110, 59, 0, 0
 resized
-nets rerouted                       not applicable         560
-utilization                         51.7%                  51.7%
-power at full load                  22.8 mW                22.8 mW
-idle power, own script              8.9%                   8.9%
+nets rerouted                       not applicable         501
+utilization                         51.72%                 51.76%
+power at full load                  22.9 mW                22.9 mW
+idle power, own script              9.2%                   9.2%
 =================================== ====================== ======================
 
 The ten macros are placed exactly as in the base: their lines of the two final

@@ -9,61 +9,59 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-Two revisions are delivered. The base revision gives **SIGNOFF PASS** in a
-whole `signoff run --record` on the routed layout of commit `d602ffe` (figures
-in `runs/signoff.csv`), and the project's own checks pass on the same layout,
-rebuilt from commit `842ad10` (runs/r07-routed-checks.rst). The RTL is frozen at
-commit `45d0960`. The ECO revision adds the ring bit OPTIONS.WIDE, which widens
-the path list's neighbour suppression to two half-chips (`doc/eco.rst`). It is
-made by a script on the base's routed database, with 111 cells added and 76
-moved, and gives **SIGNOFF PASS** in its own whole run, with the same limits
-and a frozen clock tree, ports and outline (layout M of
-runs/r08-eco-wide.rst, built with the flow of commit `76934bf`).
-Its own checks and the equivalence proof of its final netlist with the patched
-RTL pass too. One `make signoff` on a clean checkout of commit `8e2fd42`
-rebuilt both layouts exactly and signed off both revisions, with every own
-check passing (runs/r09-clean-signoff.rst).
+Two revisions are delivered, and both give **SIGNOFF PASS** in whole
+`signoff run --record` runs on the layouts that commit `0f79bf8` builds
+(runs/r10-macro-gaps.rst, figures in `runs/signoff.csv`), with the project's
+own checks passing on both. The RTL is frozen at commit `45d0960`. The ECO
+revision adds the ring bit OPTIONS.WIDE, which widens the path list's
+neighbour suppression to two half-chips (`doc/eco.rst`). It is made by a
+script on the base's routed database, with 110 cells added and 59 moved, a frozen
+clock tree, ports and outline, and the same limits, and its final netlist is
+proved equal to the patched RTL.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/srch.toml` on the layout that `make final`
-builds at 8 threads from commit `d602ffe`, unless the row names another run.
+builds at 8 threads from commit `0f79bf8` (run 10), unless the row names another run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.741 ns (func), +1.554 ns (shift), TNS 0 | met |
-| hold, slow and fast | 0.05 ns uncertainty | +0.066 ns func fast, +0.046 ns shift fast | met |
+| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.731 ns (func), +1.681 ns (shift), TNS 0 | met |
+| hold, slow and fast | 0.05 ns uncertainty | +0.060 ns func fast, +0.046 ns shift fast | met |
 | ring clock | 25 MHz, asynchronous | crossings check passes (synchronizers, static configuration) | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.115 ns | met |
-| skew, insertion delay | 0.6 ns, 3.0 ns | 0.192 ns, 2.16 ns (sign-off); 0.333 ns, 2.295 ns at slow by `scripts/clock_report.sh` | met |
-| idle standard-cell power | at most 15% of full load | 8.9% (1.965 of 22.043 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` (run 7) | met |
-| static IR drop | 3% per rail | 0.096% (1.15 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
-| outline | 1.6:1, 53% utilization | core 2112.48 x 1319.22 um (1.601:1), 51.7% | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.117 ns | met |
+| skew, insertion delay | 0.6 ns, 3.0 ns | 0.185 ns, 2.11 ns (sign-off); 0.288 ns (0.179 ns among flops), 2.245 ns at slow by `scripts/clock_report.sh` | met |
+| idle standard-cell power | at most 15% of full load | 9.2% (2.021 of 22.084 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` | met |
+| static IR drop | 3% per rail | 0.134% (1.60 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
+| outline | 1.6:1, 53% utilization | core 2112.48 x 1319.22 um (1.601:1), 51.72% | met |
 | window overhead | at most 300 cycles | 5,684 - 65,536/12 = 223 | met |
 | update overhead | at most 300 cycles | 5,689 - 65,536/12 = 228 | met |
-| size | about 30,000 placed cells | 39,322 placed at 12 lanes (runs/r01-lane-count.rst) | above plan |
-| DRC, LVS, antennas, routing | no violation | pass (kit's main rules; extra rules off) | met |
+| size | about 30,000 placed cells | 39,348 placed at 12 lanes (runs/r01-lane-count.rst) | above plan |
+| DRC, LVS, antennas, routing | no violation | pass (kit's main rules, SRAMs as black boxes); kit's Metal1 and Metal2 tables clean on the whole GDS (run 10) | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | met |
 
-Total power at full load is 22.8 mW, of which 5.0 mW is the clock tree.
+Total power at full load is 22.9 mW, of which 5.0 mW is the clock tree.
 
 ### ECO revision
 
 | target | specification | measured | status |
 |---|---|---|---|
 | function | OPTIONS.WIDE sets W = 2 | bench run `wide` on RTL and final netlist; netlist proved equal to the patched RTL | met |
-| change size | at most 300 cells added or moved | 111 added, 76 moved, 0 removed or resized (sign-off's frozen figures) | met |
+| change size | at most 300 cells added or moved | 110 added, 59 moved, 0 removed or resized (sign-off's frozen figures) | met |
 | frozen | clock tree and macros | clock tree, ports, pins and outline unchanged but the new flop; macros and their checks pass | met |
-| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_5__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[0]` | met |
-| setup, hold | as the base | +0.618 ns slow, +0.046 ns fast (shift) | met |
-| every other target | as the base | skew 0.192 ns, IR 0.096%, idle power 8.9%, utilization 51.7%, DRC/LVS/antennas clean | met |
+| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_4__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[5]` | met |
+| setup, hold | as the base | +0.731 ns slow, +0.046 ns fast (shift) | met |
+| every other target | as the base | skew 0.185 ns, IR 0.134%, idle power 9.2%, utilization 51.76%, DRC/LVS/antennas clean | met |
 
 ## What is open
 
 - The IR-drop feed points assume the chip top's TopMetal2 straps run
   horizontally, 200 um apart for each net; the chip top must confirm the pitch.
-- DRC ran without the kit's extra rules and without density checks, and the GDS
-  has no metal fill.
+- Sign-off's DRC runs without the kit's extra rules or density checks, and
+  treats the SRAMs as black boxes. The kit's full deck, run once by hand, did
+  not finish its extra rules in 90 minutes, and reports 8,192
+  `metal1_pin_Offgrid` markers on the SRAM layouts' own pins. The GDS has no
+  metal fill.
 - Hold margin is thin at the fast corner: +0.046 ns on the ring reset removal in
   shift mode.
 - The bench allows 12 runs, so in the ECO revision run `wide` takes the place of
