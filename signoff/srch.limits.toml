@@ -92,3 +92,10 @@ max = 300
 figure = "update_overhead_cycles"
 value = "bench_update_latency_cycles - 65536 / bench_lanes"
 max = 300
+
+# outline from the frozen RTL: 1.441 mm2 of routed cells and macros at 53%
+# utilization and 1.6:1 gives a core of about 2,086 x 1,304 um; with 10 um of
+# pin margin each side the die is at most 2,794,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 2794000
