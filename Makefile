@@ -38,7 +38,7 @@ export DESIGN_JSON := $(DESIGN)
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place cts route final signoff eco ci eqcheck early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff eco ci eqcheck early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
@@ -247,6 +247,12 @@ picture: $(LAYOUT_DIR)/6_detail.odb
 # congestion of the placed layout, from a global route that is not kept
 congestion: $(LAYOUT_DIR)/6_detail.odb
 	IN_DB=$(LAYOUT_DIR)/6_detail.odb REPORTS=$(LAYOUT_DIR)/reports $(LAYOUT) flow/congestion.tcl 2>&1 | tee $(LAYOUT_DIR)/congestion.log
+
+# its heat map as a picture and a table, with the usage of the two logic bands
+congestion-map: $(LAYOUT_DIR)/6_detail.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def IMAGE=$(LAYOUT_DIR)/reports/congestion.png IMAGE_WIDTH=960 \
+	  MAP=$(LAYOUT_DIR)/reports/congestion.csv openroad -threads $(THREADS) -exit flow/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1
+	grep -E '^(congestion|FAIL)' $(LAYOUT_DIR)/congestion_map.log
 
 # the project's own checks of targets that sign-off does not measure
 include scripts/checks.mk

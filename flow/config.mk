@@ -38,15 +38,17 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
                          sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # floorplan
-# The scan netlist with its macros takes 1.367 mm2 at 12 lanes (1.282 mm2
-# synthesized plus 14.5 um2 for each of 5,808 scan flops), so a core of
-# 2.787 mm2 at 1.6:1 holds it at 49% and leaves four points for the clock tree
-# and hold buffers. Width and height are whole sites (0.48 um) and rows
-# (3.78 um); the margin outside the core carries the pins and nothing else.
-export CORE_WIDTH := 2112.48
-export CORE_HEIGHT := 1319.22
+# The routed layout of the frozen RTL takes 1.441 mm2 of cells and macros
+# (run 10), so a core of 2.720 mm2 at 1.6:1 holds it at 53%. Width and height
+# are whole sites (0.48 um) and rows (3.78 um): 4,346 sites by 345 rows. The
+# margin outside the core, 10.08 um (21 sites) east and west and 7.56 um (two
+# rows, since rows start on the row grid) north and south, carries the pins
+# and nothing else. The die is then 2106.24 x 1319.22 um, 2,778,593 um2;
+# doc/plan.rst derives the figures.
+export CORE_WIDTH := 2086.08
+export CORE_HEIGHT := 1304.10
 export CORE_MARGIN_X := 10.08
-export CORE_MARGIN_Y := 11.34
+export CORE_MARGIN_Y := 7.56
 export MACRO_HALO := 10
 export MACRO_GAP_X := 4.8
 export MACRO_GAP_Y := 4.2
@@ -56,11 +58,12 @@ export MAX_ROUTING_LAYER := Metal5
 export PIN_VERTICAL_LAYER := Metal2
 export PIN_HORIZONTAL_LAYER := Metal3
 
-# The clock tree and hold buffers that follow placement take about four points
-# of utilization, so the placed design aims at 49%.
+# The clock tree, hold buffers and antenna cells that follow placement took
+# 1.4 points of utilization on the core of run 10 (placed 1.404 mm2, routed
+# 1.441 mm2), so the placed design aims at 51.5% +/- 1 point.
 export UTILIZATION_TARGET := 53
-export UTILIZATION_RESERVE := 4
-export UTILIZATION_TOLERANCE := 2
+export UTILIZATION_RESERVE := 1.5
+export UTILIZATION_TOLERANCE := 1
 
 # scan
 export SCAN_CHAINS_CLK := 8

@@ -1,0 +1,109 @@
+# Congestion map of a placed layout: a trial global route with the router's
+# layer adjustments, its routing-congestion heat map as a picture and a table,
+# and the usage of the two logic bands between the macro rows.
+# openroad -exit flow/congestion_map.tcl, with DEF, IMAGE, MAP and the flow's
+# settings in the environment. OpenROAD reads the DEF, since the layout tool's
+# database is of a newer revision.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTING_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTING_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTING_ADJUST_UPPER)
+global_route -allow_congestion
+
+gui::show {
+  gui::set_display_controls "Rows/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::dump_heatmap Routing $::env(MAP)
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+} false
+
+# The logic bands lie between the macro rows: the lower one from the top of the
+# south row to the bottom of the spine, the upper one from the top of the spine
+# to the bottom of the north row.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set south_top 0
+set north_bottom 1e9
+set spine_bottom 1e9
+set spine_top 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[string match *coherent* [$inst getName]]} {
+    set spine_bottom [expr {min($spine_bottom, $y0)}]
+    set spine_top [expr {max($spine_top, $y1)}]
+  } elseif {$y1 < $middle} {
+    set south_top [expr {max($south_top, $y1)}]
+  } else {
+    set north_bottom [expr {min($north_bottom, $y0)}]
+  }
+}
+if {$south_top == 0 || $spine_top == 0 || $north_bottom == 1e9} {
+  puts "FAIL congestion map: the macro rows were not found"
+  exit 1
+}
+set bands [list lower $south_top $spine_bottom upper $spine_top $north_bottom]
+
+# Each line of the map is a gcell: x0,y0,x1,y1,usage in percent of capacity.
+set file [open $::env(MAP)]
+gets $file header
+if {$header ne "x0,y0,x1,y1,value (%)"} {
+  puts "FAIL congestion map: unexpected header '$header'"
+  exit 1
+}
+foreach {name low high} $bands {
+  set values($name) {}
+}
+set count 0
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] x0 y0 x1 y1 value
+  if {![string is double -strict $value]} {
+    puts "FAIL congestion map: unparsed line '$line'"
+    exit 1
+  }
+  incr count
+  set y [expr {($y0 + $y1) / 2.0}]
+  foreach {name low high} $bands {
+    if {$y > $low && $y < $high} {
+      lappend values($name) $value
+    }
+  }
+}
+close $file
+if {$count == 0} {
+  puts "FAIL congestion map: the map is empty"
+  exit 1
+}
+foreach {name low high} $bands {
+  set list [lsort -real $values($name)]
+  set n [llength $list]
+  if {$n == 0} {
+    puts "FAIL congestion map: no gcell in the $name band"
+    exit 1
+  }
+  set sum 0.0
+  set over90 0
+  set over100 0
+  foreach value $list {
+    set sum [expr {$sum + $value}]
+    if {$value > 90} { incr over90 }
+    if {$value > 100} { incr over100 }
+  }
+  puts [format "congestion: %s band y %.1f to %.1f um, %d gcells, usage mean %.1f%%, 99th percentile %.1f%%, max %.1f%%, over 90%% %d, over 100%% %d" \
+    $name $low $high $n [expr {$sum / $n}] [lindex $list [expr {int(0.99 * ($n - 1))}]] [lindex $list end] $over90 $over100]
+}
