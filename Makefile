@@ -38,7 +38,7 @@ export DESIGN_JSON := $(DESIGN)
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place cts route final signoff eco ci eqcheck early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff eco ci equivalence early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
@@ -162,7 +162,7 @@ doc/srch_eco_cells.png: build/eco/srch/layout/9_final.odb flow/picture_eco.tcl
 # and either failing fails the target.
 signoff: final eco
 	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks-routed || status=1; \
-	signoff run signoff/srch_eco.toml || status=$$?; $(MAKE) REVISION=eco eqcheck checks-routed || status=1; \
+	signoff run signoff/srch_eco.toml || status=$$?; $(MAKE) REVISION=eco equivalence checks-routed || status=1; \
 	exit $$status
 
 # ECO revision: the patched sources, then its layout from the base's routed
@@ -190,7 +190,7 @@ endif
 $(BUILD)/equivalence/report.json: $(LAYOUT_DIR)/$(EQUIVALENCE_STAGE).odb $(SYNTH)/srch.v
 	$(EQUIVALENCE) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST) $(SYNTH)/stages $(RTL) 2>&1 | tail -20
 
-eqcheck: $(BUILD)/equivalence/report.json
+equivalence: $(BUILD)/equivalence/report.json
 
 # sign-off's early checks of the constraints on the placed layout
 early: $(LAYOUT_DIR)/6_detail.odb
@@ -236,7 +236,7 @@ tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-ci: design-check eco-design-check tool-versions synth place check-guards eqcheck early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
+ci: design-check eco-design-check tool-versions synth place check-guards equivalence early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
 
 # layout pictures from the placed DEF; the small one is kept in doc/
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl

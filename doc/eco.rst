@@ -135,7 +135,7 @@ and crossing, a ``[frozen]`` table against the base's routed DEF (ports, clock
 tree, pins, pin order and outline, with the new flop excepted from the clock
 tree) and a goal of at most 300 cells added or moved. The equivalence of the
 final ECO netlist with the patched RTL is proved by ``make REVISION=eco
-eqcheck`` as well as by sign-off's own equivalence checks.
+equivalence`` as well as by sign-off's own equivalence checks.
 
 ``make eco`` builds the revision after the base's ``make final``, and ``make
 signoff`` signs off both revisions and runs the own checks on each.
