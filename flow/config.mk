@@ -88,7 +88,11 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 160
 
 # hold repair after the tree, at both corners and in both modes
-export HOLD_MARGIN := 0.03
+# Repair aimed at 0.03 ns left the ring reset's removal check in shift mode at
+# +0.046 ns at sign-off (runs 6 to 10): at 0.045 ns after the tree it lay above
+# that target and was never repaired. At 0.1 ns the repair reaches the 80 or so
+# ends of each fast scene that sit under it after the tree.
+export HOLD_MARGIN := 0.1
 export SRAM_HOLD_MARGIN := 0.1
 
 # routing
