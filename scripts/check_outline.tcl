@@ -36,10 +36,14 @@ if {$core_area <= 0} {
   exit 1
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-puts [format "check_outline: %d cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%% (limit %s%%)" \
-  $cells $cell_area $macro_area $core_area $utilization $::env(UTILIZATION_LIMIT)]
-if {$utilization > $::env(UTILIZATION_LIMIT)} {
-  lappend faults [format "utilization %.2f%% over %s%%" $utilization $::env(UTILIZATION_LIMIT)]
+# The core is sized for the target, so utilization may stray from it by the
+# window either way: below it, the block is larger than specified.
+set target $::env(UTILIZATION_TARGET)
+set window $::env(UTILIZATION_WINDOW)
+puts [format "check_outline: %d cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%% (%s%% +/- %s point)" \
+  $cells $cell_area $macro_area $core_area $utilization $target $window]
+if {abs($utilization - $target) > $window} {
+  lappend faults [format "utilization %.2f%% is more than %s point from %s%%" $utilization $window $target]
 }
 
 # a rectangle of the given aspect ratio, wider than high, for the die and the core

@@ -8,6 +8,7 @@ CHECKS := $(BUILD)/checks
 export CLOCK_SKEW_NS := 0.6
 export CLOCK_INSERTION_NS := 3.0
 export IDLE_POWER_PCT := 15
+export UTILIZATION_WINDOW := 0.5
 export ASPECT_RATIO := 1.6
 export ASPECT_TOLERANCE_PCT := 1
 
@@ -32,7 +33,7 @@ ROUTED_CHECK_INPUTS := SCAN_NETLIST=$(BUILD)/final/srch.v XPROP_NETLIST=$(BUILD)
 # A netlist of a layout stage is written with that stage's database.
 SCAN_STAGE = $(filter $(LAYOUT_DIR)/%,$(SCAN_NETLIST:.v=.odb))
 POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
-OUTLINE_CHECK = DEF=$(1) UTILIZATION_LIMIT=$(UTILIZATION_TARGET) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
+OUTLINE_CHECK = DEF=$(1) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
 
 .PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   idle-power idle-power-bad check-outline check-outline-bad
@@ -99,3 +100,6 @@ check-outline-bad:
 	  grep -q "^FAIL outline: $$item" $(CHECKS)/outline_bad.log || { echo "the spoiled layout passed $$item"; exit 1; }; \
 	done
 	@echo "check-outline-bad: the spoiled outline failed, as it must"
+	! CASE=tests/cases/outline_run10.tcl $(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline_run10.log 2>&1
+	grep -q "^FAIL outline: utilization" $(CHECKS)/outline_run10.log || { echo "the outline of run 10 passed utilization"; exit 1; }
+	@echo "check-outline-bad: the outline of run 10 failed utilization, as it must"
