@@ -238,3 +238,53 @@ the site and row grid (2,778,593 um2 of die). The project's outline check holds
 the routed layout to 53.0% +/- 0.5 point and the die and core to 1.60:1 +/- 1%.
 Later RTL changes need a reason from a report, a review or a failing test.
 
+Size
+----
+
+The specification estimates about 30,000 placed cells. The frozen RTL at
+12 lanes synthesizes to 31,741 cells, close to that, but the routed layout has
+40,270 (run 11). The table counts each unit's cells, flops and cell area in
+the synthesized netlist and in the routed netlist of run 11, with the macros
+(755,099 um2) left out. ``make size-table`` writes it with
+``scripts/size_by_unit.py``. Synthesis keeps names only for flops, clock gates
+and macros, so a gate without one is counted in the unit whose registers it
+feeds, or else in the unit that it reads from. Unit boundaries are therefore
+right to a few dozen cells.
+
+============================= ================= ================= ====================== ============ ============ =================
+unit                          synthesized cells synthesized flops synthesized area (um2) placed cells placed flops placed area (um2)
+============================= ================= ================= ====================== ============ ============ =================
+capture                       590               197               12,915                 543          197          15,462
+code                          332               78                5,990                  302          78           6,870
+window                        3,026             825               59,152                 2,781        825          69,394
+lanes                         10,719            1,536             163,910                9,936        1,536        180,167
+rotator                       6,448             1,377             114,234                6,166        1,377        132,244
+energy                        3,365             618               56,390                 3,215        618          64,398
+path list                     4,783             638               70,730                 4,352        638          76,867
+sequencer                     2,050             426               36,197                 2,011        426          42,148
+ring node                     309               93                6,440                  297          93           7,703
+clock gates and synchronizers 31                20                1,319                  31           20           1,609
+tree and hold buffers         0                 0                 0                      8,812        0            83,967
+tie cells                     2                 0                 15                     1,678        0            12,178
+antenna diodes                0                 0                 0                      69           0            376
+top level / other             86                0                 703                    77           0            737
+
+total                         31,741            5,808             527,994                40,270       5,808        694,122
+============================= ================= ================= ====================== ============ ============ =================
+
+The layout adds three kinds of cell that synthesis does not count:
+
+* 8,812 buffers: 2,966 from setup repair, 2,316 from hold repair at 0.1 ns,
+  1,320 in the clock tree, 834 in the scan enable's tree, 832 in the reset
+  trees and 544 for fanout, slew, capacitance and the ports.
+* 1,678 tie cells. The layout ties each constant pin of an SRAM with a tie
+  cell of its own: 512 bit-mask pins at one, 1,154 pins of the BIST port at
+  zero and the ten ``A_DLY`` pins at one.
+* 69 antenna diodes at the input ports.
+
+Timing repair at the same time replaces about 2,000 of synthesis's buffers
+and gates inside the units. The planned size is therefore about 40,000 placed
+cells at 12 lanes: 31,700 synthesized, less 2,000 replaced, plus 8,800
+buffers, 1,700 tie cells and the diodes. Before hold was repaired to 0.1 ns the
+routed layout had 39,348 cells (run 10).
+

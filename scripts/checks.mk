@@ -103,3 +103,20 @@ check-outline-bad:
 	! CASE=tests/cases/outline_run10.tcl $(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline_run10.log 2>&1
 	grep -q "^FAIL outline: utilization" $(CHECKS)/outline_run10.log || { echo "the outline of run 10 passed utilization"; exit 1; }
 	@echo "check-outline-bad: the outline of run 10 failed utilization, as it must"
+
+# cells, flops and area by unit, of the synthesized and the routed netlist
+SIZE_TABLE = scripts/size_by_unit.py $(addprefix --liberty ,$(TYPICAL_LIBS))
+
+.PHONY: size-table size-table-bad
+
+size-table:
+	mkdir -p $(CHECKS)
+	$(SIZE_TABLE) --synthesized $(SYNTH)/srch.v --placed $(BUILD)/final/srch.v --output $(CHECKS)/size_table.rst
+	cat $(CHECKS)/size_table.rst
+
+size-table-bad:
+	mkdir -p $(CHECKS)
+	! $(SIZE_TABLE) --synthesized tests/cases/size_bad.v --output $(CHECKS)/size_bad.rst 2> $(CHECKS)/size_bad.log
+	grep -q '^FAIL size: .*not in the Liberty: sg13g2_and2_8' $(CHECKS)/size_bad.log || { echo "the unknown cell passed"; exit 1; }
+	test ! -e $(CHECKS)/size_bad.rst
+	@echo "size-table-bad: the cell that the Liberty lacks was caught, as it must be"
