@@ -120,3 +120,27 @@ size-table-bad:
 	grep -q '^FAIL size: .*not in the Liberty: sg13g2_and2_8' $(CHECKS)/size_bad.log || { echo "the unknown cell passed"; exit 1; }
 	test ! -e $(CHECKS)/size_bad.rst
 	@echo "size-table-bad: the cell that the Liberty lacks was caught, as it must be"
+
+# Setup and hold from the delivered netlist, SPEF and constraints alone, each
+# mode at the slow and fast corners, against sign-off's report of the same layout
+SIGNOFF_REPORT ?= build/signoff/$(if $(filter eco,$(REVISION)),srch-eco,srch)/report.json
+DELIVERED_SDC_DIR ?= $(FINAL_DIR)
+DELIVERED_TIMING_DIR ?= $(CHECKS)/delivered_timing
+DELIVERED_BAD = $(CHECKS)/delivered_timing_bad
+
+.PHONY: delivered-timing delivered-timing-bad
+
+delivered-timing:
+	mkdir -p $(DELIVERED_TIMING_DIR)
+	scripts/delivered_timing.py --views $(FINAL_DIR) --sdc-dir $(DELIVERED_SDC_DIR) --report $(SIGNOFF_REPORT) \
+	  --out $(DELIVERED_TIMING_DIR) | tee $(DELIVERED_TIMING_DIR)/delivered_timing.log
+
+delivered-timing-bad:
+	mkdir -p $(DELIVERED_BAD)
+	for mode in func shift; do sed -f tests/cases/delivered_sdc_bad.sed $(DELIVERED_SDC_DIR)/srch_$$mode.sdc > $(DELIVERED_BAD)/srch_$$mode.sdc; done
+	! $(MAKE) --no-print-directory delivered-timing DELIVERED_SDC_DIR=$(DELIVERED_BAD) DELIVERED_TIMING_DIR=$(DELIVERED_BAD) \
+	  > $(DELIVERED_BAD)/make.log 2>&1
+	for item in 'func slow setup' 'func fast setup' 'func slow hold' 'func fast hold' 'shift slow hold' 'shift fast hold'; do \
+	  grep -q "^FAIL delivered_timing: $$item: .* ps apart$$" $(DELIVERED_BAD)/delivered_timing.log || { echo "the spoiled constraints passed $$item"; exit 1; }; \
+	done
+	@echo "delivered-timing-bad: the spoiled uncertainty and ring input delay were caught, as they must be"
