@@ -158,11 +158,12 @@ doc/srch_eco_cells.png: build/eco/srch/layout/9_final.odb flow/picture_eco.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/eco/srch/final/srch.def IMAGE=$@ IMAGE_WIDTH=480 \
 	  openroad -exit flow/picture_eco.tcl > build/eco/srch/layout/picture_eco.log 2>&1
 
-# Sign-off of the routed block and the project's own checks. Both always run,
-# and either failing fails the target.
+# Sign-off of the routed block and the project's own checks, the delivered
+# views' timing against sign-off's among them. All always run, and any failing
+# fails the target.
 signoff: final eco
-	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks-routed || status=1; \
-	signoff run signoff/srch_eco.toml || status=$$?; $(MAKE) REVISION=eco equivalence checks-routed || status=1; \
+	status=0; signoff run signoff/srch.toml || status=$$?; $(MAKE) checks-routed delivered-timing || status=1; \
+	signoff run signoff/srch_eco.toml || status=$$?; $(MAKE) REVISION=eco equivalence checks-routed delivered-timing || status=1; \
 	exit $$status
 
 # ECO revision: the patched sources, then its layout from the base's routed
@@ -250,7 +251,7 @@ congestion: $(LAYOUT_DIR)/6_detail.odb
 
 # its heat map as a picture and a table, with the usage of the two logic bands
 congestion-map: $(LAYOUT_DIR)/6_detail.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def IMAGE=$(LAYOUT_DIR)/reports/congestion.png IMAGE_WIDTH=960 \
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def IMAGE=$(LAYOUT_DIR)/reports/congestion.png IMAGE_WIDTH=640 \
 	  MAP=$(LAYOUT_DIR)/reports/congestion.csv openroad -threads $(THREADS) -exit flow/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1
 	grep -E '^(congestion|FAIL)' $(LAYOUT_DIR)/congestion_map.log
 

@@ -38,12 +38,12 @@ OUTLINE_CHECK = DEF=$(1) openroad -threads $(THREADS) -exit scripts/check_outlin
 .PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   idle-power idle-power-bad check-outline check-outline-bad
 
-checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline
+checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline check-views
 
 # the same on the routed layout's outputs, of the revision that this make builds
 checks-routed:
 	$(MAKE) checks $(ROUTED_CHECK_INPUTS)
-checks-bad: xprop-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad
+checks-bad: xprop-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad check-views-bad size-table-bad delivered-timing-bad
 
 # four-state reset check, on the RTL and on the synthesized netlist
 xprop:
@@ -103,6 +103,30 @@ check-outline-bad:
 	! CASE=tests/cases/outline_run10.tcl $(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline_run10.log 2>&1
 	grep -q "^FAIL outline: utilization" $(CHECKS)/outline_run10.log || { echo "the outline of run 10 passed utilization"; exit 1; }
 	@echo "check-outline-bad: the outline of run 10 failed utilization, as it must"
+
+# the hand-off views against each other, and spoiled copies that must fail
+.PHONY: check-views check-views-bad
+VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --netlist $(FINAL_DIR)/srch.v --def $(FINAL_DIR)/srch.def
+VIEW_LIBS = $(foreach corner,$(1),--lib $(FINAL_DIR)/views/srch_$(corner).lib)
+VIEWS_BAD = $(CHECKS)/views_bad
+
+check-views:
+	mkdir -p $(CHECKS)
+	$(VIEW_CHECK) --lef $(FINAL_DIR)/srch.lef $(call VIEW_LIBS,$(CORNERS)) | tee $(CHECKS)/views.log
+
+check-views-bad:
+	mkdir -p $(VIEWS_BAD)
+	sed -f tests/cases/views_bad.sed $(FINAL_DIR)/srch.lef > $(VIEWS_BAD)/srch.lef
+	sed -f tests/cases/views_bad.sed $(FINAL_DIR)/views/srch_slow.lib > $(VIEWS_BAD)/srch_slow.lib
+	! $(VIEW_CHECK) --lef $(VIEWS_BAD)/srch.lef --lib $(VIEWS_BAD)/srch_slow.lib $(call VIEW_LIBS,$(filter-out slow,$(CORNERS))) \
+	  > $(VIEWS_BAD)/check_views.log 2>&1
+	for item in 'LEF pin dec_valid is OUTPUT, the netlist port is INPUT' 'LEF has no pin smp_frame,' \
+	  'LEF pin smp_frame_spoiled is no netlist port' 'LEF SIZE' 'LEF supply pin VSS is USE SIGNAL' \
+	  'srch_slow.lib: cell srch has no pin ring_rst_n,' 'srch_slow.lib: cell srch pin path_bin\[0\] is INPUT'; do \
+	  grep -q "^FAIL views: $$item" $(VIEWS_BAD)/check_views.log || { echo "the spoiled views passed: $$item"; exit 1; }; \
+	done
+	grep -q '^check_views: FAIL' $(VIEWS_BAD)/check_views.log
+	@echo "check-views-bad: every spoiled item of the LEF and the slow view was reported, as it must be"
 
 # cells, flops and area by unit, of the synthesized and the routed netlist
 SIZE_TABLE = scripts/size_by_unit.py $(addprefix --liberty ,$(TYPICAL_LIBS))
