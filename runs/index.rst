@@ -34,4 +34,7 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 10    r10-macro-gaps           base signed    +0.731 (s)  0     +0.046 (s) 0         0     1,441,236    39,348
                                off
 10    r10-macro-gaps           ECO signed off +0.731 (s)  0     +0.046 (s) 0         0     not counted  39,458
+11    r11-outline-53           base signed    +0.742 (s)  0     +0.109 (s) 0         0     1,448,466    40,270
+                               off
+11    r11-outline-53           ECO signed off +0.562 (s)  0     +0.109 (s) 0         0     1,449,794    40,380
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

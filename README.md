@@ -10,65 +10,66 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 ![routed layout](doc/srch_layout.png)
 
 Two revisions are delivered, and both give **SIGNOFF PASS** in whole
-`signoff run --record` runs on the layouts that commit `0f79bf8` builds
-(runs/r10-macro-gaps.rst, figures in `runs/signoff.csv`), with the project's
-own checks passing on both. The RTL is frozen at commit `45d0960`. The ECO
-revision adds the ring bit OPTIONS.WIDE, which widens the path list's
-neighbour suppression to two half-chips (`doc/eco.rst`). It is made by a
-script on the base's routed database, with 110 cells added and 59 moved, a frozen
-clock tree, ports and outline, and the same limits, and its final netlist is
-proved equal to the patched RTL.
+`signoff run --record` runs on the layouts that commit `bfa910a` builds
+(runs/r11-outline-53.rst, figures in `runs/signoff.csv`), with the project's
+own checks passing on both. The core is sized for the specification's 53% at
+1.6:1. The RTL is frozen at commit `45d0960`. The ECO revision adds the ring
+bit OPTIONS.WIDE, which widens the path list's neighbour suppression to two
+half-chips (`doc/eco.rst`). It is made by a script on the base's routed
+database, with 110 cells added and 48 moved, a frozen clock tree, ports and
+outline, and the same limits, and its final netlist is proved equal to the
+patched RTL.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/srch.toml` on the layout that `make final`
-builds at 8 threads from commit `0f79bf8` (run 10), unless the row names another run.
+builds at 8 threads with the flow of commit `bfa910a` (run 11, unchanged in
+layout by later commits), unless the row names another source.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.731 ns (func), +1.681 ns (shift), TNS 0 | met |
-| hold, slow and fast | 0.05 ns uncertainty | +0.060 ns func fast, +0.046 ns shift fast | met |
+| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.742 ns (func), +1.644 ns (shift), TNS 0 | met |
+| hold, slow and fast | 0.05 ns uncertainty | +0.109 ns at the fast corner in both modes | met |
 | ring clock | 25 MHz, asynchronous | crossings check passes (synchronizers, static configuration) | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.117 ns | met |
-| skew, insertion delay | 0.6 ns, 3.0 ns | 0.185 ns, 2.11 ns (sign-off); 0.288 ns (0.179 ns among flops), 2.245 ns at slow by `scripts/clock_report.sh` | met |
-| idle standard-cell power | at most 15% of full load | 9.2% (2.021 of 22.084 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` | met |
-| static IR drop | 3% per rail | 0.134% (1.60 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
-| outline | 1.6:1, 53% utilization | core 2112.48 x 1319.22 um (1.601:1), 51.72% | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.102 ns | met |
+| skew, insertion delay | 0.6 ns, 3.0 ns | 0.201 ns, 2.15 ns (sign-off); 0.278 ns (0.202 ns among flops), 2.265 ns at slow by `scripts/clock_report.sh` | met |
+| idle standard-cell power | at most 15% of full load | 8.9% (1.987 of 22.254 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` | met |
+| static IR drop | 3% per rail | 0.084% (1.01 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
+| outline | 1.6:1, 53% utilization | core 2086.08 x 1304.10 um (1.600:1), 53.24% by `scripts/check_outline.tcl`; die 2,778,594 um2 against the goal of 2,794,000 | met |
 | window overhead | at most 300 cycles | 5,684 - 65,536/12 = 223 | met |
 | update overhead | at most 300 cycles | 5,689 - 65,536/12 = 228 | met |
-| size | about 30,000 placed cells | 39,348 placed at 12 lanes (runs/r01-lane-count.rst) | above plan |
-| DRC, LVS, antennas, routing | no violation | pass (kit's main rules, SRAMs as black boxes); kit's Metal1 and Metal2 tables clean on the whole GDS (run 10) | met |
+| size | about 30,000 placed cells | 40,270 placed at 12 lanes, as planned in `doc/plan.rst` (Size): 31,741 synthesized plus the layout's buffers and tie cells | planned |
+| DRC, LVS, antennas, routing | no violation | pass (kit's main rules, SRAMs as black boxes) | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | met |
 
-Total power at full load is 22.9 mW, of which 5.0 mW is the clock tree.
+Total power at full load is 23.0 mW, of which 5.1 mW is the clock tree.
 
 ### ECO revision
 
 | target | specification | measured | status |
 |---|---|---|---|
 | function | OPTIONS.WIDE sets W = 2 | bench run `wide` on RTL and final netlist; netlist proved equal to the patched RTL | met |
-| change size | at most 300 cells added or moved | 110 added, 59 moved, 0 removed or resized (sign-off's frozen figures) | met |
+| change size | at most 300 cells added or moved | 110 added, 48 moved, 0 removed or resized (sign-off's frozen figures) | met |
 | frozen | clock tree and macros | clock tree, ports, pins and outline unchanged but the new flop; macros and their checks pass | met |
-| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_4__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[5]` | met |
-| setup, hold | as the base | +0.731 ns slow, +0.046 ns fast (shift) | met |
-| every other target | as the base | skew 0.185 ns, IR 0.134%, idle power 9.2%, utilization 51.76%, DRC/LVS/antennas clean | met |
+| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_4__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[0]` | met |
+| setup, hold | as the base | +0.562 ns slow, +0.109 ns fast | met |
+| every other target | as the base | skew 0.200 ns, IR 0.084%, idle power 8.9%, utilization 53.29%, DRC/LVS/antennas clean | met |
 
 ## What is open
 
 - The IR-drop feed points assume the chip top's TopMetal2 straps run
   horizontally, 200 um apart for each net; the chip top must confirm the pitch.
 - Sign-off's DRC runs without the kit's extra rules or density checks, and
-  treats the SRAMs as black boxes. The kit's full deck, run once by hand, did
-  not finish its extra rules in 90 minutes, and reports 8,192
-  `metal1_pin_Offgrid` markers on the SRAM layouts' own pins. The GDS has no
-  metal fill.
-- Hold margin is thin at the fast corner: +0.046 ns on the ring reset removal in
-  shift mode.
+  treats the SRAMs as black boxes. The kit's full deck, run once by hand on
+  run 9's layout, did not finish its extra rules in 90 minutes, and reports
+  8,192 `metal1_pin_Offgrid` markers on the SRAM layouts' own pins. The GDS has
+  no metal fill.
 - The bench allows 12 runs, so in the ECO revision run `wide` takes the place of
   `ring_registers` and plays its register checks first.
 - The ECO script finds the nets to change by simulating the base netlist on
   random patterns. A match there is no proof. The equivalence proofs of the
   final netlist are.
+- Synthesis infers no clock gates; the units' gates are written in the RTL.
 
 ## Use
 
