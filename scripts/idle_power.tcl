@@ -104,6 +104,10 @@ foreach window {load idle} {
   if {$covered < 95.0} {
     lappend faults [format "%s window annotates only %.1f%% of the nets" $window $covered]
   }
+
+  # by group, macros included, for the power reports of the hand-off
+  puts "idle_power $window: power by group"
+  report_power -digits 4
 }
 report_activity_annotation
 
