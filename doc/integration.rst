@@ -15,19 +15,119 @@ and ``make eco`` those of the ECO revision (``doc/eco.rst``) under
 =============================== ==================================================
 view                            contents
 =============================== ==================================================
-``srch.gds``                    layout, merged with the SRAM macros
+``srch.gds``                    layout, merged with the SRAM macros, no fill
 ``srch.lef``                    abstract: outline, pins, obstructions
-``views/srch_slow.lib`` and     timing views, one per corner, each written alone
-others
+``views/srch_slow.lib``,        timing views, one per corner, each written in a
+``srch_typical.lib``,           session of its own
+``srch_fast.lib``
 ``srch.v``                      final netlist with the scan chains stitched
-``spef/CORNER.spef``            parasitics for each corner
-``srch_func.sdc``,              constraints by mode
-``srch_shift.sdc``
+``spef/CORNER.spef``            parasitics of each corner
+``srch_func.sdc``,              constraints by mode, resolved on the routed
+``srch_shift.sdc``              layout
 =============================== ==================================================
 
-``make signoff`` adds the idle and full-load power reports of each revision,
-from the workload run on its routed netlist with the typical SPEF, in
+The constraints that sign-off reads (``flow/srch_func.sdc``,
+``flow/srch_shift.sdc``) count the port delays from the mean clock arrival at
+the block's registers, through a helper of the sign-off installation that the
+chip top does not have. The delivered SDC of each mode is written from a
+timing session on the routed database with the clock tree built and the wires
+extracted, so each port delay names the register whose clock arrives nearest
+that mean as its ``-reference_pin``, and every value is a number. The files
+source nothing. A header lists each exception and case analysis with its
+reason, since the written constraints carry no comments. The driving cell names
+no library, so each corner takes its own.
+
+Two checks hold the views together. ``make check-views`` fails when the LEF's
+pins, directions or supply uses differ from the netlist's ports or the DEF's
+pins, when the LEF's outline differs from the routed DEF's die, or when a
+timing view's pins differ from the netlist's. ``make delivered-timing`` times
+each mode at the slow and fast corners in a fresh session that reads only the
+netlist, the corner's SPEF, the delivered SDC and the kit's and macros'
+Liberty, and fails where setup or hold WNS lies more than 5 ps from sign-off's.
+In run 11 the largest difference was 3.7 ps on the base and 3.7 ps on the ECO
+revision (``runs/r11-outline-53.rst``). ``make signoff`` runs both on each
+revision.
+
+Timing views
+------------
+
+Each timing view is an extracted model of the routed block at one corner,
+written from the functional constraints and that corner's parasitics. It
+describes the block at its pins only, and every value counts from the clock at
+the block's clock pin, so the block's insertion delay is already inside the
+setup and hold checks and the clock-to-output delays. The driving cell of the
+inputs is left out of the view's constraints, because it would count into every
+arc and hide hold at the chip top. The figures below come from the slow view of
+run 11, at the smallest input slew and load of each table.
+
+=========================== ========================================== =======================================
+pins                        arcs and limits                            slow corner, run 11
+=========================== ========================================== =======================================
+``clk``, ``ring_clk``       ``min_clock_tree_path`` and                earliest and latest clock arrival
+                            ``max_clock_tree_path`` over the input     inside 1.87 and 2.20 ns on ``clk``,
+                            slew, ``min_pulse_width``,                 0.39 and 0.43 ns on ``ring_clk``,
+                            ``minimum_period``                         minimum period 6.49 and 3.45 ns
+data inputs                 ``setup_rising`` and ``hold_rising`` to    ``smp_*`` setup -1.12 to -0.76 ns,
+                            their own clock, over both slews           hold 1.13 to 1.49 ns
+outputs                     ``rising_edge`` clock-to-output over the   ``path_*`` 2.78 to 3.19 ns
+                            input slew and the load
+``rst_n``, ``ring_rst_n``   ``setup_rising`` only                      -0.82 and 0.16 ns
+``scan_en``, ``test_mode``  capacitance only                           held at 0 in the view
+=========================== ========================================== =======================================
+
+Every input has its pin capacitance (4 to 34 fF, and 170 fF on ``scan_en``).
+Every pin has a ``max_transition`` of about 2.5 ns and every output a
+``max_capacitance`` of 0.3 pF. These are the ends of the tables, not limits of
+the design. ``scan_in[8]`` and ``scan_out[8]`` are timed to ``ring_clk`` and
+the other scan pins to ``clk``. Each output has two ``rising_edge`` groups, and
+the one with an ``sdf_cond`` holds the early times for hold. The two differ by
+at most 6 ps.
+
+The views leave out the following:
+
+* Paths inside the block. Register-to-register paths appear only as the
+  ``minimum_period`` of each clock, and the crossings between ``clk`` and
+  ``ring_clk`` do not appear at all.
+* Removal. The recovery check at each reset synchronizer appears as the
+  ``setup_rising`` arc of ``rst_n`` or ``ring_rst_n``. There is no removal or
+  hold arc, because the functional constraints cut hold from the reset pins.
+* Scan shift. Only the functional mode has a view, so ``scan_en`` and
+  ``test_mode`` have no arcs. The shift mode is timed on the delivered netlist,
+  SPEF and ``srch_shift.sdc``.
+* On-chip variation. The arcs do not contain the 5% derate of the block's
+  sign-off: their early and late clock-to-output times differ by at most 6 ps.
+  The chip top's own derate on the block's arcs covers variation inside it.
+* Power. The views hold no leakage or internal power, which the power reports
+  give instead.
+* Operating conditions. A view names its corner only by ``nom_voltage`` and
+  ``nom_temperature``. The fast view gives -55 C, the temperature of the SRAM
+  models, while its standard cells are characterized at -40 C.
+
+Parasitics
+----------
+
+The delivered SPEF and sign-off extract with the same rules, the kit's OpenRCX
+pattern rules (``IHP_rcx_patterns.rules``, of which the flow platform's
+``rcx_patterns.rules`` is an equal copy). The rules are nominal. Sign-off
+scales capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
+delivered SPEF scale capacitance alike and resistance by 1.23 and 0.77, the
+spread that the kit's minimum and maximum rule sets for Magic
+(``ihp-sg13g2.min.magic.rules``, ``max``) give about their nominal set. Those
+Magic-derived sets were tried as the corners in run 4 and gave 660 to 835 pF
+of total capacitance against 298 pF from the pattern rules, 2.5 times as much,
+so they serve only for that spread. In run 11 the delivered SPEF reproduced
+sign-off's slack within 4 ps.
+
+Power reports
+-------------
+
+``make signoff`` writes the idle and full-load power of each revision, from
+the bench's workload run on its routed netlist with the typical SPEF, by group
+(registers, combinational logic, clock tree, macros), in
 ``build/srch/checks/power/power.log`` and ``build/eco/srch/checks/power``.
+``runs/r11-power.rst`` has excerpts of run 11. At full load the base takes
+23.1 mW, 5.1 mW of it in the clock tree and 0.84 mW in the SRAMs, and idle it
+takes 2.0 mW.
 
 Clocks and resets
 -----------------
@@ -61,15 +161,15 @@ The block meets these delays outside it, counted from the mean clock arrival
 at its registers, with an ``sg13g2_buf_4`` driving each input and 20 fF on each
 output:
 
-============================ ============================ ========================
-interface                    ports                        outside delay
-============================ ============================ ========================
-samples                      ``smp_*``                    2.9 ns into the block
-decisions                    ``dec_*``                    3.6 ns both ways
-path report                  ``path_*``                   3.25 ns both ways
-ring                         ``ring_in_*``, ``ring_out_*`` 20 ns each way
-scan                         ``scan_*``                   half the shift period
-============================ ============================ ========================
+================ ================================ =========================
+interface        ports                            outside delay
+================ ================================ =========================
+samples          ``smp_*``                        2.9 ns into the block
+decisions        ``dec_*``                        3.6 ns both ways
+path report      ``path_*``                       3.25 ns both ways
+ring             ``ring_in_*``, ``ring_out_*``    20 ns each way
+scan             ``scan_*``                       half the shift period
+================ ================================ =========================
 
 Pins and power
 --------------
@@ -78,6 +178,69 @@ Samples enter on the west edge, decisions and the path report share the north
 edge, and the ring, clocks, resets and test pins are on the south edge. Signal
 pins are on Metal2 and Metal3, and no signal uses a layer above Metal5. The
 supply pins VDD and VSS are TopMetal1 stripes across the block, for the chip's
-TopMetal2 straps to land on. TopMetal2 is the chip top's. The block's static IR
-drop is measured with feed points where those straps cross its stripes, and its
-share of the chip's drop budget is 3% of the supply on each rail.
+TopMetal2 straps to land on. TopMetal2 is the chip top's.
+
+The block has 28 pairs of vertical TopMetal1 stripes, 2.2 um wide and 75.6 um
+apart, with VSS at x = 23.68 um and VDD 7.2 um to its east in each pair. Its
+static IR drop is measured with ideal feed points where the chip top's straps
+cross those stripes: horizontal TopMetal2 straps of each net every 200 um,
+VDD at y = 100, 300 to 1,300 um and VSS at y = 200, 400 to 1,200 um, each joined
+to every stripe of its net that it crosses. Sign-off then reads 0.084% of the
+supply (1.0 mV) in run 11. The specification gives the block 3% of the supply
+on each rail. For that share to hold, the chip top must provide:
+
+* TopMetal2 straps of each net across the block no further apart than 200 um,
+  with TopVia2 to each TopMetal1 stripe of that net that they cross;
+* a grid that holds the voltage at those crossings within the chip's own share
+  of the budget. The analysis takes them as ideal sources, so the chip's drop
+  down to them adds to the block's.
+
+The strap pitch and direction are an assumption of the block, which the chip
+top must confirm. With straps further apart or running the other way, the
+feed points of ``signoff/srch_common.toml`` must be moved to the real crossings
+and the block signed off again.
+
+Fill and density
+----------------
+
+The GDS has no metal or active fill. The chip top fills it, with the kit's
+fill flow, after the block is placed, and checks density over the chip.
+
+Drawn metal over the block's outline (2106.24 x 1319.22 um) in the base
+GDS of run 11, macros included, from ``scripts/metal_density.py``, against the
+kit's global density rules. Every layer lies under the kit's minimum, so each
+needs fill at the chip top. The ECO revision differs by a few hundred wires.
+
+========= ========== ======= =====================
+layer     drawn um2  density kit's global range
+========= ========== ======= =====================
+Metal1    719,581    25.9%   35 to 60%
+Metal2    388,093    14.0%   35 to 60%
+Metal3    442,758    15.9%   35 to 60%
+Metal4    462,825    16.7%   35 to 60%
+Metal5    215,363    7.8%    35 to 60%
+TopMetal1 160,730    5.8%    25 to 70%
+TopMetal2 0          0.0%    25 to 70%
+========= ========== ======= =====================
+
+ECO revision
+------------
+
+The ECO revision (``doc/eco.rst``) is delivered beside the base, for use once
+the customer approves OPTIONS.WIDE. The chip top receives:
+
+* the same set of views as the base, from ``build/eco/srch/final``, with the
+  same ports, pins, outline and clock tree;
+* ``eco/wide.patch``, every change of the RTL, model, cases, bench and
+  constraints, and ``eco/apply.sh``, which applies it to a copy of the sources;
+* ``flow/eco.tcl`` and ``scripts/eco_cut.py``, the script on the base's routed
+  database and the finder of the nets that it cuts;
+* the equivalence proof of the ECO's final netlist against the patched RTL
+  (``make REVISION=eco equivalence``) and its sign-off
+  (``signoff/srch_eco.toml``).
+
+``make eco`` rebuilds it from a clean checkout: it builds the base to its
+routed database, applies the patch in ``build/eco/src`` and takes the ECO on
+the base's database to its own GDS and views. Sign-off's ``frozen`` check holds
+the base's clock tree, ports, pins and outline, and its goal holds the change
+to at most 300 cells added or moved.

@@ -140,7 +140,7 @@ rounding:
 where >> is an arithmetic shift (floor) and sat16 clamps to -32,768 to 32,767.
 The first symbol of an interval writes P into the coherent bank, and every later
 one adds it: K = sat16(K + P), for each of the four fields (antenna 0 I and Q,
-antenna 1 I and Q) of delay d in bin b. |P| stays below 1,449, so 16 symbols fit
+antenna 1 I and Q) of delay d in bin b. \|P\| stays below 1,449, so 16 symbols fit
 the field, and the saturation only guards the format.
 
 Energy
@@ -166,7 +166,7 @@ The list holds up to 16 entries in decreasing energy, and among equal energies
 the earlier delay comes first. W is the suppression width in half-chips, 1 in
 this revision. For each candidate (d, b, e):
 
-1. If an entry within W half-chips of d (|entry delay - d| <= W) has an energy
+1. If an entry within W half-chips of d (\|entry delay - d\| <= W) has an energy
    of e or more, the candidate is suppressed.
 2. Otherwise every entry within W of d is removed, and the candidate is inserted
    after all entries of energy e or more.

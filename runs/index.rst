@@ -30,7 +30,7 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 8 I   r08-eco-wide             ECO, views     +0.084 (s)  0     +0.046 (s) 0         0     1,441,414    39,428
 8 M   r08-eco-wide             ECO, views     +0.618 (s)  0     +0.046 (s) 0         0     1,441,472    39,433
 9     r09-clean-signoff        both signed    +0.741 /    0     +0.046 (s) 0         0     as runs 7    as runs 7
-                               off            +0.618 (s)                                  and 8 M      and 8 M
+                               off            +0.618 (s)                                   and 8 M      and 8 M
 10    r10-macro-gaps           base signed    +0.731 (s)  0     +0.046 (s) 0         0     1,441,236    39,348
                                off
 10    r10-macro-gaps           ECO signed off +0.731 (s)  0     +0.046 (s) 0         0     not counted  39,458
