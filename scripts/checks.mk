@@ -36,7 +36,7 @@ POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POW
 OUTLINE_CHECK = DEF=$(1) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
 
 .PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  idle-power idle-power-bad check-outline check-outline-bad
+  idle-power idle-power-bad check-outline check-outline-bad kit-drc kit-drc-bad metal-density metal-density-bad
 
 checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline check-views
 
@@ -103,6 +103,31 @@ check-outline-bad:
 	! CASE=tests/cases/outline_run10.tcl $(call OUTLINE_CHECK,$(ROUTED_DEF)) > $(CHECKS)/outline_run10.log 2>&1
 	grep -q "^FAIL outline: utilization" $(CHECKS)/outline_run10.log || { echo "the outline of run 10 passed utilization"; exit 1; }
 	@echo "check-outline-bad: the outline of run 10 failed utilization, as it must"
+
+# the kit's metal tables and stricter antenna deck on the merged GDS, outside sign-off
+kit-drc:
+	mkdir -p $(CHECKS)/kit_drc
+	scripts/kit_drc.sh $(BUILD)/final/srch.gds $(CHECKS)/kit_drc 2>&1 | tee $(CHECKS)/kit_drc/kit_drc.log
+
+kit-drc-bad:
+	mkdir -p $(CHECKS)/kit_drc_bad
+	$(PYTHON_EXE) tests/cases/kit_drc_bad.py $(CHECKS)/kit_drc_bad/spacing.gds
+	! scripts/kit_drc.sh $(CHECKS)/kit_drc_bad/spacing.gds $(CHECKS)/kit_drc_bad > $(CHECKS)/kit_drc_bad/kit_drc.log 2>&1
+	grep -q '^kit_drc metal: M1.b 1$$' $(CHECKS)/kit_drc_bad/kit_drc.log || { echo "the Metal1 bars 0.10 um apart passed M1.b"; exit 1; }
+	grep -q '^kit_drc antenna: total 0$$' $(CHECKS)/kit_drc_bad/kit_drc.log || { echo "the antenna deck did not run on the case"; exit 1; }
+	@echo "kit-drc-bad: the Metal1 bars 0.10 um apart failed M1.b, as they must"
+
+# each metal layer's density over the block, for the chip top's fill plan
+metal-density:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/metal_density.py $(BUILD)/final/srch.gds | tee $(CHECKS)/metal_density.rst
+
+metal-density-bad:
+	mkdir -p $(CHECKS)/kit_drc_bad
+	$(PYTHON_EXE) tests/cases/kit_drc_bad.py $(CHECKS)/kit_drc_bad/spacing.gds
+	! $(PYTHON_EXE) scripts/metal_density.py $(CHECKS)/kit_drc_bad/spacing.gds > $(CHECKS)/metal_density_bad.log 2>&1
+	grep -q '^FAIL metal_density: no drawn shapes on Metal2' $(CHECKS)/metal_density_bad.log
+	@echo "metal-density-bad: the GDS with Metal1 alone was refused, as it must be"
 
 # the hand-off views against each other, and spoiled copies that must fail
 .PHONY: check-views check-views-bad
