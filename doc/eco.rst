@@ -112,11 +112,11 @@ register ``u_ring.wide``                      1 flop
 The new scan flop takes the clock net of ``u_ring.intervals_m1[0]``, a leaf
 of the configuration clock behind ``u_ring.u_gate_ring_config``, or else that
 of the nearest configuration register whose leaf has a load to spare. On the
-final base layout that leaf was full, and the flop joined
-``clknet_leaf_4__00516_`` beside ``u_ring.intervals_m1[5]``. Its reset comes
-from the nearest ring node flop, and its scan enable from the nearest flop,
-whose net has a load to spare. It follows its anchor on scan chain 8, here
-ahead of ``u_ring.intervals_m1[2]``. The cells that drive clock nets
+base layout of run 11 that leaf, ``clknet_leaf_4__00516_``, had a load to
+spare (on run 10's it was full, and the flop joined the leaf of
+``u_ring.intervals_m1[5]``). Its reset comes from the nearest ring node flop,
+and its scan enable from the nearest flop whose net has a load to spare. It
+follows its anchor on scan chain 8, here ahead of ``u_ring.intervals_m1[2]``. The cells that drive clock nets
 are locked while the layout tool's ``follow_edits`` places the new cells,
 takes the fillers out, routes the changed nets in detail and extracts, so
 that the clock tree stays where it was. The stage puts the fillers back,
@@ -147,28 +147,28 @@ Results
    :alt: routed layout of the ECO revision
 
 The figures come from the two ``signoff run --record`` runs of
-``runs/r10-macro-gaps.rst``, on the layouts that ``make final`` and ``make eco``
-build. ``runs/r08-eco-wide.rst`` records how the ECO script came about, on the
-earlier base layout.
+``runs/r11-outline-53.rst``, on the layouts that ``make final`` and ``make eco``
+build at the 53% outline. ``runs/r08-eco-wide.rst`` records how the ECO script
+came about, on an earlier base layout.
 
 =================================== ====================== ======================
 figure                              base revision          ECO revision
 =================================== ====================== ======================
 verdict                             SIGNOFF PASS           SIGNOFF PASS
-setup WNS, slow                     +0.731 ns              +0.731 ns
-hold WNS, fast                      +0.046 ns              +0.046 ns
-clock skew, insertion delay         0.185 ns, 2.11 ns      0.185 ns, 2.11 ns
-placed cells                        39,348                 39,458
-cells added, moved, removed,        not applicable         110, 59, 0, 0
+setup WNS, slow                     +0.742 ns              +0.562 ns
+hold WNS, fast                      +0.109 ns              +0.109 ns
+clock skew, insertion delay         0.201 ns, 2.15 ns      0.200 ns, 2.15 ns
+placed cells                        40,270                 40,380
+cells added, moved, removed,        not applicable         110, 48, 0, 0
 resized
-nets rerouted                       not applicable         501
-utilization                         51.72%                 51.76%
-power at full load                  22.9 mW                22.9 mW
-idle power, own script              9.2%                   9.2%
+nets rerouted                       not applicable         476
+utilization                         53.24%                 53.29%
+power at full load                  23.0 mW                23.0 mW
+idle power, own script              8.9%                   8.9%
 =================================== ====================== ======================
 
 The ten macros are placed exactly as in the base: their lines of the two final
-DEF files are equal (compared once with ``grep``, outside the flow).
+DEF files are equal (compared with ``grep`` on run 11, outside the flow).
 
 The run ``wide`` exercises the new bit on the RTL and, in sign-off's gate-level
 simulation, on the final netlist. Coverage of the patched RTL is 99.9% of lines

@@ -125,3 +125,27 @@ placed cells                              40,380
 
 The equivalence proof of the final netlist against the patched RTL gave
 EQUIVALENT, and the own checks passed (idle power 8.9%).
+
+Kit decks outside sign-off
+--------------------------
+
+``scripts/kit_drc.sh`` (``make kit-drc``) ran the kit's Metal1 to Metal5
+tables (``run_drc.py`` with the tables ``metal1`` and ``metaln``, no density)
+and its antenna deck in the stricter form that gives a diode no credit on the
+layers below the metal that joins it, on both merged GDS of run 11. Naming the
+tables turns the runner's offgrid checks off, so the SRAM layouts' own
+``metal1_pin_Offgrid`` markers of run 10 do not appear.
+
+================================ =================== ===================
+deck                             base                ECO
+================================ =================== ===================
+Metal1 to Metal5, 30 rules       0 markers, 293 s    0 markers, 258 s
+antenna, 31 rules, no diode      0 markers, 1,086 s  0 markers, 1,138 s
+credit
+================================ =================== ===================
+
+The script ran directly on copies of the two GDS (equal by md5), each deck at
+two threads with both revisions side by side.
+
+Two Metal1 bars 0.10 um apart (``tests/cases/kit_drc_bad.py``) fail the
+script on M1.b, as they must (``make kit-drc-bad``).
