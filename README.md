@@ -9,15 +9,17 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-Two revisions are delivered, and both give **SIGNOFF PASS** in whole
-`signoff run --record` runs on the layouts that commit `bfa910a` builds
-(runs/r11-outline-53.rst, figures in `runs/signoff.csv`), with the project's
-own checks passing on both. The core is sized for the specification's 53% at
-1.6:1. The RTL is frozen at commit `45d0960`. The ECO revision adds the ring
-bit OPTIONS.WIDE, which widens the path list's neighbour suppression to two
-half-chips (`doc/eco.rst`). It is made by a script on the base's routed
-database, with 110 cells added and 48 moved, a frozen clock tree, ports and
-outline, and the same limits, and its final netlist is proved equal to the
+This is release 1.0. Two revisions are delivered: the base, and the ECO
+revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
+neighbour suppression to two half-chips (`doc/eco.rst`) and is for use once
+the customer approves it. Both give **SIGNOFF PASS** in whole `signoff run
+--record` runs and in `signoff run --release`, on the layouts that the flow of
+commit `bfa910a` builds and the release commit rebuilds unchanged
+(runs/r11-outline-53.rst, figures in `runs/signoff.csv`), and the project's
+own checks pass on both. The core is sized for the specification's 53% at
+1.6:1. The RTL is frozen at commit `45d0960`. The ECO is a script on the base's
+routed database, with 110 cells added and 48 moved, a frozen clock tree, ports
+and outline and the same limits, and its final netlist is proved equal to the
 patched RTL.
 
 ## Targets and results
@@ -55,15 +57,28 @@ Total power at full load is 23.0 mW, of which 5.1 mW is the clock tree.
 | setup, hold | as the base | +0.562 ns slow, +0.109 ns fast | met |
 | every other target | as the base | skew 0.200 ns, IR 0.084%, idle power 8.9%, utilization 53.29%, DRC/LVS/antennas clean | met |
 
-## What is open
+## What is closed and what is open
+
+Closed at release 1.0: every target of the tables above, sign-off of both
+revisions, the outline at 53% and 1.6:1, hold at +0.109 ns after the repair
+target was raised (runs/r11-outline-53.rst), the hand-off views and their
+checks (`make check-views`, and `make delivered-timing`, which times the
+delivered netlist, SPEF and SDC alone within 4 ps of sign-off), and the power
+reports (runs/r11-power.rst).
+
+Open:
 
 - The IR-drop feed points assume the chip top's TopMetal2 straps run
-  horizontally, 200 um apart for each net; the chip top must confirm the pitch.
-- Sign-off's DRC runs without the kit's extra rules or density checks, and
-  treats the SRAMs as black boxes. The kit's full deck, run once by hand on
-  run 9's layout, did not finish its extra rules in 90 minutes, and reports
-  8,192 `metal1_pin_Offgrid` markers on the SRAM layouts' own pins. The GDS has
-  no metal fill.
+  horizontally, 200 um apart for each net. The chip top must confirm the pitch
+  and provide what `doc/integration.rst` (Pins and power) lists.
+- Sign-off's DRC runs the kit's main rules, without its extra rules or density
+  checks, as a release of over 10,000 cells does, and treats the SRAMs as black
+  boxes. The kit's full deck, run once by hand on run 9's layout, did not
+  finish its extra rules in 90 minutes. Outside sign-off, the kit's Metal1 to
+  Metal5 tables and its antenna deck without diode credit found no marker on
+  either merged GDS of run 11 (`scripts/kit_drc.sh`, runs/r11-outline-53.rst).
+- The GDS has no metal fill. The chip top fills it; `doc/integration.rst` gives
+  each layer's density.
 - The bench allows 12 runs, so in the ECO revision run `wide` takes the place of
   `ring_registers` and plays its register checks first.
 - The ECO script finds the nets to change by simulating the base netlist on
@@ -82,16 +97,24 @@ the base and the design and bench checks on the ECO revision, then the
 flow through detailed placement, its guards on spoiled inputs, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the
 floorplan and scan check, the four-state reset check and the scan shift through
-every chain. `make final` builds the routed layout, GDS and views, and
-`make eco` applies `eco/wide.patch` to a copy of the sources and takes the
-ECO revision from the base's routed database to its own GDS and views.
-`make signoff` runs the whole sign-off of both revisions, the project's own
-checks on each routed layout and the ECO's equivalence proof.
+every chain.
+
+Each revision and its views rebuild from a clean checkout:
+
+| command | builds |
+|---|---|
+| `make final THREADS=8` | the base: synthesis, layout, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode, in `build/srch/final` |
+| `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final` |
+| `make signoff THREADS=8` | both, then the whole sign-off of each, the project's own checks on each routed layout, the views checks, the delivered-timing comparison and the ECO's equivalence proof |
+| `make kit-drc`, `make metal-density` | the kit's metal tables and strict antenna deck, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
+
+Views and reports are listed in `doc/integration.rst`.
 
 The project needs the installed `signoff` command for its sign-off, OpenROAD
-for pictures and checks, and the team's synthesis, layout, simulation and
-equivalence tools, which `tools/README.rst` lists with their versions and steps.
-Build outputs go to `build/`.
+for pictures and checks, KLayout for the GDS and the kit's decks, and the
+team's synthesis, layout, simulation and equivalence tools, which
+`tools/README.rst` lists with their versions and steps. Build outputs go to
+`build/`.
 
 ## Layout of the repository
 
