@@ -37,4 +37,6 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 11    r11-outline-53           base signed    +0.742 (s)  0     +0.109 (s) 0         0     1,448,466    40,270
                                off
 11    r11-outline-53           ECO signed off +0.562 (s)  0     +0.109 (s) 0         0     1,449,794    40,380
+12    r12-release-1.0          release, both  +0.742 /    0     +0.109 (s) 0         0     as run 11    as run 11
+                               signed off     +0.562 (s)
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

@@ -9,14 +9,16 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-This is release 1.0. Two revisions are delivered: the base, and the ECO
-revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
-neighbour suppression to two half-chips (`doc/eco.rst`) and is for use once
-the customer approves it. Both give **SIGNOFF PASS** in whole `signoff run
---record` runs and in `signoff run --release`, on the layouts that the flow of
-commit `bfa910a` builds and the release commit rebuilds unchanged
-(runs/r11-outline-53.rst, figures in `runs/signoff.csv`), and the project's
-own checks pass on both. The core is sized for the specification's 53% at
+This is release 1.0, commit `0d8d7a6` (tag `v1.0`). Two revisions are
+delivered: the base, and the ECO revision, which adds the ring bit
+OPTIONS.WIDE to widen the path list's neighbour suppression to two half-chips
+(`doc/eco.rst`) and is for use once the customer approves it. Both give
+**SIGNOFF PASS** in whole `signoff run --record` runs (run 11, flow of commit
+`bfa910a`, figures in `runs/signoff.csv`), in `signoff run --release`, and in
+one `make signoff` from a clean checkout of the release commit, which rebuilt
+both routed layouts byte for byte equal and passed the project's own checks,
+the views check and the delivered-timing comparison on both in 48 minutes
+(runs/r12-release-1.0.rst). The core is sized for the specification's 53% at
 1.6:1. The RTL is frozen at commit `45d0960`. The ECO is a script on the base's
 routed database, with 110 cells added and 48 moved, a frozen clock tree, ports
 and outline and the same limits, and its final netlist is proved equal to the
@@ -25,8 +27,9 @@ patched RTL.
 ## Targets and results
 
 Figures come from `signoff run signoff/srch.toml` on the layout that `make final`
-builds at 8 threads with the flow of commit `bfa910a` (run 11, unchanged in
-layout by later commits), unless the row names another source.
+builds at 8 threads with the flow of commit `bfa910a` (run 11), unless the row
+names another source. The clean-checkout `make signoff` of release `0d8d7a6`
+(run 12) gave the same figures.
 
 | target | specification | measured | status |
 |---|---|---|---|
