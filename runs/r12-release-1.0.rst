@@ -114,3 +114,15 @@ a LEF pin's direction, renames a pin, changes the LEF's size and a supply's
 use, and drops and flips pins of the slow view, and every item is reported;
 ``make delivered-timing-bad`` takes the clock uncertainty out of the delivered
 SDC and moves the ring inputs' minimum delay, and six figures fail.
+
+Kit's full deck
+---------------
+
+Outside sign-off, the kit's DRC runner (``run_drc.py``, every table, no
+density, ``--mp=8``) ran once by hand on the base GDS of the release. Its 38
+tables of main rules, offgrid and angle checks finished in 15 minutes: 37
+reported no marker, and the offgrid table reported the 8,192
+``metal1_pin_Offgrid`` markers of the SRAM layouts' own pins that run 10
+found. The part with the extra rules ran as one KLayout process of about one
+core and had not finished after 96 minutes, so it was stopped. The extra rules
+stay unchecked at release 1.0.

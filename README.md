@@ -76,8 +76,10 @@ Open:
   and provide what `doc/integration.rst` (Pins and power) lists.
 - Sign-off's DRC runs the kit's main rules, without its extra rules or density
   checks, as a release of over 10,000 cells does, and treats the SRAMs as black
-  boxes. The kit's full deck, run once by hand on run 9's layout, did not
-  finish its extra rules in 90 minutes. Outside sign-off, the kit's Metal1 to
+  boxes. The kit's full deck, run by hand on the release's base GDS, found
+  nothing in its main tables but the SRAM layouts' own 8,192
+  `metal1_pin_Offgrid` markers, and did not finish its extra rules in
+  96 minutes (runs/r12-release-1.0.rst). Outside sign-off, the kit's Metal1 to
   Metal5 tables and its antenna deck without diode credit found no marker on
   either merged GDS of run 11 (`scripts/kit_drc.sh`, runs/r11-outline-53.rst).
 - The GDS has no metal fill. The chip top fills it; `doc/integration.rst` gives
