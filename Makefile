@@ -82,7 +82,7 @@ $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_grid,$(LAYOUT_DIR)/2_scan.odb,))
 $(eval $(call layout_stage,4_global,$(LAYOUT_DIR)/3_grid.odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_global.odb,$(SCAN_CHAINS_CLK) $(SCAN_CHAINS_RING)))
-$(eval $(call layout_stage,6_detail,$(LAYOUT_DIR)/5_stitch.odb,))
+$(eval $(call layout_stage,6_detail,$(LAYOUT_DIR)/5_stitch.odb,$(TIE_MAX_LOADS) $(TIE_MAX_SPAN) $(MACRO_HALO)))
 $(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(BUFFER_TREE_CELLS) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_BUF_DISTANCE) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)))
 $(eval $(call layout_stage,8_route,$(LAYOUT_DIR)/7_cts.odb,$(ROUTING_ADJUST_METAL2) $(ROUTING_ADJUST_METAL3) $(ROUTING_ADJUST_UPPER) $(ANTENNA_CELL) $(FILL_CELLS) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(RCX_RULES)))
 ifeq ($(REVISION),eco)
@@ -205,7 +205,7 @@ check-floorplan: $(LAYOUT_DIR)/6_detail.odb
 
 check-floorplan-bad: $(LAYOUT_DIR)/6_detail.odb
 	! CASE=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/reports/check_floorplan_bad.txt 2>&1
-	for item in utilization keep_outs macros grid pins layers chains; do \
+	for item in utilization keep_outs macros grid pins layers chains ties; do \
 	  grep -q "^FAIL $$item:" $(LAYOUT_DIR)/reports/check_floorplan_bad.txt || { echo "the spoiled layout passed $$item"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: every spoiled item failed, as it must"

@@ -69,6 +69,15 @@ export UTILIZATION_TOLERANCE := 1
 export SCAN_CHAINS_CLK := 8
 export SCAN_CHAINS_RING := 1
 
+# tie cells of the SRAMs' constant pins
+# The Liberty's fanout limit of 8 binds tie nets too. A span of 80 um takes in
+# eight neighbouring byte-mask pins, which stand 11.24 um apart.
+export TIE_MAX_LOADS := 8
+export TIE_MAX_SPAN := 80
+# A tie stands in the first row outside the 10 um keep-out, so its net's
+# half-perimeter stays within the span and about 20 um more.
+export TIE_MAX_WIRE := 100
+
 # placement
 # Dense clusters time better here than an even spread: at 0.8 the placed slack
 # was about 0.4 ns better than at 0.6, with no more congestion.

@@ -2,6 +2,125 @@
 
 source flow/load.tcl
 
+# Constant pins share tie cells, one polarity at a time. Along an SRAM's edge,
+# neighbouring pins take one tie for up to TIE_MAX_LOADS of them, within
+# TIE_MAX_SPAN um of the group's first pin, and the tie stands in the first
+# row outside the keep-out, at the middle of its pins. Any other cell keeps a
+# tie of its own. The buffers and inverters that placement hung behind the
+# ties go. New ties and nets are held, since repair would otherwise give every
+# pin its own tie again.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+proc repeater_kind {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {![llength $cell]} {
+    return ""
+  } elseif {[get_property [lindex $cell 0] is_buffer]} {
+    return buffer
+  } elseif {[get_property [lindex $cell 0] is_inverter]} {
+    return inverter
+  }
+  return ""
+}
+set removed {}
+set tie_loads {}
+set pending {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $tie_outputs $master]} {
+    lappend removed $inst
+    lappend pending [[$inst findITerm [dict get $tie_outputs $master]] getNet] [expr {$master eq "sg13g2_tiehi"}]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net value]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [repeater_kind $inst]
+    if {$kind ne ""} {
+      lappend removed $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet] [expr {$kind eq "inverter" ? !$value : $value}]
+        }
+      }
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "tie load [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+    }
+    dict lappend tie_loads [list [lindex {sg13g2_tielo sg13g2_tiehi} $value] [$inst getName]] [list $x $y $iterm]
+  }
+}
+
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set span_limit [expr {round($::env(TIE_MAX_SPAN) * $dbu)}]
+set tie_count 0
+set new_ties {}
+dict for {key loads} $tie_loads {
+  lassign $key master owner
+  set tie_master [[ord::get_db] findMaster $master]
+  set owner_inst [$block findInst $owner]
+  set sram [[$owner_inst getMaster] isBlock]
+  set box [$owner_inst getBBox]
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $group] && (!$sram || [llength $group] == $::env(TIE_MAX_LOADS) ||
+                             [lindex $load 0] - [lindex $group 0 0] > $span_limit)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group $groups {
+    set xs [lmap load $group { lindex $load 0 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$tie_master getWidth] / 2}]
+    set y [lindex $group 0 1]
+    if {!$sram} {
+      set y [$box yMin]
+    } elseif {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - [$tie_master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set tie [odb::dbInst_create $block $tie_master "tie_share_$tie_count"]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "tie_share_net_$tie_count"]
+    [$tie findITerm [dict get $tie_outputs $master]] connect $net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    lappend new_ties $tie $net
+    incr tie_count
+  }
+}
+foreach inst $removed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach object $new_ties {
+  $object setDoNotTouch 1
+}
+set pins [llength [concat {*}[dict values $tie_loads]]]
+puts "ties: $pins constant pins share $tie_count tie cells, in place of [llength $removed] ties, buffers and inverters"
+
 # Port buffers, and buffer trees for wide nets. scan_en and test_mode are held
 # by case analysis, so their nets are named to get trees too.
 buffer_ports -inputs -outputs

@@ -370,6 +370,43 @@ foreach inst $flops {
 }
 verdict chains $faults "[llength $flops] scan flops in $chain_count chains of [join $lengths {, }]"
 
+# ties: each SRAM tie serves one macro, at most TIE_MAX_LOADS pins, within
+# TIE_MAX_WIRE um of half-perimeter
+set faults {}
+set ties 0
+set tied 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr ties
+  set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
+  if {$net eq "NULL"} {
+    lappend faults "[$inst getName] drives nothing"
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm getInst] ne $inst} { set iterm } else continue }]
+  set owners [lsort -unique [lmap iterm $loads { [$iterm getInst] getName }]]
+  set box [$inst getBBox]
+  set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 0 || [llength $loads] > $::env(TIE_MAX_LOADS)} {
+    lappend faults "[$inst getName] has [llength $loads] loads"
+  } elseif {[llength $owners] > 1} {
+    lappend faults "[$inst getName] ties pins of [llength $owners] cells"
+  } elseif {$wire > $::env(TIE_MAX_WIRE) * $dbu} {
+    lappend faults "[$inst getName] spans [um $wire] um"
+  }
+  incr tied [llength $loads]
+}
+verdict ties $faults "$tied constant pins on $ties ties of at most $::env(TIE_MAX_LOADS) pins and $::env(TIE_MAX_WIRE) um"
+
 if {$failed} {
   puts "check_floorplan: FAIL"
   exit 1

@@ -50,3 +50,11 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
   }
 }
+
+# a tie cell taken 300 um away from its SRAM pins
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[[$inst getBBox] xMin] + 300 * $dbu}] [[$inst getBBox] yMin]
+    break
+  }
+}
