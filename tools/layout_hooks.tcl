@@ -11,8 +11,8 @@ proc report_failing_ends {scene file} {
 }
 
 # The tree builder's bound on skew covers the whole tree, gated branches too.
-proc build_clock_tree {max_skew cluster_size buffer_distance} {
-  clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size \
+proc build_clock_tree {max_skew max_slew cluster_size buffer_distance} {
+  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -sink_clustering_size $cluster_size \
     -distance_between_buffers $buffer_distance
 }
 
