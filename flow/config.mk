@@ -93,16 +93,21 @@ export BUFFER_TREE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # bound, so it aims at a third of the 0.6 ns target. Liberty's fanout limit of
 # 8 binds the clock nets too.
 export CTS_MAX_SKEW := 0.2
+# The leaves aim at 0.12 ns of slew at the slow corner, about 0.09 ns at the
+# typical one, where sign-off allows 0.15 ns. The builder's own aim of 84 ps
+# took larger buffers and 1.3 mW more of the tree's power (doc/plan.rst).
+export CTS_MAX_SLEW := 0.12
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 160
 
 # hold repair after the tree, at both corners and in both modes
-# Repair aimed at 0.03 ns left the ring reset's removal check in shift mode at
-# +0.046 ns at sign-off (runs 6 to 10): at 0.045 ns after the tree it lay above
-# that target and was never repaired. At 0.1 ns the repair reaches the 80 or so
-# ends of each fast scene that sit under it after the tree.
-export HOLD_MARGIN := 0.1
+# The constraints hold 0.05 ns of hold uncertainty, and the routed layout's
+# hold slack reads within 4 ps of sign-off's, so the repair keeps 0.03 ns in
+# hand. The SRAMs' inputs and the reset synchronizers get 0.1 ns (see the
+# margins in flow/load.tcl and doc/plan.rst).
+export HOLD_MARGIN := 0.03
 export SRAM_HOLD_MARGIN := 0.1
+export RESET_HOLD_MARGIN := 0.1
 
 # routing
 # Metal2 carries most pin access and keeps the most capacity in hand, which

@@ -200,7 +200,7 @@ foreach gate $gates {
   [sta::sta_to_db_inst $gate] setPlacementStatus FIRM
 }
 
-build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_DISTANCE)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_DISTANCE)
 
 # Port budgets follow the tree.
 set ::clock_tree_built 1

@@ -44,13 +44,17 @@ proc read_modes {} {
   set_mode func
 }
 
-# Hold repair aims at HOLD_MARGIN, and at SRAM_HOLD_MARGIN into the SRAMs: for
-# the repair alone their clock pins carry the difference on top of the
-# constraints' 0.05 ns of hold uncertainty, in both modes.
-proc with_sram_hold_margin {command} {
+# Hold repair aims at HOLD_MARGIN, at SRAM_HOLD_MARGIN into the SRAMs and at
+# RESET_HOLD_MARGIN into the reset synchronizers. For the repair alone their
+# clock pins carry the difference on top of the constraints' 0.05 ns of hold
+# uncertainty, in both modes. In shift mode a reset port drives the
+# synchronizers' RESET_B through its input buffer alone, and the port's
+# minimum delay counts from the mean clock arrival, so these flops see the
+# tree's spread directly.
+proc register_clock_pins {pattern} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match $pattern [$inst getName]]} {
       foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
         if {[get_property $pin is_register_clock]} {
           lappend pins $pin
@@ -58,22 +62,39 @@ proc with_sram_hold_margin {command} {
       }
     }
   }
-  set uncertainty [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
+  return $pins
+}
+proc with_hold_margins {command} {
+  set margins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend margins [register_clock_pins [$inst getName]] $::env(SRAM_HOLD_MARGIN)
+    }
+  }
+  set reset_pins [register_clock_pins {u_*_reset_sync.*}]
+  if {[llength $reset_pins] != 4} {
+    error "[llength $reset_pins] reset synchronizer flops where the design has four"
+  }
+  lappend margins $reset_pins $::env(RESET_HOLD_MARGIN)
   foreach mode {func shift} {
     set_mode $mode
-    set_clock_uncertainty -hold $uncertainty $pins
+    foreach {pins margin} $margins {
+      set_clock_uncertainty -hold [expr {0.05 + $margin - $::env(HOLD_MARGIN)}] $pins
+    }
   }
   set_mode func
   uplevel 1 $command
   foreach mode {func shift} {
     set_mode $mode
-    unset_clock_uncertainty -hold $pins
+    foreach {pins margin} $margins {
+      unset_clock_uncertainty -hold $pins
+    }
   }
   set_mode func
 }
 
 proc repair_hold {} {
-  with_sram_hold_margin {
+  with_hold_margins {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }
 }

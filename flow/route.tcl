@@ -61,7 +61,7 @@ time_extracted $::env(RCX_RULES)
 report_scenes detailed
 
 # repair on extracted wires
-with_sram_hold_margin {
+with_hold_margins {
   repair_extracted_routes $::env(HOLD_MARGIN) $layers $::env(RCX_RULES)
 }
 
