@@ -288,3 +288,49 @@ cells at 12 lanes: 31,700 synthesized, less 2,000 replaced, plus 8,800
 buffers, 1,700 tie cells and the diodes. Before hold was repaired to 0.1 ns the
 routed layout had 39,348 cells (run 10).
 
+
+Recovery budget of release 1.1
+-------------------------------
+
+Release 1.1 keeps every target of 1.0 and brings the base to at most 38,000
+placed cells and 22.0 mW at full load. Run 11 has 40,270 cells and reads
+23.04 mW at sign-off, so 2,270 cells and 1.04 mW have to go. The budget below
+was set from run 11's records before the first run of 1.1: sign-off's
+instance power list of its workload window, its netlists and stage logs, the
+workload's activity by clock gate (``scripts/gate_activity.py``) and a census
+of the hold ends after the tree.
+
+========================= ============ ================= ============ ==========
+item                      run 11        ceiling           budget       budget
+                          cells, mW     of the saving     cells        mW
+========================= ============ ================= ============ ==========
+tie cells                 1,678, 0      1,456 cells       -1,440       0
+hold repair               2,316, 0.13   repair between    -900         -0.05
+                                        0.03 and 0.1 ns
+setup repair              2,966, 0.68   paths that met    -300         -0.10
+clock tree                1,320, 5.07   slew aim          0            -0.40
+registers                 5,808, 13.29  load share        +30          -0.60
+========================= ============ ================= ============ ==========
+
+The budgets add up to 2,610 cells and 1.15 mW, a little over what is needed.
+Each figure rests on the following.
+
+* Tie cells have no switching and 12.6 pW of leakage each. The Liberty's
+  fanout limit of 8, which sign-off's electrical check holds every net to,
+  needs at least 222 ties for the 1,684 constant pins of the ten SRAMs, so
+  1,456 is the ceiling. Pins are shared along one macro edge, one polarity at
+  a time, within 80 um, which a trial placement met with 230 ties.
+* Hold repair at 0.1 ns put 2,316 buffers and delay cells into run 11, where
+  run 10 at 0.03 ns had about 1,000 fewer. They take only 0.13 mW, since most
+  sit on short paths with little activity.
+* Setup repair buffers sit mostly on paths that meet by far: the slow corner
+  ends run 11 with 0.74 ns of slack, and the repair's own logs show whole
+  sizing passes after "no setup violations". They take 0.68 mW.
+* The clock tree takes 5.07 mW, 2.37 mW of it in the 525 buffers above the
+  leaves. It aims at 84 ps of slew at the registers at the slow corner, where
+  sign-off allows 150 ps at the typical corner. A softer aim needs smaller
+  buffers.
+* Registers take 13.29 mW, of which 9.5 mW is clock-pin power that a flop pays
+  on every edge it sees, whether it loads or not. The workload's activity shows
+  where a flop is clocked far more often than it loads (Registers and clock
+  gates, below). A finer gate there costs one gate cell and its enable.
