@@ -185,10 +185,12 @@ fine-grain gates are written in the RTL, eleven of them behind the same
 wrapper. They hold the registers that load only during a job (the sequencer's
 decision, classification and counter registers, the code generator), on a
 sample or a chip word (capture), or on a configuration write (the ring
-registers), and they sit beside their registers, not at the root. Only 59
-flops of ``clk`` stay on the free clock: the synchronizers, the sequencer's
-state and ``dec_ready``, and capture's input registers. Every gate opens in
-shift mode through ``scan_en``.
+registers), and they sit beside their registers, not at the root. Since
+release 1.1 each lane's holding registers have a gate of their own too
+(RTL freeze, below), twelve more. Only 59 flops of ``clk`` stay on the free
+clock: the synchronizers, the sequencer's state and ``dec_ready``, and
+capture's input registers. Every gate opens in shift mode through
+``scan_en``.
 
 Timing budgets
 --------------
@@ -237,6 +239,17 @@ about 2,086 um by 1,304 um, and with the pin margins a die of at most
 the site and row grid (2,778,593 um2 of die). The project's outline check holds
 the routed layout to 53.0% +/- 0.5 point and the die and core to 1.60:1 +/- 1%.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+One change followed, for release 1.1, and its reason is a measurement. The
+workload's activity on run 11 (``make gate-activity``) showed each lane's
+64 holding registers clocked whenever the lanes' gate is open, 58% of the
+full-load cycles, while they load on a group's last step or a drain shift
+alone, 4.9% of those cycles. Their clock pins took 2.3 mW. Each lane now gates
+them with the load condition itself, so the function is unchanged, and an
+assertion in ``srch_lane`` checks at every clock that a holding register
+loaded whenever it had to. The assertion runs in the bench's workload and
+random runs of both revisions (``make gate-assertions``), and a lane whose gate
+misses the group's last step fails it (``make gate-assertions-bad``).
 
 Size
 ----

@@ -311,6 +311,7 @@ module srch #(
     srch_lane u_lane (
       .clk        (lanes_clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .step_valid (step_valid),
       .step_first (step_first),
       .step_last  (step_last),

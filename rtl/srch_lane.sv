@@ -3,10 +3,13 @@
 // Each step adds (I a + Q b) and (Q a - I b) of both antennas into four 16-bit
 // sums, with the decision already folded into the code pair. The last step of a
 // group copies the sums into the holding register, and the holding registers of
-// all lanes form a chain that the rotator drains from lane 0.
+// all lanes form a chain that the rotator drains from lane 0. The holding
+// registers load in about one cycle of twenty, so they have a clock gate of
+// their own.
 module srch_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        step_valid,
   input  logic        step_first,
@@ -60,14 +63,34 @@ module srch_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < 4; f++) begin
-        sum[f]  <= '0;
+        sum[f] <= '0;
+      end
+    end else if (step_valid) begin
+      for (int f = 0; f < 4; f++) begin
+        sum[f] <= sum_next[f];
+      end
+    end
+  end
+
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = (step_valid && step_last) || hold_shift;
+
+  srch_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int f = 0; f < 4; f++) begin
         hold[f] <= '0;
       end
     end else begin
       for (int f = 0; f < 4; f++) begin
-        if (step_valid) begin
-          sum[f] <= sum_next[f];
-        end
         if (step_valid && step_last) begin
           hold[f] <= sum_next[f];
         end else if (hold_shift) begin
@@ -76,6 +99,16 @@ module srch_lane (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // No write of the holding registers is lost behind their gate.
+  for (genvar f = 0; f < 4; f++) begin : g_hold_check
+    hold_copies_sum : assert property (@(posedge clk) disable iff (!rst_n)
+      step_valid && step_last |=> hold[f] == $past(sum_next[f]));
+    hold_shifts : assert property (@(posedge clk) disable iff (!rst_n)
+      !(step_valid && step_last) && hold_shift |=> hold[f] == $past(hold_in[16*f +: 16]));
+  end
+`endif
 
   assign hold_out = {hold[3], hold[2], hold[1], hold[0]};
 

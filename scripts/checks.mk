@@ -36,14 +36,14 @@ POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POW
 OUTLINE_CHECK = DEF=$(1) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
 
 .PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  idle-power idle-power-bad check-outline check-outline-bad kit-drc kit-drc-bad metal-density metal-density-bad
+  idle-power idle-power-bad gate-activity gate-activity-bad gate-assertions gate-assertions-bad check-outline check-outline-bad kit-drc kit-drc-bad metal-density metal-density-bad
 
-checks: xprop xprop-netlist scan-shift clock-report idle-power check-outline check-views
+checks: xprop xprop-netlist gate-assertions scan-shift clock-report idle-power gate-activity check-outline check-views
 
 # the same on the routed layout's outputs, of the revision that this make builds
 checks-routed:
 	$(MAKE) checks $(ROUTED_CHECK_INPUTS)
-checks-bad: xprop-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad check-views-bad size-table-bad delivered-timing-bad
+checks-bad: xprop-bad gate-assertions-bad gate-activity-bad scan-shift-bad clock-report-bad idle-power-bad check-outline-bad check-views-bad size-table-bad delivered-timing-bad
 
 # four-state reset check, on the RTL and on the synthesized netlist
 xprop:
@@ -57,6 +57,15 @@ xprop-bad:
 	grep -q 'XPROP FAIL: ' $(CHECKS)/xprop/bad/sim.log
 	@echo "xprop-bad: the register without reset was caught, as it must be"
 
+# the clock gates' assertions, in the bench's workload and random runs of the RTL
+gate-assertions:
+	tools/gate_assertions.sh $(CHECKS)/gate_assertions
+
+gate-assertions-bad:
+	! tools/gate_assertions.sh $(CHECKS)/gate_assertions_bad --patch tests/cases/lane_gate_bad.patch
+	grep -q 'hold_copies_sum' $(CHECKS)/gate_assertions_bad/workload.log
+	@echo "gate-assertions-bad: the lanes' gate that misses a group's last step was caught, as it must be"
+
 # scan shift through every chain of the stitched netlist
 scan-shift: $(SCAN_STAGE)
 	tools/scan_shift.sh $(CHECKS)/scan $(SCAN_NETLIST)
@@ -66,6 +75,29 @@ scan-shift-bad: $(SCAN_STAGE)
 	grep -q '^FAIL chains: .* is in no chain' $(CHECKS)/scan_bad/trace.log
 	grep -q 'SCAN FAIL chain' $(CHECKS)/scan_bad/sim.log
 	@echo "scan-shift-bad: the flop cut out and the flop that does not shift were caught, as they must be"
+
+# register activity and power behind each clock gate, and power by unit, from
+# the full-load activity that idle-power leaves in $(CHECKS)/power
+GATE_ACTIVITY = LIBS="$(TYPICAL_LIBS)" SDC="$(FUNC_SDC)" scripts/gate_activity.py --netlist $(POWER_NETLIST) \
+  $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --threads $(THREADS)
+
+gate-activity:
+	test -s $(CHECKS)/power/load.saif || $(MAKE) --no-print-directory idle-power
+	$(GATE_ACTIVITY) --saif $(CHECKS)/power/load.saif --out $(CHECKS)/gate_activity
+
+gate-activity-bad:
+	test -s $(CHECKS)/power/load.saif || $(MAKE) --no-print-directory idle-power
+	mkdir -p $(CHECKS)/gate_activity_bad
+	net=$$(grep -A6 'u_gate_lanes.u_cell ' $(POWER_NETLIST) | sed -n 's/.*\.GCLK(\([^ )]*\) *).*/\1/p'); \
+	  [ -n "$$net" ] || { echo "no GCLK net of u_gate_lanes in $(POWER_NETLIST)"; exit 1; }; \
+	  sed "s|GCLK_NET|$$(printf '%s' "$$net" | sed 's/[][\\.*$$^]/\\&/g')|" tests/cases/gate_activity_bad.sed > $(CHECKS)/gate_activity_bad/case.sed
+	sed -f $(CHECKS)/gate_activity_bad/case.sed $(CHECKS)/power/load.saif > $(CHECKS)/gate_activity_bad/load.saif
+	! cmp -s $(CHECKS)/power/load.saif $(CHECKS)/gate_activity_bad/load.saif || { echo "the case changes nothing"; exit 1; }
+	! $(GATE_ACTIVITY) --saif $(CHECKS)/gate_activity_bad/load.saif --out $(CHECKS)/gate_activity_bad \
+	  > $(CHECKS)/gate_activity_bad/run.log 2>&1
+	grep -q '^FAIL gate_activity: .*no activity for gated clock net' $(CHECKS)/gate_activity_bad/run.log \
+	  || { echo "the missing gated clock passed"; exit 1; }
+	@echo "gate-activity-bad: the missing activity of the lanes' gated clock was caught, as it must be"
 
 # insertion delay and skew of the built clock tree at every corner
 clock-report:
