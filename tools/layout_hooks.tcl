@@ -21,9 +21,16 @@ proc time_extracted {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# Hold repair pads only the ends under the margin. Unasked it also keeps
+# slack in hand at ends that meet it, and on global routes it put 413 buffers
+# on 10 such ends.
+proc repair_hold_misses {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # Repair on extracted routes, which routes and extracts again after each round.
 proc repair_extracted_routes {hold_margin route_args rules} {
-  repair_routed_timing -hold_margin $hold_margin -route_args $route_args \
+  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -route_args $route_args \
     -extract_args [list -ext_model_file $rules]
 }
 
