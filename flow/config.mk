@@ -100,6 +100,14 @@ export CTS_MAX_SLEW := 0.12
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 160
 
+# Recovery of setup buffers after the tree. Timing-driven placement buffers
+# every long or heavy net, and run 11 ended with 0.74 ns of slack through every
+# one of these buffers. A buffer goes where its path has 0.5 ns to spare and its
+# driver takes the loads within the Liberty's fanout limit and 300 um.
+export FANOUT_LIMIT := 8
+export RECOVER_SLACK := 0.5
+export RECOVER_WIRE := 300
+
 # hold repair after the tree, at both corners and in both modes
 # The constraints hold 0.05 ns of hold uncertainty, and the routed layout's
 # hold slack reads within 4 ps of sign-off's, so the repair keeps 0.03 ns in

@@ -11,6 +11,14 @@ proc is_repeater {inst kind} {
   set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
   expr {[llength $cell] && [get_property [lindex $cell 0] $kind]}
 }
+proc repeater_kind {inst} {
+  if {[is_repeater $inst is_buffer]} {
+    return buffer
+  } elseif {[is_repeater $inst is_inverter]} {
+    return inverter
+  }
+  return ""
+}
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -209,6 +217,67 @@ read_modes
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup
+
+# recovery of setup buffers with slack to spare
+# The path list's cones keep theirs, since its loop carries the ECO's
+# comparisons. Only limits are repaired afterwards: setup repair would buffer
+# the paths that meet again.
+set kept {}
+foreach pin [get_pins -quiet u_pathlist.*/D] {
+  foreach cell [get_fanin -to $pin -only_cells -flat] {
+    dict set kept [get_full_name $cell] 1
+  }
+}
+foreach pin [get_pins -quiet u_pathlist.*/Q] {
+  foreach cell [get_fanout -from $pin -only_cells -flat] {
+    dict set kept [get_full_name $cell] 1
+  }
+}
+proc signal_pins {net} {
+  lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set iterm } else continue }
+}
+set removed {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(rebuffer|fanout|load_slew|max_cap)\d+$} $name] || [dict exists $kept $name] ||
+      [$inst isDoNotTouch] || [repeater_kind $inst] ne "buffer"} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [dict exists $touched [$input getName]] ||
+      [dict exists $touched [$output getName]] || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads [expr {[llength [signal_pins $input]] - 2 + [llength [signal_pins $output]]}]
+  if {$loads > $::env(FANOUT_LIMIT)} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [concat [signal_pins $input] [signal_pins $output]] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set slack [get_property [get_pins $name/X] slack_max]
+  if {$wire > $::env(RECOVER_WIRE) || $slack eq "" || $slack < $::env(RECOVER_SLACK)} {
+    continue
+  }
+  lappend removed $name
+  dict set touched [$input getName] 1
+  dict set touched [$output getName] 1
+}
+puts "cts: [llength $removed] setup buffers recovered"
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+estimate_parasitics -placement
+repair_limits
 
 repair_hold
 

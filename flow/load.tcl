@@ -95,7 +95,7 @@ proc with_hold_margins {command} {
 
 proc repair_hold {} {
   with_hold_margins {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold_misses $::env(HOLD_MARGIN)
   }
 }
 

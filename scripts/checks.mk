@@ -188,7 +188,14 @@ check-views-bad:
 # cells, flops and area by unit, of the synthesized and the routed netlist
 SIZE_TABLE = scripts/size_by_unit.py $(addprefix --liberty ,$(TYPICAL_LIBS))
 
-.PHONY: size-table size-table-bad
+.PHONY: size-table size-table-bad repair-census
+
+# layout-added cells by kind, and the setup slack through each repair buffer, on the routed database
+repair-census: $(LAYOUT_DIR)/9_final.odb
+	mkdir -p $(CHECKS)
+	LIBS="$(SLOW_LIBS)" ODB=$< SDC="$(FUNC_SDC) $(SHIFT_SDC)" SPEF=$(FINAL_DIR)/spef/slow.spef \
+	  $(LAYOUT) scripts/repair_census.tcl > $(CHECKS)/repair_census.txt 2>&1 || { tail -5 $(CHECKS)/repair_census.txt; exit 1; }
+	grep -v '^\[' $(CHECKS)/repair_census.txt | grep -v '^read ' | head -60
 
 size-table:
 	mkdir -p $(CHECKS)
