@@ -111,18 +111,20 @@ Floorplan
 ---------
 
 The core is sized for 53% utilization, cells and macros over the core, at
-1.6:1. The routed layout of the frozen RTL holds 1.441 mm2 of both (run 10:
-686,100 um2 of cells and 755,100 um2 of macros), so the core needs 2.720 mm2.
-In whole sites (0.48 um) and rows (3.78 um) that is 4,346 sites by 345 rows,
-2086.08 um by 1304.10 um (2,720,457 um2, 1.5996:1). The macros take 27.8% of
-it. The layout's cells are placed at about 51.5%, and the clock tree, hold
-buffers and antenna cells bring it to 53%.
+1.6:1. At release 1.1 the routed layout holds 1.432 mm2 of both (a trial of
+1.1's flow on the outline of 1.0: 677,100 um2 of cells and 755,100 um2 of
+macros), so the core needs 2.702 mm2. In whole sites (0.48 um) and rows
+(3.78 um) that is 4,332 sites by 344 rows, 2079.36 um by 1300.32 um
+(2,703,833 um2, 1.5991:1). The macros take 27.9% of it. The layout's cells are
+placed at about 51.5%, and the clock tree, hold buffers and antenna cells
+bring it to 53%. Release 1.0 had 1.441 mm2 on a core of 2086.08 um by
+1304.10 um.
 
 The die adds a margin for the pins and nothing else: 10.08 um (21 sites) on
 the east and west edges and 7.56 um (two rows, since rows start on the row
-grid from the die's origin) on the north and south edges. The die is 2106.24 um
-by 1319.22 um, 2,778,593 um2, under the goal of 2,794,000 um2 on
-``die_area_um2``.
+grid from the die's origin) on the north and south edges. The die is 2099.52 um
+by 1315.44 um, 2,761,793 um2, under the goal of 2,794,000 um2 on
+``die_area_um2`` (1.0: 2106.24 um by 1319.22 um).
 
 Macros lie in four horizontal rows with their pin edge facing the logic, never
 rotated by 90 degrees. The pins of every macro are on its bottom edge, so a row
@@ -145,18 +147,18 @@ south edge   sample bank 0, code buffer, gap for ring, clock and test       nort
 
 All the following figures are from the core's south-west corner. The north
 row takes 2 x 596.48 + 4.8 = 1,197.8 um at the west and 596.48 um at the east,
-which leaves a gap of 291.8 um for the decision and report pins, placed at least
-20 um clear of either macro (251.8 um). The south row takes 596.48 + 4.8 +
-236.8 = 838.1 um at the west and 596.48 um at the east, a gap of 651.5 um for
-the ring, clock and test pins (611.5 um of pin span). The spine rows take
-2 x 784.48 + 100 = 1,669.0 um, centred on the site grid with 208.8 um free at the
-west end, 208.3 um at the east end and 100 um in the middle.
+which leaves a gap of 285.1 um for the decision and report pins, placed at least
+20 um clear of either macro (245.1 um). The south row takes 596.48 + 4.8 +
+236.8 = 838.1 um at the west and 596.48 um at the east, a gap of 644.8 um for
+the ring, clock and test pins (604.8 um of pin span). The spine rows take
+2 x 784.48 + 100 = 1,669.0 um, centred on the site grid with 205.4 um free at the
+west end, 205.0 um at the east end and 100 um in the middle.
 
-The two logic bands between the rows are 1,304.10 - 4 x 118.78 - 4.2 = 824.7 um
-high together: 412.6 um below the spine and 412.2 um above it, since the spine's
-middle line sits on the Metal3 track grid. The 10 um halo round every macro
-leaves about 392 um of rows in each band. The bands join at both ends of the
-spine and in its middle gap.
+The two logic bands between the rows are 1,300.32 - 4 x 118.78 - 4.2 = 821.0 um
+high together, 410.5 um on each side of the spine, whose middle line sits on
+the Metal3 track grid. The 10 um halo round every macro leaves about 390 um of
+rows in each band. The bands join at both ends of the spine and in its middle
+gap.
 
 Capture sits at the west edge, where the samples enter. The window and lanes
 sit in the west third between the sample banks, each rotator slice in the band
@@ -235,8 +237,9 @@ The first outline, a core of 2112.48 um by 1319.22 um, was sized before the
 tree and hold buffers were known and held the routed layout at 51.7%. The
 outline now follows the routed size: 1.441 mm2 at 53% and 1.6:1 gives a core of
 about 2,086 um by 1,304 um, and with the pin margins a die of at most
-2,794,000 um2, the goal on ``die_area_um2``. The floorplan above rounds that to
-the site and row grid (2,778,593 um2 of die). The project's outline check holds
+2,794,000 um2, the goal on ``die_area_um2``. Release 1.0 rounded that to the
+site and row grid (2,778,593 um2 of die), and release 1.1 shrinks the core
+with its cells (Floorplan, above). The project's outline check holds
 the routed layout to 53.0% +/- 0.5 point and the die and core to 1.60:1 +/- 1%.
 Later RTL changes need a reason from a report, a review or a failing test.
 

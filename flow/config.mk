@@ -38,15 +38,15 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
                          sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # floorplan
-# The routed layout of the frozen RTL takes 1.441 mm2 of cells and macros
-# (run 10), so a core of 2.720 mm2 at 1.6:1 holds it at 53%. Width and height
-# are whole sites (0.48 um) and rows (3.78 um): 4,346 sites by 345 rows. The
-# margin outside the core, 10.08 um (21 sites) east and west and 7.56 um (two
-# rows, since rows start on the row grid) north and south, carries the pins
-# and nothing else. The die is then 2106.24 x 1319.22 um, 2,778,593 um2;
-# doc/plan.rst derives the figures.
-export CORE_WIDTH := 2086.08
-export CORE_HEIGHT := 1304.10
+# The routed layout of release 1.1's flow takes 1.432 mm2 of cells and macros
+# on the outline of 1.0, so a core of 2.702 mm2 at 1.6:1 holds it at 53%.
+# Width and height are whole sites (0.48 um) and rows (3.78 um): 4,332 sites by
+# 344 rows. The margin outside the core, 10.08 um (21 sites) east and west and
+# 7.56 um (two rows, since rows start on the row grid) north and south, carries
+# the pins and nothing else. The die is then 2099.52 x 1315.44 um,
+# 2,761,793 um2; doc/plan.rst derives the figures.
+export CORE_WIDTH := 2079.36
+export CORE_HEIGHT := 1300.32
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 7.56
 export MACRO_HALO := 10
