@@ -36,7 +36,7 @@ POWER_INPUTS = $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) $(if $(POW
 OUTLINE_CHECK = DEF=$(1) openroad -threads $(THREADS) -exit scripts/check_outline.tcl
 
 .PHONY: checks checks-routed checks-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  idle-power idle-power-bad gate-activity gate-activity-bad gate-assertions gate-assertions-bad check-outline check-outline-bad kit-drc kit-drc-bad metal-density metal-density-bad
+  idle-power idle-power-bad gate-activity gate-activity-bad gate-assertions gate-assertions-bad check-outline check-outline-bad kit-drc kit-drc-bad kit-drc-extra kit-drc-extra-bad metal-density metal-density-bad
 
 checks: xprop xprop-netlist gate-assertions scan-shift clock-report idle-power gate-activity check-outline check-views
 
@@ -148,6 +148,18 @@ kit-drc-bad:
 	grep -q '^kit_drc metal: M1.b 1$$' $(CHECKS)/kit_drc_bad/kit_drc.log || { echo "the Metal1 bars 0.10 um apart passed M1.b"; exit 1; }
 	grep -q '^kit_drc antenna: total 0$$' $(CHECKS)/kit_drc_bad/kit_drc.log || { echo "the antenna deck did not run on the case"; exit 1; }
 	@echo "kit-drc-bad: the Metal1 bars 0.10 um apart failed M1.b, as they must"
+
+# the kit's extra rules on the merged GDS, outside sign-off; hours on one core
+kit-drc-extra:
+	mkdir -p $(CHECKS)/kit_drc
+	scripts/kit_drc.sh $(BUILD)/final/srch.gds $(CHECKS)/kit_drc extra 2>&1 | tee $(CHECKS)/kit_drc/kit_drc_extra.log
+
+kit-drc-extra-bad:
+	mkdir -p $(CHECKS)/kit_drc_extra_bad
+	$(PYTHON_EXE) tests/cases/kit_drc_extra_bad.py $(CHECKS)/kit_drc_extra_bad/activ.gds
+	! scripts/kit_drc.sh $(CHECKS)/kit_drc_extra_bad/activ.gds $(CHECKS)/kit_drc_extra_bad extra > $(CHECKS)/kit_drc_extra_bad/kit_drc.log 2>&1
+	grep -q '^kit_drc extra: Act.d 1$$' $(CHECKS)/kit_drc_extra_bad/kit_drc.log || { echo "the small Activ passed Act.d"; exit 1; }
+	@echo "kit-drc-extra-bad: the Activ of 0.1 um2 failed Act.d, as it must"
 
 # each metal layer's density over the block, for the chip top's fill plan
 metal-density:

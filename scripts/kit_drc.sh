@@ -1,10 +1,12 @@
 #!/bin/bash
-# The kit's metal tables and its antenna deck without diode credit, on a merged GDS of srch
-# Usage: scripts/kit_drc.sh GDS FOLDER
+# The kit's metal tables and its antenna deck without diode credit, on a merged GDS of srch,
+# or with extra, the kit's deck of extra rules alone
+# Usage: scripts/kit_drc.sh GDS FOLDER [extra]
 set -euo pipefail
 
 gds=$(realpath "$1")
 folder=$2
+mode=${3:-tables}
 threads=${THREADS:-4}
 python=${PYTHON_EXE:-python3}
 drc=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -51,6 +53,27 @@ for rule in rules:
 print(f"kit_drc {deck}: total {sum(markers.values())}")
 EOF
 }
+
+# The extra rules run in one KLayout process in deep mode, which uses about
+# one core whatever the thread count, and take hours on this block.
+if [ "$mode" = extra ]; then
+  rm -rf "$folder/extra"
+  mkdir -p "$folder/extra"
+  start=$SECONDS
+  status=0
+  klayout -b -r "$decks/sg13g2_maximal.drc" -rd input="$gds" -rd topcell=srch -rd report="$folder/extra/extra.lyrdb" \
+    -rd threads="$threads" -rd run_mode=deep -rd log="$folder/extra/deck.log" > "$folder/extra/run.log" 2>&1 || status=$?
+  echo "kit_drc extra: klayout exit $status after $((SECONDS - start)) s"
+  if [ "$status" -ne 0 ] || ! grep -q "run for maximum ruleSet completed" "$folder/extra/deck.log"; then
+    echo "kit_drc extra: FAIL, the deck did not complete, see $folder/extra/run.log"
+    exit 1
+  fi
+  count_markers extra "$folder/extra/extra.lyrdb" NW.a LBE.f > "$folder/extra/markers.txt" 2>&1 || { cat "$folder/extra/markers.txt"; exit 1; }
+  grep -v ' 0$' "$folder/extra/markers.txt"
+  [ "$(awk '$3 == "total" {print $4}' "$folder/extra/markers.txt")" -eq 0 ] || { echo "kit_drc.sh: FAIL"; exit 1; }
+  echo "kit_drc.sh: PASS"
+  exit 0
+fi
 
 # Metal1 to Metal5 width and spacing, no density
 # Naming tables turns the runner's offgrid and angle checks off, so the SRAM
