@@ -350,3 +350,86 @@ Each figure rests on the following.
   on every edge it sees, whether it loads or not. The workload's activity shows
   where a flop is clocked far more often than it loads (Registers and clock
   gates, below). A finer gate there costs one gate cell and its enable.
+
+Registers and clock gates
+-------------------------
+
+``make gate-activity`` reads the workload's full-load activity of a routed
+netlist and tells, for each clock gate, how often it opens and how its flops
+load while it is open, with the power of the registers and trees behind it.
+A gate is open in a cycle when its gated clock pulses. A flop's load share is
+the number of times its output changes over the gate's pulses, a lower bound
+of how often it loads. The figures below are from run 11's routed netlist, in
+the 155,453 clock cycles of the full-load window, at the typical corner, in mW.
+A simulation of the RTL with a counter on each gate's enable gave the same
+pulse counts.
+
+============================ ====== ====== ======== ========= =========
+gate                         flops  open   load     registers tree
+                                           share
+============================ ====== ====== ======== ========= =========
+free ``clk``                 59     1.000  0.216    0.459     0.887
+free ``ring_clk``            61     1.000  0.295    0.090     0.044
+``u_gate_lanes``             1,536  0.580  0.122    5.619     1.622
+``u_gate_window``            825    0.581  0.233    3.559     1.097
+``u_gate_rotator``           1,377  0.222  0.193    2.173     0.896
+``u_gate_energy``            618    0.028  0.114    0.135     0.052
+``u_gate_pathlist``          638    0.000  0        0.001     0.002
+``u_gate_code``              78     1.000  0.010    0.367     0.158
+``u_gate_seq_job``           114    1.000  0.041    0.678     0.351
+``u_gate_seq_classify``      291    0.0003 (48      0.081     0.002
+                                           pulses)
+``u_gate_capture_sample``    75     0.056  0.253    0.159     0.010
+``u_gate_capture_word``      92     0.033  0.055    0.019     0.009
+``u_gate_ring_config``       44     0      0        0.005     0.000
+============================ ====== ====== ======== ========= =========
+
+Power by unit in run 11, in mW:
+
+============= ========= ===== ============= ====== =====
+unit          registers clock combinational macros total
+============= ========= ===== ============= ====== =====
+lanes         5.619     1.622 2.213         0      9.455
+window        3.559     1.097 0.358         0      5.015
+rotator       2.173     0.896 0.547         0      3.617
+sequencer     0.922     0.354 0.128         0      1.403
+memories      0         0     0.176         0.842  1.018
+free tree     0         0.932 0             0      0.932
+capture       0.463     0.019 0.133         0      0.615
+code          0.367     0.158 0.007         0      0.533
+energy        0.135     0.052 0.041         0      0.229
+ring node     0.092     0     0.013         0      0.106
+path list     0.001     0.002 0.001         0      0.004
+other         0.015     0     0.155         0      0.170
+total         13.347    5.134 3.774         0.842  23.096
+============= ========= ===== ============= ====== =====
+
+Of the registers' 12.57 mW of internal power, 9.5 mW is paid on clock edges
+alone. The candidates for a finer gate, each with the share of its parent
+gate's open cycles in which its registers load and the saving that the
+clock-pin power of its flops and their share of the tree promise:
+
+=============================================== ===== ====== ========= ===========
+registers                                       flops loads  saving    cost
+                                                             (mW)
+=============================================== ===== ====== ========= ===========
+lanes' holding registers                        768   0.049  2.6 to    12 gates
+                                                             2.9
+window's prefill words                          240   0.020  0.8 to    1 to 2 gates
+                                                             0.9
+code generator, enable tightened                78    0.056  0.4 to    3 cells
+                                                             0.5
+sequencer's per-window registers                51    rare   0.35 to   1 to 2 gates
+                                                             0.45
+window's bank pin registers                     144   0.333  0.3 to    3 gates
+                                                             0.4
+rotator's coherent pin registers                256   0.104  0.3       4 gates
+window's last, part-used lane group             n/a   n/a    0.1       8 gates
+path list's linger of 15 cycles                 n/a   n/a    < 0.001   none
+=============================================== ===== ====== ========= ===========
+
+Only the first was needed: it alone takes the block under 22 mW with room to
+spare, for twelve gate cells and one assertion (RTL freeze and outline, above).
+The others stay as they are, since each adds gates and checks for a saving of
+under 1 mW at full load. The path list's gate pulsed twice in the whole
+full-load window, so its linger costs nothing there.
