@@ -101,12 +101,24 @@ module srch_lane (
   end
 
 `ifndef SYNTHESIS
-  // No write of the holding registers is lost behind their gate.
+  // No write of the holding registers is lost behind their gate. The lanes'
+  // clock may stop while a reset comes and goes, so a reset since the last
+  // edge excuses that edge's check.
+  logic reset_since;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_since <= 1'b1;
+    end else begin
+      reset_since <= 1'b0;
+    end
+  end
+
   for (genvar f = 0; f < 4; f++) begin : g_hold_check
     hold_copies_sum : assert property (@(posedge clk) disable iff (!rst_n)
-      step_valid && step_last |=> hold[f] == $past(sum_next[f]));
+      step_valid && step_last |=> reset_since || hold[f] == $past(sum_next[f]));
     hold_shifts : assert property (@(posedge clk) disable iff (!rst_n)
-      !(step_valid && step_last) && hold_shift |=> hold[f] == $past(hold_in[16*f +: 16]));
+      !(step_valid && step_last) && hold_shift |=> reset_since || hold[f] == $past(hold_in[16*f +: 16]));
   end
 `endif
 
