@@ -28,7 +28,7 @@ done
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 [ ${#files[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || { echo "gate_assertions.sh: FAIL, design.json lists no RTL or bench"; exit 1; }
-(cd "$(dirname "$design")" && cp --parents "${files[@]}" "$folder/design/")
+(cd "$root" && cp --parents "${files[@]}" "$folder/design/")
 if [ -n "$patch" ]; then
   patch -d "$folder/design" -p1 --forward --batch < "$(realpath "$patch")"
 fi
@@ -36,7 +36,7 @@ for file in "${files[@]}"; do
   sources+=("$folder/design/$file")
 done
 for file in "${bench[@]}"; do
-  sources+=("$(dirname "$design")/$file")
+  sources+=("$root/$file")
 done
 
 # the gates' checks that the RTL holds
@@ -47,7 +47,7 @@ if [ "$checks" -eq 0 ]; then
 fi
 
 failed=0
-cd "$(dirname "$design")"
+cd "$root"
 for test in workload random; do
   set +e
   poppy sim -DFUNCTIONAL -nospecify --threads "${THREADS:-4}" --top srch_tb "${sources[@]}" +test=$test > "$folder/$test.log" 2>&1
