@@ -141,6 +141,11 @@ $(FINAL_DIR)/views/srch_%.lib: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/%.spe
 	CORNER=$* CORNER_LIBS="$($*_LIBS)" IN_DB=$< $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1
 	test -s $@
 
+# the delivered constraints, resolved on each corner's delivered parasitics
+$(FINAL_DIR)/srch_func.sdc: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/slow.spef $(FINAL_DIR)/spef/fast.spef flow/sdc.tcl $(SDC_FILES)
+	IN_DB=$< REPORTS=$(LAYOUT_DIR)/reports $(LAYOUT) flow/sdc.tcl > $(LAYOUT_DIR)/sdc.log 2>&1 || { tail -5 $(LAYOUT_DIR)/sdc.log; exit 1; }
+	test -s $(FINAL_DIR)/srch_shift.sdc
+
 $(FINAL_DIR)/srch.gds: $(LAYOUT_DIR)/9_final.odb flow/gds.py
 	DEF=$(FINAL_DIR)/srch.def GDS=$(FINAL_DIR)/srch.tmp.gds $(PYTHON_EXE) flow/gds.py
 	mv $(FINAL_DIR)/srch.tmp.gds $@
@@ -151,7 +156,7 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/srch.def IMAGE=$@ IMAGE_WIDTH=640 \
 	  openroad -exit flow/picture.tcl >> $(LAYOUT_DIR)/picture_final.log 2>&1
 
-final: $(FINAL_DIR)/srch.gds $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE)
+final: $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch_func.sdc $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE)
 
 # the ECO's cells in the path list, highlighted
 doc/srch_eco_cells.png: build/eco/srch/layout/9_final.odb flow/picture_eco.tcl

@@ -114,9 +114,11 @@ of the configuration clock behind ``u_ring.u_gate_ring_config``, or else that
 of the nearest configuration register whose leaf has a load to spare. On the
 base layout of run 11 that leaf, ``clknet_leaf_4__00516_``, had a load to
 spare (on run 10's it was full, and the flop joined the leaf of
-``u_ring.intervals_m1[5]``). Its reset comes from the nearest ring node flop,
+``u_ring.intervals_m1[5]``). On release 1.1's base (run 14) it was full, and
+the flop joined ``clknet_leaf_3__00516_``, the leaf of
+``u_ring.coherent_m1[0]``. Its reset comes from the nearest ring node flop,
 and its scan enable from the nearest flop whose net has a load to spare. It
-follows its anchor on scan chain 8, here ahead of ``u_ring.intervals_m1[2]``. The cells that drive clock nets
+follows the flop whose leaf it takes on scan chain 8. The cells that drive clock nets
 are locked while the layout tool's ``follow_edits`` places the new cells,
 takes the fillers out, routes the changed nets in detail and extracts, so
 that the clock tree stays where it was. The stage puts the fillers back,
@@ -146,32 +148,35 @@ Results
 .. image:: srch_eco_layout.png
    :alt: routed layout of the ECO revision
 
-The figures come from the two ``signoff run --record`` runs of
-``runs/r11-outline-53.rst``, on the layouts that ``make final`` and ``make eco``
-build at the 53% outline. ``runs/r08-eco-wide.rst`` records how the ECO script
-came about, on an earlier base layout.
+The figures come from the two ``signoff run --record`` runs of release 1.1
+(``runs/r14-release-1.1.rst``), on the layouts that ``make final`` and
+``make eco`` build, with release 1.0's ECO (run 11) beside them.
+``runs/r08-eco-wide.rst`` records how the ECO script came about, on an earlier
+base layout.
 
-=================================== ====================== ======================
-figure                              base revision          ECO revision
-=================================== ====================== ======================
-verdict                             SIGNOFF PASS           SIGNOFF PASS
-setup WNS, slow                     +0.742 ns              +0.562 ns
-hold WNS, fast                      +0.109 ns              +0.109 ns
-clock skew, insertion delay         0.201 ns, 2.15 ns      0.200 ns, 2.15 ns
-placed cells                        40,270                 40,380
-cells added, moved, removed,        not applicable         110, 48, 0, 0
+=================================== ====================== ====================== ======================
+figure                              base revision, 1.1     ECO revision, 1.1      ECO revision, 1.0
+=================================== ====================== ====================== ======================
+verdict                             SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
+setup WNS, slow                     +0.534 ns              +0.375 ns              +0.562 ns
+hold WNS, fast                      +0.013 ns              +0.013 ns              +0.109 ns
+clock skew, insertion delay         0.270 ns, 2.47 ns      0.269 ns, 2.47 ns      0.200 ns, 2.15 ns
+placed cells                        37,774                 37,884                 40,380
+cells added, moved, removed,        not applicable         110, 62, 0, 0          110, 48, 0, 0
 resized
-nets rerouted                       not applicable         476
-utilization                         53.24%                 53.29%
-power at full load                  23.0 mW                23.0 mW
-idle power, own script              8.9%                   8.9%
-=================================== ====================== ======================
+nets rerouted                       not applicable         510                    476
+utilization                         52.89%                 52.94%                 53.29%
+power at full load                  20.1 mW                20.1 mW                23.0 mW
+idle power, own script              9.1%                   9.1%                   8.9%
+=================================== ====================== ====================== ======================
 
 The ten macros are placed exactly as in the base: their lines of the two final
-DEF files are equal (compared with ``grep`` on run 11, outside the flow).
+DEF files are equal (compared with ``grep`` on run 14, outside the flow).
 
 The run ``wide`` exercises the new bit on the RTL and, in sign-off's gate-level
 simulation, on the final netlist. Coverage of the patched RTL is 99.9% of lines
-and 99.2% of branches, and the mutants are killed as in the base (28 of 30 and
-20 of 20). The two survivors are the base's, in the existence test of the
-previous pair, which no input reaches.
+and 98.9% of branches in release 1.1, and the mutants are killed as in the base
+(28 of 30 and 19 of 20). The two survivors are the base's, in the existence test of the
+previous pair, which no input reaches. In release 1.1 the control draw has
+a survivor in both revisions, which inverts ``u_seq.have_last``
+(``doc/verification.rst``, Release 1.1).

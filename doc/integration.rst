@@ -58,20 +58,23 @@ the block's clock pin, so the block's insertion delay is already inside the
 setup and hold checks and the clock-to-output delays. The driving cell of the
 inputs is left out of the view's constraints, because it would count into every
 arc and hide hold at the chip top. The figures below come from the slow view of
-run 11, at the smallest input slew and load of each table.
+run 14 (release 1.1), at the smallest input slew and load of each table, with
+run 11's (release 1.0) in brackets.
 
 =========================== ========================================== =======================================
-pins                        arcs and limits                            slow corner, run 11
+pins                        arcs and limits                            slow corner, run 14 (run 11)
 =========================== ========================================== =======================================
 ``clk``, ``ring_clk``       ``min_clock_tree_path`` and                earliest and latest clock arrival
-                            ``max_clock_tree_path`` over the input     inside 1.87 and 2.20 ns on ``clk``,
-                            slew, ``min_pulse_width``,                 0.39 and 0.43 ns on ``ring_clk``,
-                            ``minimum_period``                         minimum period 6.49 and 3.45 ns
-data inputs                 ``setup_rising`` and ``hold_rising`` to    ``smp_*`` setup -1.12 to -0.76 ns,
-                            their own clock, over both slews           hold 1.13 to 1.49 ns
-outputs                     ``rising_edge`` clock-to-output over the   ``path_*`` 2.78 to 3.19 ns
-                            input slew and the load
-``rst_n``, ``ring_rst_n``   ``setup_rising`` only                      -0.82 and 0.16 ns
+                            ``max_clock_tree_path`` over the input     inside 1.96 and 2.48 ns (1.87, 2.20)
+                            slew, ``min_pulse_width``,                 on ``clk``, 0.46 and 0.51 ns (0.39,
+                            ``minimum_period``                         0.43) on ``ring_clk``, minimum period
+                                                                       6.71 (6.49) and 3.23 (3.45) ns
+data inputs                 ``setup_rising`` and ``hold_rising`` to    ``smp_*`` setup -1.82 to -1.66 ns
+                            their own clock, over both slews           (-1.12 to -0.76), hold 2.03 to 2.16 ns
+                                                                       (1.13 to 1.49)
+outputs                     ``rising_edge`` clock-to-output over the   ``path_*`` 2.98 to 3.51 ns (2.78 to
+                            input slew and the load                    3.19)
+``rst_n``, ``ring_rst_n``   ``setup_rising`` only                      -0.97 and 0.08 ns (-0.82 and 0.16)
 ``scan_en``, ``test_mode``  capacitance only                           held at 0 in the view
 =========================== ========================================== =======================================
 
@@ -109,14 +112,17 @@ Parasitics
 The delivered SPEF and sign-off extract with the same rules, the kit's OpenRCX
 pattern rules (``IHP_rcx_patterns.rules``, of which the flow platform's
 ``rcx_patterns.rules`` is an equal copy). The rules are nominal. Sign-off
-scales capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
-delivered SPEF scale capacitance alike and resistance by 1.23 and 0.77, the
-spread that the kit's minimum and maximum rule sets for Magic
-(``ihp-sg13g2.min.magic.rules``, ``max``) give about their nominal set. Those
-Magic-derived sets were tried as the corners in run 4 and gave 660 to 835 pF
-of total capacitance against 298 pF from the pattern rules, 2.5 times as much,
-so they serve only for that spread. In run 11 the delivered SPEF reproduced
-sign-off's slack within 4 ps.
+scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, and
+since release 1.1 the delivered SPEF scale it alike and leave resistance as it
+is. Release 1.0's SPEF also scaled resistance by 1.23 and 0.77, the spread that
+the kit's minimum and maximum rule sets for Magic
+(``ihp-sg13g2.min.magic.rules``, ``max``) give about their nominal set, and
+reproduced sign-off's slack within 4 ps in run 11. On release 1.1's clock
+tree, whose slew aim leaves longer wires between its buffers, that resistance
+made the fast views read hold up to 26 ps better than sign-off, so the
+resistance scaling was dropped. The Magic-derived sets were tried as the
+corners in run 4 and gave 660 to 835 pF of total capacitance against 298 pF
+from the pattern rules, 2.5 times as much.
 
 Power reports
 -------------
@@ -125,9 +131,11 @@ Power reports
 the bench's workload run on its routed netlist with the typical SPEF, by group
 (registers, combinational logic, clock tree, macros), in
 ``build/srch/checks/power/power.log`` and ``build/eco/srch/checks/power``.
-``runs/r11-power.rst`` has excerpts of run 11. At full load the base takes
-23.1 mW, 5.1 mW of it in the clock tree and 0.84 mW in the SRAMs, and idle it
-takes 2.0 mW.
+``runs/r14-release-1.1.rst`` has excerpts of run 14, and ``runs/r11-power.rst``
+of run 11. At full load the base of release 1.1 takes 20.1 mW, 4.3 mW of it in
+the clock tree and 0.84 mW in the SRAMs, and idle it takes 1.8 mW (release 1.0:
+23.1, 5.1 and 2.0 mW). ``make gate-activity`` gives the power by unit and by
+clock gate (``doc/plan.rst``, Registers and clock gates).
 
 Clocks and resets
 -----------------
@@ -186,7 +194,7 @@ static IR drop is measured with ideal feed points where the chip top's straps
 cross those stripes: horizontal TopMetal2 straps of each net every 200 um,
 VDD at y = 100, 300 to 1,300 um and VSS at y = 200, 400 to 1,200 um, each joined
 to every stripe of its net that it crosses. Sign-off then reads 0.084% of the
-supply (1.0 mV) in run 11. The specification gives the block 3% of the supply
+supply (1.2 mV) in run 14 and 0.084% in run 11. The specification gives the block 3% of the supply
 on each rail. For that share to hold, the chip top must provide:
 
 * TopMetal2 straps of each net across the block no further apart than 200 um,
@@ -206,20 +214,21 @@ Fill and density
 The GDS has no metal or active fill. The chip top fills it, with the kit's
 fill flow, after the block is placed, and checks density over the chip.
 
-Drawn metal over the block's outline (2106.24 x 1319.22 um) in the base
-GDS of run 11, macros included, from ``scripts/metal_density.py``, against the
-kit's global density rules. Every layer lies under the kit's minimum, so each
-needs fill at the chip top. The ECO revision differs by a few hundred wires.
+Drawn metal over the block's outline (2099.52 x 1315.44 um) in the base
+GDS of release 1.1 (run 14), macros included, from ``scripts/metal_density.py``,
+against the kit's global density rules. Every layer lies under the kit's
+minimum, so each needs fill at the chip top. The ECO revision differs by a few
+hundred wires, and release 1.0 by under half a point on every layer.
 
 ========= ========== ======= =====================
 layer     drawn um2  density kit's global range
 ========= ========== ======= =====================
-Metal1    719,581    25.9%   35 to 60%
-Metal2    388,093    14.0%   35 to 60%
-Metal3    442,758    15.9%   35 to 60%
-Metal4    462,825    16.7%   35 to 60%
-Metal5    215,363    7.8%    35 to 60%
-TopMetal1 160,730    5.8%    25 to 70%
+Metal1    714,095    25.9%   35 to 60%
+Metal2    382,259    13.8%   35 to 60%
+Metal3    448,528    16.2%   35 to 60%
+Metal4    466,365    16.9%   35 to 60%
+Metal5    226,841    8.2%    35 to 60%
+TopMetal1 160,265    5.8%    25 to 70%
 TopMetal2 0          0.0%    25 to 70%
 ========= ========== ======= =====================
 

@@ -304,6 +304,11 @@ cells at 12 lanes: 31,700 synthesized, less 2,000 replaced, plus 8,800
 buffers, 1,700 tie cells and the diodes. Before hold was repaired to 0.1 ns the
 routed layout had 39,348 cells (run 10).
 
+Release 1.1 has 37,774 placed cells (run 14): 31,854 synthesized, with the
+lanes' twelve new gates, and 7,671 buffers of the layout, 230 tie cells and
+70 diodes. ``runs/r14-release-1.1.rst`` gives its table beside this one, and
+the layout's cells by kind.
+
 
 Recovery budget of release 1.1
 -------------------------------
@@ -350,6 +355,38 @@ Each figure rests on the following.
   on every edge it sees, whether it loads or not. The workload's activity shows
   where a flop is clocked far more often than it loads (Registers and clock
   gates, below). A finer gate there costs one gate cell and its enable.
+
+Hold repair
+-----------
+
+Hold is checked at the fast corner with 0.05 ns of uncertainty in both modes'
+constraints, which is the chip's own allowance. The repair keeps a margin on
+top of that for the difference between its extraction and sign-off's: the
+flow times the fast corner on nominal parasitics, sign-off on the kit's minimum
+set. Release 1.0 raised the margin from 0.03 to 0.1 ns for the whole design to
+lift one end, the ring reset synchronizer's removal check in shift mode, at
++0.045 ns after the tree. Its cause is local: the ring reset port drives the
+synchronizer's ``RESET_B`` through its input buffer alone, and the port's
+minimum delay counts from the early clock arrival at the reference register,
+while the synchronizer captures 0.02 ns later (OCV on 0.2 ns of latency). A
+leaf nearer the root gains under 5 ps, since the ring tree's leaves lie within
+9 ps of each other. So the two reset synchronizers now get 0.1 ns of their own,
+as the SRAMs' inputs do, and the rest of the design 0.03 ns again.
+
+After the tree of run 11, 92 ends of the fast scene lay between 0.03 and
+0.1 ns: 30 from ports, 36 from the rotator, 17 from capture, the rest from the
+sequencer, code and lanes. Tracing each hold cell of run 11 to the ends it
+serves, 1,122 of its 2,351 hold cells served only ends that were at 0.03 ns or
+more before repair, at both corners. The margin alone does not explain all of
+them: the repair also kept slack in hand at ends that already met its margin,
+413 buffers for 10 ends on the global routes of one trial. It now pads only the
+ends under the margin. Run 14 has 978 hold cells.
+
+The ECO adds logic in the path list and reroutes a few hundred nets, so it
+needs hold headroom on the nets it touches, not across the block. The ends
+that the flow leaves at +0.03 ns read +0.013 ns at sign-off in run 14, so the
+spread between the two extractions is about 0.02 ns and the margin covers it.
+The ECO revision of run 14 reads +0.013 ns at sign-off as well.
 
 Registers and clock gates
 -------------------------

@@ -193,6 +193,20 @@ Three survivors remain. No sequence at the ports can show them:
   from its own first frame on, before it reads it, so the extra write is never
   read.
 
+Release 1.1
+-----------
+
+The bench, its cases and the model are locked for release 1.1, and the one RTL
+change, the lanes' holding-register gates, passes them unchanged on both
+revisions. The change moves the sign-off's draw of mutants. In run 14 the base
+catches 28 of 30 mutants, with the two survivors of the path list above, and
+19 of 20 control mutants. The new control survivor inverts ``have_last`` in
+``srch_seq`` (line 513), which marks that a decision of the job has been
+seen. It was not analysed whether a sequence at the ports can show it, and no
+test was added, since the bench is locked. The lanes' gates are checked by
+assertions in ``srch_lane`` (``make gate-assertions``), in the workload and
+random runs, and a gate that misses the group's last step fails them.
+
 Open
 ----
 

@@ -109,10 +109,11 @@ export RECOVER_SLACK := 0.5
 export RECOVER_WIRE := 300
 
 # hold repair after the tree, at both corners and in both modes
-# The constraints hold 0.05 ns of hold uncertainty, and the routed layout's
-# hold slack reads within 4 ps of sign-off's, so the repair keeps 0.03 ns in
-# hand. The SRAMs' inputs and the reset synchronizers get 0.1 ns (see the
-# margins in flow/load.tcl and doc/plan.rst).
+# The constraints hold 0.05 ns of hold uncertainty for the chip. The margin
+# covers the spread between the flow's extraction and sign-off's fast
+# parasitics: the ends that the flow left at +0.03 ns read +0.013 ns at
+# sign-off in run 14. The SRAMs' inputs and the reset synchronizers get 0.1 ns
+# (see the margins in flow/load.tcl and doc/plan.rst).
 export HOLD_MARGIN := 0.03
 export SRAM_HOLD_MARGIN := 0.1
 export RESET_HOLD_MARGIN := 0.1
@@ -127,11 +128,12 @@ export ANTENNA_CELL := sg13g2_antennanp
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # final views
-# The kit's minimum and maximum extraction rule sets scale resistance by 0.77
-# and 1.23 and capacitance by 0.88 and 1.12 about its nominal set. The fast and
-# slow corners' parasitics scale the flow's own rules alike.
-export RC_SLOW_FACTORS := 1.23 1.12
-export RC_FAST_FACTORS := 0.77 0.88
+# The corners' parasitics scale the nominal rules as sign-off does, capacitance
+# by 1.12 and 0.88 and resistance not at all. With resistance scaled by 1.23
+# and 0.77 as well, the delivered fast views read hold up to 26 ps better than
+# sign-off on release 1.1's longer clock wires (runs/r14-release-1.1.rst).
+export RC_SLOW_FACTORS := 1 1.12
+export RC_FAST_FACTORS := 1 0.88
 
 # GDS merge
 PYTHON_EXE ?= python3

@@ -9,65 +9,63 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-This is release 1.0, commit `0d8d7a6` (tag `v1.0`). Two revisions are
-delivered: the base, and the ECO revision, which adds the ring bit
-OPTIONS.WIDE to widen the path list's neighbour suppression to two half-chips
-(`doc/eco.rst`) and is for use once the customer approves it. Both give
-**SIGNOFF PASS** in whole `signoff run --record` runs (run 11, flow of commit
-`bfa910a`, figures in `runs/signoff.csv`), in `signoff run --release`, and in
-one `make signoff` from a clean checkout of the release commit, which rebuilt
-both routed layouts byte for byte equal and passed the project's own checks,
-the views check and the delivered-timing comparison on both in 48 minutes
-(runs/r12-release-1.0.rst). The core is sized for the specification's 53% at
-1.6:1. The RTL is frozen at commit `45d0960`. The ECO is a script on the base's
-routed database, with 110 cells added and 48 moved, a frozen clock tree, ports
-and outline and the same limits, and its final netlist is proved equal to the
-patched RTL.
+This is release 1.1 (tag `v1.1`, commit named in `runs/r14-release-1.1.rst`),
+which recovers cells and power from release 1.0 (commit `0d8d7a6`, tag `v1.0`)
+and keeps every target of 1.0. Two revisions are delivered: the base, and the
+ECO revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
+neighbour suppression to two half-chips (`doc/eco.rst`) and is for use once the
+customer approves it. The ECO is a script on the base's routed database, with
+a frozen clock tree, ports and outline and the same limits, and its final
+netlist is proved equal to the patched RTL.
+
+Release 1.1 shares the SRAMs' tie cells, repairs hold by cause, aims the clock
+tree at sign-off's slew bar, removes setup buffers on paths with slack, gates
+each lane's holding registers with their load condition (the one RTL change
+since the freeze at `45d0960`, with an assertion that no write is lost), and
+shrinks the outline with the cells (`doc/plan.rst`, Recovery budget of
+release 1.1; `runs/r13-recovery-trials.rst`).
 
 ## Targets and results
 
-Figures come from `signoff run signoff/srch.toml` on the layout that `make final`
-builds at 8 threads with the flow of commit `bfa910a` (run 11), unless the row
-names another source. The clean-checkout `make signoff` of release `0d8d7a6`
-(run 12) gave the same figures.
+Release 1.1 figures come from `signoff run signoff/srch.toml --record` on the
+layout that `make final` builds at 8 threads (run 14, `runs/r14-release-1.1.rst`),
+release 1.0 figures from run 11 (`runs/r11-outline-53.rst`), unless the row names
+another source.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | WNS +0.742 ns (func), +1.644 ns (shift), TNS 0 | met |
-| hold, slow and fast | 0.05 ns uncertainty | +0.109 ns at the fast corner in both modes | met |
-| ring clock | 25 MHz, asynchronous | crossings check passes (synchronizers, static configuration) | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | sdc, constrained and clocks checks pass; port skew 0.102 ns | met |
-| skew, insertion delay | 0.6 ns, 3.0 ns | 0.201 ns, 2.15 ns (sign-off); 0.278 ns (0.202 ns among flops), 2.265 ns at slow by `scripts/clock_report.sh` | met |
-| idle standard-cell power | at most 15% of full load | 8.9% (1.987 of 22.254 mW) on the routed layout with extracted parasitics, by `tools/idle_power.sh` | met |
-| static IR drop | 3% per rail | 0.084% (1.01 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
-| outline | 1.6:1, 53% utilization | core 2086.08 x 1304.10 um (1.600:1), 53.24% by `scripts/check_outline.tcl`; die 2,778,594 um2 against the goal of 2,794,000 | met |
-| window overhead | at most 300 cycles | 5,684 - 65,536/12 = 223 | met |
-| update overhead | at most 300 cycles | 5,689 - 65,536/12 = 228 | met |
-| size | about 30,000 placed cells | 40,270 placed at 12 lanes, as planned in `doc/plan.rst` (Size): 31,741 synthesized plus the layout's buffers and tie cells | planned |
-| DRC, LVS, antennas, routing | no violation | pass (kit's main rules, SRAMs as black boxes) | met |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | met |
-
-Total power at full load is 23.0 mW, of which 5.1 mW is the clock tree.
+| target | specification | release 1.0 (run 11) | release 1.1 (run 14) | status |
+|---|---|---|---|---|
+| core clock, setup, slow corner | 7.2338 ns, uncertainty 0.22 ns, 5% OCV | +0.742 ns (func), +1.644 ns (shift) | +0.534 ns (func), +1.576 ns (shift), TNS 0 | met |
+| hold, fast corner | 0.05 ns uncertainty, both modes | +0.109 ns | +0.013 ns | met |
+| ring clock | 25 MHz, asynchronous | crossings pass | crossings pass | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.102 ns | port skew 0.161 ns; sdc, constrained and clocks pass | met |
+| skew, insertion delay | 0.6 ns, 3.0 ns | 0.201, 2.15 ns (sign-off); 0.278, 2.265 ns at slow (own report) | 0.270, 2.47 ns (sign-off); 0.412/0.262/0.195 ns and 2.584/1.602/1.059 ns at slow/typical/fast (own report, SRAM clock pins included) | met |
+| idle standard-cell power | at most 15% of full load | 8.9% | 9.1% (1.758 of 19.290 mW), `tools/idle_power.sh` | met |
+| full-load power | at most 22.0 mW (1.1) | 23.04 mW, 5.11 mW clock | 20.08 mW, 4.25 mW clock; own script 20.13 mW (0.3% apart) | met |
+| placed cells | at most 38,000 at 12 lanes (1.1) | 40,270 | 37,774 | met |
+| static IR drop | 3% per rail | 0.084% | 0.101% (1.21 mV), feed points on an assumed 200 um TopMetal2 strap pitch | met |
+| outline | 1.6:1, 53% +/- 0.5 | core 2086.08 x 1304.10 um, 53.24%, die 2,778,594 um2 | core 2079.36 x 1300.32 um (1.599:1), 52.89%, die 2,761,793 um2, goal 2,794,000 | met |
+| window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | met |
+| DRC, LVS, antennas, routing | no violation | pass | pass (kit's main rules, SRAMs as black boxes) | met |
+| kit's extra rules | outside sign-off | 0 markers in 6,043 s on the 1.0 base GDS (run in run 14's session) | run on the 1.1 base GDS started at the release commit; its result stands in `runs/r14-release-1.1.rst` | open |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | 99.9% / 98.9%; 28 of 30, 19 of 20 | met |
 
 ### ECO revision
 
-| target | specification | measured | status |
-|---|---|---|---|
-| function | OPTIONS.WIDE sets W = 2 | bench run `wide` on RTL and final netlist; netlist proved equal to the patched RTL | met |
-| change size | at most 300 cells added or moved | 110 added, 48 moved, 0 removed or resized (sign-off's frozen figures) | met |
-| frozen | clock tree and macros | clock tree, ports, pins and outline unchanged but the new flop; macros and their checks pass | met |
-| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_4__00516_` of the configuration clock, chain 8 after `u_ring.intervals_m1[0]` | met |
-| setup, hold | as the base | +0.562 ns slow, +0.109 ns fast | met |
-| every other target | as the base | skew 0.200 ns, IR 0.084%, idle power 8.9%, utilization 53.29%, DRC/LVS/antennas clean | met |
+| target | specification | release 1.0 (run 11) | release 1.1 (run 14) | status |
+|---|---|---|---|---|
+| function | OPTIONS.WIDE sets W = 2 | bench run `wide`; proved equal to the patched RTL | bench run `wide` on RTL and final netlist; proved equal to the patched RTL (`make REVISION=eco equivalence`: EQUIVALENT) | met |
+| change size | at most 300 cells added or moved | 110 added, 48 moved | 110 added, 62 moved, 0 removed or resized; 510 nets rerouted (sign-off's frozen figures) | met |
+| frozen | clock tree and macros | unchanged but the new flop | clock tree, ports, pins and outline unchanged but the new flop; macro DEF lines equal to the base's | met |
+| new flop | on an existing clock leaf and scan chain | leaf `clknet_leaf_4__00516_`, chain 8 after `u_ring.intervals_m1[0]` | leaf `clknet_leaf_3__00516_`, chain 8 after `u_ring.coherent_m1[0]` | met |
+| setup, hold | as the base | +0.562, +0.109 ns | +0.375 ns slow, +0.013 ns fast; every other figure within 1% of the base (power 20.08 mW, 37,884 cells, 52.94%) | met |
 
 ## What is closed and what is open
 
-Closed at release 1.0: every target of the tables above, sign-off of both
-revisions, the outline at 53% and 1.6:1, hold at +0.109 ns after the repair
-target was raised (runs/r11-outline-53.rst), the hand-off views and their
-checks (`make check-views`, and `make delivered-timing`, which times the
-delivered netlist, SPEF and SDC alone within 4 ps of sign-off), and the power
-reports (runs/r11-power.rst).
+Closed at release 1.1: every target of the tables above on both revisions,
+with the cells and power of 1.1 (`runs/r14-release-1.1.rst`). Closed at
+release 1.0 and kept: the outline rule, the hand-off views and their checks
+(`make check-views`, and `make delivered-timing`, which times the delivered
+netlist, SPEF and SDC alone against sign-off), and the power reports.
 
 Open:
 
@@ -76,20 +74,25 @@ Open:
   and provide what `doc/integration.rst` (Pins and power) lists.
 - Sign-off's DRC runs the kit's main rules, without its extra rules or density
   checks, as a release of over 10,000 cells does, and treats the SRAMs as black
-  boxes. The kit's full deck, run by hand on the release's base GDS, found
-  nothing in its main tables but the SRAM layouts' own 8,192
-  `metal1_pin_Offgrid` markers, and did not finish its extra rules in
-  96 minutes (runs/r12-release-1.0.rst). Outside sign-off, the kit's Metal1 to
-  Metal5 tables and its antenna deck without diode credit found no marker on
-  either merged GDS of run 11 (`scripts/kit_drc.sh`, runs/r11-outline-53.rst).
+  boxes. The kit's extra rules run outside sign-off (`make kit-drc-extra`, on
+  one core, about 100 minutes). On the base GDS of 1.0 they found no marker.
+  Their run on the base GDS of 1.1 was not finished at the release commit.
 - The GDS has no metal fill. The chip top fills it; `doc/integration.rst` gives
   each layer's density.
+- Hold at the fast corner reads +0.013 ns at sign-off. The flow repairs to
+  +0.03 ns on its own extraction, and sign-off's minimum parasitics read about
+  0.02 ns less (`doc/plan.rst`, Hold repair).
+- The RTL change of 1.1 moved sign-off's draw of mutants, and one control
+  mutant survives in both revisions (`u_seq.have_last` inverted). The bench is
+  locked for 1.1, so no test was added, and whether a port sequence can show
+  it was not analysed (`doc/verification.rst`, Release 1.1).
 - The bench allows 12 runs, so in the ECO revision run `wide` takes the place of
   `ring_registers` and plays its register checks first.
 - The ECO script finds the nets to change by simulating the base netlist on
   random patterns. A match there is no proof. The equivalence proofs of the
   final netlist are.
-- Synthesis infers no clock gates; the units' gates are written in the RTL.
+- Synthesis infers no clock gates; the units' and lanes' gates are written in
+  the RTL.
 
 ## Use
 
@@ -111,7 +114,12 @@ Each revision and its views rebuild from a clean checkout:
 | `make final THREADS=8` | the base: synthesis, layout, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode, in `build/srch/final` |
 | `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final` |
 | `make signoff THREADS=8` | both, then the whole sign-off of each, the project's own checks on each routed layout, the views checks, the delivered-timing comparison and the ECO's equivalence proof |
-| `make kit-drc`, `make metal-density` | the kit's metal tables and strict antenna deck, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
+| `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
+| `make gate-activity`, `make repair-census`, `make size-table` | activity and power by clock gate and unit, the layout's added cells by kind, and cells by unit |
+
+Release 1.0 stays buildable from its tag: `git checkout v1.0` (commit
+`0d8d7a6`) and `make signoff THREADS=8` rebuild and sign off both of its
+revisions as `runs/r12-release-1.0.rst` records.
 
 Views and reports are listed in `doc/integration.rst`.
 
