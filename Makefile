@@ -242,7 +242,7 @@ tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-ci: design-check eco-design-check tool-versions synth place check-guards equivalence early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad scan-shift scan-shift-bad
+ci: design-check eco-design-check tool-versions synth place check-guards equivalence early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
 
 # layout pictures from the placed DEF; the small one is kept in doc/
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl

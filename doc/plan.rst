@@ -356,6 +356,31 @@ Each figure rests on the following.
   where a flop is clocked far more often than it loads (Registers and clock
   gates, below). A finer gate there costs one gate cell and its enable.
 
+Run 14, the layout of release 1.1, came out against the budget as follows,
+with sign-off's power groups and the layout's added cells by kind
+(``make repair-census``):
+
+========================= ============ ============ ========= ==========
+item                      budget cells run 14 cells budget mW run 14 mW
+========================= ============ ============ ========= ==========
+tie cells                 -1,440       -1,448       0         0
+hold repair               -900         -1,373       -0.05     in comb.
+setup repair              -300         -129         -0.10     in comb.
+clock tree                0            +171         -0.40     -0.86
+registers and gates       +30          +92          -0.60     -2.12
+other repair, trees       0            +191         0         0
+combinational, all        n/a          n/a          n/a       +0.03
+total                     -2,610       -2,496       -1.15     -2.96
+========================= ============ ============ ========= ==========
+
+The registers' row counts the units' own cells, whose synthesis gained 113
+cells with the lanes' twelve gates. The clock tree came out larger in cells but
+smaller in power: the softer
+slew aim takes smaller buffers, and the lanes' twelve new gates each start a
+subtree. Setup recovery fell short of its budget, since repair of the limits
+put back 160 of the 289 buffers that it took out, and most setup buffers sit
+on nets of more than eight loads. The lanes' gate alone covered the power.
+
 Hold repair
 -----------
 

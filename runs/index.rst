@@ -39,11 +39,14 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 11    r11-outline-53           ECO signed off +0.562 (s)  0     +0.109 (s) 0         0     1,449,794    40,380
 12    r12-release-1.0          release, both  +0.742 /    0     +0.109 (s) 0         0     as run 11    as run 11
                                signed off     +0.562 (s)
-13 a  r13-recovery-trials      hand-off views +0.714      0     +0.111     not read  0     not counted  38,970
-13 d  r13-recovery-trials      hand-off views +0.732      0     +0.047     not read  0     not counted  37,959
-13 f  r13-recovery-trials      hand-off views +0.774      0     +0.052     not read  0     not counted  38,151
-13 g  r13-recovery-trials      ECO, views     +0.815      0     +0.066     not read  0     1,432,162    38,142
-13 h  r13-recovery-trials      hand-off views +0.519      0     +0.058     not read  0     not counted  38,815
-13 j  r13-recovery-trials      hand-off views +0.820      0     +0.059     not read  0     1,435,823    38,442
-13 k  r13-recovery-trials      ECO, views     +0.629      0     +0.034     not read  0     1,430,164    37,784
+13 a  r13-recovery-trials      hand-off views +0.714      0     +0.111     not read  0     not counted  38,960
+13 d  r13-recovery-trials      hand-off views +0.732      0     +0.047     not read  0     not counted  37,949
+13 f  r13-recovery-trials      hand-off views +0.774      0     +0.052     not read  0     not counted  38,141
+13 g  r13-recovery-trials      ECO, views     +0.815      0     +0.066     not read  0     1,432,162    38,132
+13 h  r13-recovery-trials      hand-off views +0.519      0     +0.058     not read  0     not counted  38,805
+13 j  r13-recovery-trials      hand-off views +0.820      0     +0.059     not read  0     1,435,823    38,432
+13 k  r13-recovery-trials      ECO, views     +0.629      0     +0.034     not read  0     1,430,164    37,774
+14    r14-release-1.1          base signed    +0.534 (s)  0     +0.013 (s) 0         0     1,430,165    37,774
+                               off
+14    r14-release-1.1          ECO signed off +0.375 (s)  0     +0.013 (s) 0         0     1,431,516    37,884
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

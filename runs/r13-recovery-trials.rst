@@ -7,27 +7,28 @@ load. Run 13 took the budget of ``doc/plan.rst`` (Recovery budget of release
 views, built at 4 threads in a work tree of its own from the commits named
 below, with the project's own clock report and idle-power script on its
 routed outputs. Power here is the idle-power script's full-load figure of the
-standard cells, in mW, with 0.84 mW of macros on top. Trials a to h ran on
+standard cells, in mW, with 0.84 mW of macros on top, and cells leave out fill
+and the ten macros. Trials a to h ran on
 the 1.0 outline, j and k on the 1.1 outline.
 
-========= ========================================= ======== ====== ====== ===== ===== ============
-trial     change over the trial before               cells    setup  hold   tree  std.  clock tree
-                                                              (ns)   (ns)   cells mW    mW
-========= ========================================= ======== ====== ====== ===== ===== ============
-run 11    release 1.0                                40,270   +0.706 +0.111 1,320 22.25 5.13
-a         shared ties                                38,970   +0.714 +0.111 1,332 22.68 5.57
-b         a, tree skew aim 0.35 ns                   not      not    not    1,363 22.12 5.03
-                                                     counted  read   read
-c         a, tree without inverters                  stopped: insertion 3.385 ns at the slow corner
-d         a, hold margins by cause                   37,959   +0.732 +0.047 1,332 22.61 5.56
-e         d, tree slew aim 0.15 ns                   38,590   +0.743 +0.056 1,477 21.28 4.21
-f         d, tree slew aim 0.12 ns                   38,151   +0.774 +0.052 1,456 21.26 4.22
-g         f, gate of the lanes' holding registers    38,142   +0.815 +0.066 1,397 19.17 4.07
-h         g, setup repair of failing paths alone     38,815   +0.519 +0.058 1,695 19.54 4.40
-j         g, the 1.1 outline                         38,442   +0.820 +0.059 1,491 not   not read
-                                                                                   read
-k         j, setup buffer recovery, hold misses only 37,784   +0.629 +0.034 1,491 19.29 4.27
-========= ========================================= ======== ====== ====== ===== ===== ============
+====== ========================================== =========== ========== ========= ========== ======== =============
+trial  change over the trial before               cells       setup (ns) hold (ns) tree cells std. mW  clock tree mW
+====== ========================================== =========== ========== ========= ========== ======== =============
+run 11 release 1.0                                40,270      +0.706     +0.111    1,320      22.25    5.13
+a      shared ties                                38,960      +0.714     +0.111    1,332      22.68    5.57
+b      a, tree skew aim 0.35 ns                   not counted not read   not read  1,363      22.12    5.03
+c      a, tree without inverters                  not counted not read   not read  1,384      stopped  stopped
+d      a, hold margins by cause                   37,949      +0.732     +0.047    1,332      22.61    5.56
+e      d, tree slew aim 0.15 ns                   38,580      +0.743     +0.056    1,477      21.28    4.21
+f      d, tree slew aim 0.12 ns                   38,141      +0.774     +0.052    1,456      21.26    4.22
+g      f, gate of the lanes' holding registers    38,132      +0.815     +0.066    1,397      19.17    4.07
+h      g, setup repair of failing paths alone     38,805      +0.519     +0.058    1,695      19.54    4.40
+j      g, the 1.1 outline                         38,432      +0.820     +0.059    1,491      not read not read
+k      j, setup buffer recovery, hold misses only 37,774      +0.629     +0.034    1,491      19.29    4.27
+====== ========================================== =========== ========== ========= ========== ======== =============
+
+Trial c stopped at the clock report, with 3.385 ns of insertion delay at the
+slow corner, over the 3.0 ns budget.
 
 Slack is the flow's own on the routed layout, at the slow corner for setup and
 the fast one for hold, the worse of both modes.

@@ -88,6 +88,21 @@ all pass: four-state reset, the clock gates' assertions, nine chains shifted,
 the clock report at every corner, idle power, gate activity, outline and
 views. ``make delivered-timing`` ran after sign-off (DELIVERED_BASE).
 
+Congestion
+----------
+
+The router's global route on the 1.1 outline found no overflow::
+
+   [INFO GRT-9010] 34 gcell edges exceed the adjusted capacity by 53 tracks; all have free tracks.
+
+``make congestion-map`` on the placed layout (``runs/r14-congestion.png``)::
+
+   congestion: lower band y 126.3 to 536.8 um, 16587 gcells, usage mean 55.5%, 99th percentile 100.0%, max 100.0%, over 90% 403, over 100% 0
+   congestion: upper band y 778.6 to 1189.1 um, 16587 gcells, usage mean 63.2%, 99th percentile 93.3%, max 100.0%, over 90% 271, over 100% 0
+
+against 55.2% and 63.5% on run 11's outline. Detailed routing ended with no
+violation on both revisions.
+
 Size and power, before and after
 --------------------------------
 

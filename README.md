@@ -104,8 +104,8 @@ It runs the RTL checks of the sign-off (lock, design, bench, coverage, mutants) 
 the base and the design and bench checks on the ECO revision, then the
 flow through detailed placement, its guards on spoiled inputs, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the
-floorplan and scan check, the four-state reset check and the scan shift through
-every chain.
+floorplan, tie and scan check, the four-state reset check, the clock gates'
+assertions and the scan shift through every chain, each with its spoiled case.
 
 Each revision and its views rebuild from a clean checkout:
 
