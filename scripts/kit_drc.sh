@@ -69,7 +69,7 @@ if [ "$mode" = extra ]; then
     exit 1
   fi
   count_markers extra "$folder/extra/extra.lyrdb" NW.a LBE.f > "$folder/extra/markers.txt" 2>&1 || { cat "$folder/extra/markers.txt"; exit 1; }
-  grep -v ' 0$' "$folder/extra/markers.txt"
+  awk '$4 != 0 || $3 == "total"' "$folder/extra/markers.txt"
   [ "$(awk '$3 == "total" {print $4}' "$folder/extra/markers.txt")" -eq 0 ] || { echo "kit_drc.sh: FAIL"; exit 1; }
   echo "kit_drc.sh: PASS"
   exit 0
