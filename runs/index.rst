@@ -49,4 +49,6 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 14    r14-release-1.1          base signed    +0.534 (s)  0     +0.013 (s) 0         0     1,430,165    37,774
                                off
 14    r14-release-1.1          ECO signed off +0.375 (s)  0     +0.013 (s) 0         0     1,431,516    37,884
+14    r14-release-1.1          release, both  +0.534 /    0     +0.013 (s) 0         0     as run 14    as run 14
+                               signed off     +0.375 (s)
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

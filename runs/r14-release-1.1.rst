@@ -177,6 +177,37 @@ The idle-power script's groups on run 14's base, full load and idle, in mW::
 
 Idle standard-cell power is 1.758 mW against 19.290 mW at full load (9.1%).
 
+Release runs
+------------
+
+``signoff run --release`` on the release commit ``4e34e5c`` (tag ``v1.1``),
+on the layouts of run 14::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS srch-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff THREADS=8`` then ran once on a fresh clone of the release
+commit with no ``build/`` folder. It synthesized and laid out the base, applied
+the ECO patch, took the ECO revision from the base's routed database, and
+signed off both, each followed by the project's own checks on its routed
+layout, the views check and the delivered-timing comparison, and for the ECO
+its equivalence proof. It took 61 minutes 8 seconds, alongside the release
+runs and the kit's extra rules, and exited 0::
+
+   SIGNOFF PASS srch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   delivered_timing: PASS, every figure within 5 ps of sign-off (build/signoff/srch/report.json)
+   delivered_timing: PASS, every figure within 5 ps of sign-off (build/signoff/srch-eco/report.json)
+
+The lock check had nothing to compare in a clone outside the project's own
+folder; it passed in the release runs. The routed DEF and the final netlist of
+each revision came out equal byte for byte to run 14's. The merged GDS files
+differ from run 14's only in their time stamps.
+
+``make ci`` on a clean clone of commit ``f6ebcaf`` passed in 9 minutes 2 seconds.
+
 Kit's extra rules
 -----------------
 
@@ -186,8 +217,21 @@ process in deep mode and used about one core at every thread count.
 * On the base GDS of release 1.0 (the flow of ``1b570a2``, which rebuilds run
   11's layout) it ran from 01:49 to 03:30 and completed in 6,043 s with no
   marker: ``Number of DRC errors for maximum rule set: 0``.
-* On run 14's base GDS (``make kit-drc-extra``) it started at 03:16.
-  EXTRA_14
+* On run 14's base GDS (``scripts/kit_drc.sh GDS FOLDER extra``, the command
+  of ``make kit-drc-extra``) it ran from 03:16 to 05:22, alongside the
+  sign-off runs, and completed in 7,567 s with no marker in any of its 272
+  rules::
+
+     KLayout DRC run for maximum ruleSet completed in 7566.84 seconds
+     Number of DRC errors for maximum rule set: 0
+
+  The script then stopped without its verdict line: it printed the rules with
+  markers through ``grep -v``, which exits 1 where there are none. Its
+  counts file (``kit_drc extra: total 0``) had been written, and the script
+  now prints them with ``awk``; a small clean GDS then passes and the spoiled
+  case still fails Act.d. The GDS of that run was built before the delivered
+  SDC step moved out of the final stage. Its records equal those of the
+  release GDS but for the time stamps.
 
 Not run
 -------

@@ -9,7 +9,7 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-This is release 1.1 (tag `v1.1`, commit named in `runs/r14-release-1.1.rst`),
+This is release 1.1, commit `4e34e5c` (tag `v1.1`),
 which recovers cells and power from release 1.0 (commit `0d8d7a6`, tag `v1.0`)
 and keeps every target of 1.0. Two revisions are delivered: the base, and the
 ECO revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
@@ -46,7 +46,7 @@ another source.
 | outline | 1.6:1, 53% +/- 0.5 | core 2086.08 x 1304.10 um, 53.24%, die 2,778,594 um2 | core 2079.36 x 1300.32 um (1.599:1), 52.89%, die 2,761,793 um2, goal 2,794,000 | met |
 | window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | met |
 | DRC, LVS, antennas, routing | no violation | pass | pass (kit's main rules, SRAMs as black boxes) | met |
-| kit's extra rules | outside sign-off | 0 markers in 6,043 s on the 1.0 base GDS (run in run 14's session) | run on the 1.1 base GDS started at the release commit; its result stands in `runs/r14-release-1.1.rst` | open |
+| kit's extra rules | outside sign-off | 0 markers in 6,043 s on the 1.0 base GDS (`runs/r14-release-1.1.rst`) | 0 markers in 7,567 s on the 1.1 base GDS, all 272 rules (`make kit-drc-extra`) | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 99.2%; 28 of 30, 20 of 20 | 99.9% / 98.9%; 28 of 30, 19 of 20 | met |
 
 ### ECO revision
@@ -62,7 +62,11 @@ another source.
 ## What is closed and what is open
 
 Closed at release 1.1: every target of the tables above on both revisions,
-with the cells and power of 1.1 (`runs/r14-release-1.1.rst`). Closed at
+with the cells and power of 1.1 (`runs/r14-release-1.1.rst`). Both revisions
+also pass `signoff run --release` on the release commit `4e34e5c` (tag
+`v1.1`), and one `make signoff` on a clean clone of it rebuilt both routed
+layouts byte for byte equal to run 14's and passed every check in 61 minutes.
+CI (`make ci`) passed on a clean clone of `f6ebcaf` in 9 minutes. Closed at
 release 1.0 and kept: the outline rule, the hand-off views and their checks
 (`make check-views`, and `make delivered-timing`, which times the delivered
 netlist, SPEF and SDC alone against sign-off), and the power reports.
@@ -75,8 +79,9 @@ Open:
 - Sign-off's DRC runs the kit's main rules, without its extra rules or density
   checks, as a release of over 10,000 cells does, and treats the SRAMs as black
   boxes. The kit's extra rules run outside sign-off (`make kit-drc-extra`, on
-  one core, about 100 minutes). On the base GDS of 1.0 they found no marker.
-  Their run on the base GDS of 1.1 was not finished at the release commit.
+  one core, about two hours) and found no marker on the base GDS of 1.0 or of
+  1.1. They were not run on the ECO revision's GDS, and the density rules on
+  neither.
 - The GDS has no metal fill. The chip top fills it; `doc/integration.rst` gives
   each layer's density.
 - Hold at the fast corner reads +0.013 ns at sign-off. The flow repairs to
