@@ -111,5 +111,6 @@ Not checked
 -----------
 
 The trials' skew, insertion and power come from the project's own scripts.
-Sign-off ran on none of them. Trial b's cells and slack were not read, and
+Sign-off ran on none of them, and ``make eco`` on trials g and k alone, so the
+ECO's headroom was judged on those two bases only. Trial b's cells and slack were not read, and
 trial c stopped at the clock report.
