@@ -126,6 +126,10 @@ export BUFFER_TREE_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # bound, so it aims at a third of the 0.6 ns target. Liberty's fanout limit of
 # 8 binds the clock nets too.
 export CTS_MAX_SKEW := 0.2
+# Clock gates whose loads fall in two groups at least this many um apart get
+# a copy for the second group (flow/cts.tcl).
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+export CLOCK_GATE_SPLIT := 400
 # The leaves aim at 0.12 ns of slew at the slow corner, about 0.09 ns at the
 # typical one, where sign-off allows 0.15 ns. The builder's own aim of 84 ps
 # took larger buffers and 1.3 mW more of the tree's power (doc/plan.rst).
@@ -148,8 +152,9 @@ export SRAM_CLOCK_LEAD := 0.2
 # Setup kept in hand at the path list's entries in the flow's repair, for the
 # ECO's gates in the loop (flow/cts.tcl). With 0.35 ns, run 29's ECO missed
 # by 0.101 ns at 6.5104 ns on the slow SPEF (the flow's own extraction read
-# +0.087 ns), so 0.55 ns.
-export LOOP_SETUP_MARGIN := 0.55
+# +0.087 ns), so 0.55 ns; with the clock gate copies of run 31 the ECO's
+# hand-off view read +0.005 ns at 0.55 ns, and +0.158 ns at 0.70 ns.
+export LOOP_SETUP_MARGIN := 0.70
 
 # hold repair after the tree, at both corners and in both modes
 # The constraints hold 0.05 ns of hold uncertainty for the chip. The margin

@@ -175,6 +175,139 @@ set reset_loads {}
 foreach net [dict values $reset_pins] {
   dict incr reset_loads $net
 }
+
+# Clock gate copies by the places of their loads
+# Placement spreads the lanes to either side of the window and the window over
+# the west half, so one gate can clock registers 400 to 1,600 um apart: each
+# lane's holding gate has two thirds of its loads west of the window and a
+# third east of it. The tree below such a gate spans both sides after the gate,
+# the tree above it has already crossed the core to reach it, and the builder
+# balances every other branch to that longest way (run 30: 3.216 ns at the
+# slow corner). A gate whose loads fall in two groups whose centres lie at
+# least CLOCK_GATE_SPLIT um apart is copied: the copy takes the same clock,
+# enable and test enable, and drives the second group from its centre, while
+# the gate moves to the centre of the first. Only gates behind another gate
+# are copied (the lanes' holding gates and the window's prefill gate): the
+# unit gates at the top level keep one cell each, which the droop estimate
+# and the gate activity report read per unit, and copying them too gave 0.546
+# against 0.480 ns of skew with the macros and 13 ps less insertion in a trial
+# of the full flow (runs/r31-clock-gate-copies.rst). The unit gates stand
+# where placement puts them, at their loads.
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[repeater_kind $driver] ne ""} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+proc two_groups {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach item $items {
+      set distances [lmap centre $centres {
+        expr {abs([lindex $item 0] - [lindex $centre 0]) + abs([lindex $item 1] - [lindex $centre 1])}
+      }]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0]}]
+      lset groups $side [concat [lindex $groups $side] [list $item]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    set centres [list [middle [lindex $groups 0]] [middle [lindex $groups 1]]]
+  }
+  return $groups
+}
+proc copy_clock_gate {inst split} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set groups [two_groups $loads]
+  if {![llength $groups]} {
+    return 0
+  }
+  lassign [middle [lindex $groups 0]] x0 y0
+  lassign [middle [lindex $groups 1]] x1 y1
+  set apart [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$apart < $split} {
+    return 0
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+  foreach pin {CLK GATE SCE} {
+    set input [[$inst findITerm $pin] getNet]
+    if {$input ne "NULL"} {
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$copy findITerm $pin] connect $input
+      $input setDoNotTouch $held
+    }
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach load [lindex $groups 1] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set half_width [expr {[[$inst getMaster] getWidth] / 2}]
+  set half_height [expr {[[$inst getMaster] getHeight] / 2}]
+  $inst setLocation [expr {round($x0) - $half_width}] [expr {round($y0) - $half_height}]
+  $inst setPlacementStatus PLACED
+  $copy setLocation [expr {round($x1) - $half_width}] [expr {round($y1) - $half_height}]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s copied, %d loads stay and %d go to the copy, %.0f um apart" \
+    [$inst getName] [llength [lindex $groups 0]] [llength [lindex $groups 1]] $apart]
+  return 1
+}
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    lappend clock_gates [list [gate_depth $inst] $inst]
+  }
+}
+set copies 0
+foreach item $clock_gates {
+  if {[lindex $item 0] == 0} {
+    continue
+  }
+  incr copies [copy_clock_gate [lindex $item 1] $::env(CLOCK_GATE_SPLIT)]
+}
+puts "cts: $copies clock gates copied"
+detailed_placement
+
 rebuild_buffer_tree [[$block findBTerm scan_en] getNet] $::env(BUFFER_TREE_CELLS) scan_enable
 dict for {net loads} $reset_loads {
   if {$loads > 64} {
@@ -182,31 +315,6 @@ dict for {net loads} $reset_loads {
   }
 }
 detailed_placement
-
-# The units' clock gates at the top level stand together in the middle of the
-# spine gap, next to the clock root, so that each gated tree starts at the
-# centre. Finer gates inside the units stay by their registers.
-set west_bank [$block findInst u_coherent_bank0.g_macro.u_macro]
-set east_bank [$block findInst u_coherent_bank3.g_macro.u_macro]
-set upper_bank [$block findInst u_coherent_bank1.g_macro.u_macro]
-set gap_x [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2.0 / $dbu}]
-set gap_y [expr {[[$upper_bank getBBox] yMin] / double($dbu)}]
-set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" u_gate_*]
-if {[llength $gates] != 5} {
-  error "[llength $gates] unit clock gates where the design has five"
-}
-set row [expr {-[llength $gates] / 2}]
-foreach gate $gates {
-  set inst [sta::sta_to_db_inst $gate]
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  place_inst -name [$inst getName] -location [list [expr {$gap_x - $width / 2}] [expr {$gap_y + $row * $height}]]
-  incr row
-}
-detailed_placement
-foreach gate $gates {
-  [sta::sta_to_db_inst $gate] setPlacementStatus FIRM
-}
 
 build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_DISTANCE)
 
