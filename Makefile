@@ -227,7 +227,7 @@ signoff: final eco build/fast/design.json
 	$(MAKE) GRADE=fast checks-grade delivered-timing $(ROUTED_CHECK_INPUTS) || status=1; \
 	$(call SIGNOFF_PAIR,srch_eco,srch_fast_eco); \
 	$(MAKE) REVISION=eco equivalence checks-routed delivered-timing || status=1; \
-	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(ROUTED_CHECK_INPUTS) || status=1; \
+	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(call ROUTED_CHECK_INPUTS_OF,build/eco/srch) || status=1; \
 	exit $$status
 
 # ECO revision: the patched sources, then its layout from the base's routed

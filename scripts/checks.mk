@@ -38,9 +38,10 @@ POWER_NETLIST ?= $(BUILD)/final/srch.v
 POWER_DEF ?= $(BUILD)/final/srch.def
 POWER_SPEF ?=
 
-# the routed layout's outputs, for make signoff
-ROUTED_CHECK_INPUTS := SCAN_NETLIST=$(BUILD)/final/srch.v XPROP_NETLIST=$(BUILD)/final/srch.v \
-  CLOCK_LAYOUT=$(BUILD)/final/srch.def CLOCK_SPEF_DIR=$(BUILD)/final/spef POWER_SPEF=$(BUILD)/final/spef/typical.spef
+# a routed layout's outputs, for make signoff: $(call ROUTED_CHECK_INPUTS_OF,BUILD FOLDER)
+ROUTED_CHECK_INPUTS_OF = SCAN_NETLIST=$(1)/final/srch.v XPROP_NETLIST=$(1)/final/srch.v \
+  CLOCK_LAYOUT=$(1)/final/srch.def CLOCK_SPEF_DIR=$(1)/final/spef POWER_SPEF=$(1)/final/spef/typical.spef
+ROUTED_CHECK_INPUTS := $(call ROUTED_CHECK_INPUTS_OF,$(BUILD))
 
 # A netlist of a layout stage is written with that stage's database.
 SCAN_STAGE = $(filter $(LAYOUT_DIR)/%,$(SCAN_NETLIST:.v=.odb))
