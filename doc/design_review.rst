@@ -299,6 +299,13 @@ plan and release 1.2's layout timed at the new period (run 17).
        2.79 ns (run 28) and 3.07 ns (run 29), and the own clock report reads
        3.251 ns of insertion at a rotator register against the 3.0 ns target.
      - high
-     - Open at release 2.0: the tree's latency needs a bound of its own, or
-       the rotators' droop a cure by decap, before the margins can stay.
-     - ``make clock-report`` (fails on run 29)
+     - Closed in run 31. The longest way did not run through the rotators:
+       the lanes' holding gates and the window's prefill gate clocked
+       registers 400 to 1,600 um apart, behind unit gates that stood in the
+       spine gap, and the builder padded every other branch to that way (run
+       30 rebuilt: at least 0.37 ns of single-load cells on every register's
+       clock). ``flow/cts.tcl`` copies an inner gate for its second group of
+       registers and leaves the unit gates at their loads (a692523); the
+       margins stay. ``runs/r31-clock-gate-copies.rst``.
+     - ``make clock-report`` (fails on run 29 and on run 30 at 3.216 ns,
+       passes on run 31 at 2.876 ns)

@@ -179,11 +179,26 @@ synchronizers. The configuration fields cross as static signals, read by the
 core where they stand, since the ring refuses writes while a job is busy.
 
 Lanes, window, rotator, energy and path list each sit behind their own clock
-gate near the clock root, enabled by the sequencer only while the unit has work.
-At idle (capture running, no job) all five are closed. Gating near the root
-lengthens the insertion delay and adds skew between gated and free subtrees, and
-the path list's flops talk to free ones. The tree is built for 0.6 ns of skew and
+gate, enabled by the sequencer only while the unit has work. At idle (capture
+running, no job) all five are closed. Gating near the root lengthens the
+insertion delay and adds skew between gated and free subtrees, and the path
+list's flops talk to free ones. The tree is built for 0.6 ns of skew and
 3.0 ns of insertion delay.
+
+Up to release 2.0's run 30 the five unit gates stood together in the spine gap
+beside the clock root. At the fast grade's placement, spread for decap, the
+lanes lie on both sides of the window and the window over the west half, and
+the tree builder balanced every branch to the longest way through a gate:
+3.216 ns at the slow corner in run 30, at a rotator register. From run 31 the
+unit gates stand where placement puts them, at their loads, and a gate behind
+another gate whose loads fall in two groups at least 400 um apart
+(``CLOCK_GATE_SPLIT``) gets a copy that drives the second group from its
+centre, with the same clock, enable and test enable: the twelve lanes' holding
+gates but lane 0's and lane 1's, and the window's prefill gate, eleven copies
+in all. The unit gates keep one cell each. Insertion fell to 2.876 ns at the
+slow corner (``runs/r31-clock-gate-copies.rst``). The copies are equal to their
+gates in function, and the equivalence checks prove the layout's netlist
+against the RTL with them.
 
 Synthesis infers no clock gates from register enables in this design, so the
 fine-grain gates are written in the RTL, eleven of them behind the same

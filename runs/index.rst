@@ -53,9 +53,9 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 14    r14-release-1.1          release, both  +0.534 /    0     +0.013 (s) 0         0     as run 14    as run 14
                                signed off     +0.375 (s)
 15    r15-metal-only-trial     base, partial  +0.852 (s)  0     +0.032 (s) 0         not   1,442,904    38,682
-                               sign-off                                            run
+                               sign-off                                              run
 15    r15-metal-only-trial     ECO, partial   +0.623 (s)  0     +0.032 (s) 0         not   as run 15    38,682
-                               sign-off                                            run   base
+                               sign-off                                              run   base
 16    r16-release-1.2          base signed    +0.588 (s)  0     +0.027 (s) 0         0     1,440,432    38,772
                                off
 16    r16-release-1.2          ECO signed off +0.588 (s)  0     +0.027 (s) 0         0     1,440,432    38,772
@@ -87,5 +87,7 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 29    r27-release-2.0-closing  3 of 4 configs +0.113 (s), 0     +0.044 (s) 0         0     1,455,289    40,367
                                signed off     ECO -0.101
 30    r27-release-2.0-closing  four configs   +0.091 (s)  0     +0.041 (s) 0         0     1,455,857    40,456
+                               signed off
+31    r31-clock-gate-copies    four configs   +0.159 (s)  0     +0.036 (s) 0         0     1,454,321    40,483
                                signed off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

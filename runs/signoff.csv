@@ -6,21 +6,21 @@ srch,bench_load_end_ns,1.27561e+06
 srch,bench_load_start_ns,151064
 srch,bench_update_latency_cycles,5689
 srch,bench_window_cycles,5684
-srch,cell_area_um2,700758
+srch,cell_area_um2,699223
 srch,core_area_um2,2.73548e+06
 srch,die_area_um2,2.79379e+06
 srch,excepted_endpoints,420
 srch,exceptions,16
-srch,hold_slack_ns,0.040617
+srch,hold_slack_ns,0.036109
 srch,max_delays_ns,7.2338
 srch,period_ns,7.2338
-srch,power_mw,20.9541
-srch,setup_slack_ns,0.797562
+srch,power_mw,20.9818
+srch,setup_slack_ns,0.881863
 srch,synth_cells,32234
-srch,timed_endpoints,36502
+srch,timed_endpoints,36524
 srch,update_overhead_cycles,227.667
 srch,window_overhead_cycles,222.667
-srch,wire_length_um,2.60377e+06
+srch,wire_length_um,2.5849e+06
 srch-eco,bench_idle_end_ns,1.42326e+06
 srch-eco,bench_idle_start_ns,1.27858e+06
 srch-eco,bench_lanes,12
@@ -28,23 +28,23 @@ srch-eco,bench_load_end_ns,1.27561e+06
 srch-eco,bench_load_start_ns,151064
 srch-eco,bench_update_latency_cycles,5689
 srch-eco,bench_window_cycles,5684
-srch-eco,cell_area_um2,700758
+srch-eco,cell_area_um2,699223
 srch-eco,core_area_um2,2.73548e+06
 srch-eco,die_area_um2,2.79379e+06
 srch-eco,eco_cells_added_or_moved,0
 srch-eco,eco_cells_changed,0
 srch-eco,excepted_endpoints,2660
 srch-eco,exceptions,16
-srch-eco,hold_slack_ns,0.04063
+srch-eco,hold_slack_ns,0.036561
 srch-eco,max_delays_ns,7.2338
 srch-eco,period_ns,7.2338
-srch-eco,power_mw,20.9556
-srch-eco,setup_slack_ns,0.797563
+srch-eco,power_mw,20.9838
+srch-eco,setup_slack_ns,0.881863
 srch-eco,synth_cells,32467
-srch-eco,timed_endpoints,36504
+srch-eco,timed_endpoints,36526
 srch-eco,update_overhead_cycles,227.667
 srch-eco,window_overhead_cycles,222.667
-srch-eco,wire_length_um,2.61285e+06
+srch-eco,wire_length_um,2.59408e+06
 srch_fast,bench_idle_end_ns,1.28103e+06
 srch_fast,bench_idle_start_ns,1.15083e+06
 srch_fast,bench_lanes,12
@@ -52,21 +52,21 @@ srch_fast,bench_load_end_ns,1.14806e+06
 srch_fast,bench_load_start_ns,136062
 srch_fast,bench_update_latency_cycles,5689
 srch_fast,bench_window_cycles,5684
-srch_fast,cell_area_um2,700758
+srch_fast,cell_area_um2,699223
 srch_fast,core_area_um2,2.73548e+06
 srch_fast,die_area_um2,2.79379e+06
 srch_fast,excepted_endpoints,420
 srch_fast,exceptions,16
-srch_fast,hold_slack_ns,0.040617
+srch_fast,hold_slack_ns,0.036109
 srch_fast,max_delays_ns,6.5104
 srch_fast,period_ns,6.5104
-srch_fast,power_mw,23.26
-srch_fast,setup_slack_ns,0.091176
+srch_fast,power_mw,23.2911
+srch_fast,setup_slack_ns,0.159227
 srch_fast,synth_cells,32234
-srch_fast,timed_endpoints,36502
+srch_fast,timed_endpoints,36524
 srch_fast,update_overhead_cycles,227.667
 srch_fast,window_overhead_cycles,222.667
-srch_fast,wire_length_um,2.60377e+06
+srch_fast,wire_length_um,2.5849e+06
 srch_fast-eco,bench_idle_end_ns,1.28103e+06
 srch_fast-eco,bench_idle_start_ns,1.15083e+06
 srch_fast-eco,bench_lanes,12
@@ -74,20 +74,20 @@ srch_fast-eco,bench_load_end_ns,1.14806e+06
 srch_fast-eco,bench_load_start_ns,136062
 srch_fast-eco,bench_update_latency_cycles,5689
 srch_fast-eco,bench_window_cycles,5684
-srch_fast-eco,cell_area_um2,700758
+srch_fast-eco,cell_area_um2,699223
 srch_fast-eco,core_area_um2,2.73548e+06
 srch_fast-eco,die_area_um2,2.79379e+06
 srch_fast-eco,eco_cells_added_or_moved,0
 srch_fast-eco,eco_cells_changed,0
 srch_fast-eco,excepted_endpoints,2660
 srch_fast-eco,exceptions,16
-srch_fast-eco,hold_slack_ns,0.04063
+srch_fast-eco,hold_slack_ns,0.036561
 srch_fast-eco,max_delays_ns,6.5104
 srch_fast-eco,period_ns,6.5104
-srch_fast-eco,power_mw,23.2616
-srch_fast-eco,setup_slack_ns,0.091177
+srch_fast-eco,power_mw,23.2932
+srch_fast-eco,setup_slack_ns,0.159074
 srch_fast-eco,synth_cells,32467
-srch_fast-eco,timed_endpoints,36504
+srch_fast-eco,timed_endpoints,36526
 srch_fast-eco,update_overhead_cycles,227.667
 srch_fast-eco,window_overhead_cycles,222.667
-srch_fast-eco,wire_length_um,2.61285e+06
+srch_fast-eco,wire_length_um,2.59408e+06

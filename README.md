@@ -26,85 +26,86 @@ TopMetal1 stripe pitch, the placement is spread to a density of 0.40, every
 free gap takes decap, and a lumped droop estimate runs on every routed layout
 (`doc/plan.rst`, Fast grade and Decoupling). The core grew to the die limit,
 each SRAM is clocked 0.2 ns ahead of its read registers, each lane has its own
-code-pair register, and the window's prefill words have a clock gate of their
-own.
+code-pair register, the window's prefill words have a clock gate of their
+own, and the layout copies a clock gate whose registers lie in two groups far
+apart, so that each group is clocked from its own copy.
 
 ## Targets and results
 
 Release 2.0 figures come from `signoff run --record` of each configuration on
-the layouts that `make final` and `make eco` build at 8 threads (run 30, flow
-of beb0f09, `runs/r27-release-2.0-closing.rst`), release 1.2 figures from run
+the layouts that `make final` and `make eco` build at 8 threads (run 31, flow
+of a692523, `runs/r31-clock-gate-copies.rst`), release 1.2 figures from run
 16 (`runs/r16-release-1.2.rst`), unless the row names another source.
 
 | target | specification | release 1.2 (run 16), 138.24 MHz | release 2.0, 138.24 MHz (`srch`) | release 2.0, 153.60 MHz (`srch_fast`) | status |
 |---|---|---|---|---|---|
-| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.588 ns (func), +1.772 ns (shift) | +0.798 ns (func), +1.638 ns (shift) | +0.091 ns (func), +0.915 ns (shift), TNS 0 | met |
-| hold, fast corner | 0.05 ns uncertainty, both modes; 2.0: at least 1.2's +0.027 ns | +0.027 ns | +0.0406 ns | +0.0406 ns | met |
+| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.588 ns (func), +1.772 ns (shift) | +0.882 ns (func), +1.652 ns (shift) | +0.159 ns (func), +0.929 ns (shift), TNS 0 | met |
+| hold, fast corner | 0.05 ns uncertainty, both modes; 2.0: at least 1.2's +0.027 ns | +0.027 ns | +0.0361 ns | +0.0361 ns | met |
 | ring clock | 25 MHz, asynchronous | crossings pass | crossings pass | crossings pass | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.139 ns | port skew 0.147 ns; sdc, constrained and clocks pass | the same | met |
-| skew, insertion delay | 0.6 ns, 3.0 ns | 0.242, 2.19 ns | sign-off: skew 0.261 ns, mean arrival 3.07 ns at the slow corner; own report: skew 0.551/0.329/0.248 ns with the macros, insertion 3.216/1.991/1.333 ns at slow/typical/fast | the same layout | **missed: insertion 3.216 ns at the slow corner (open)** |
-| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.17 mW, 4.24 mW clock | 20.95 mW, 4.98 mW clock | 23.26 mW, 5.53 mW clock | met |
-| idle standard-cell power | at most 15% of full load | 9.7% | 11.1% (2.232 of 20.159 mW), `tools/idle_power.sh` | 11.0% (2.456 of 22.376 mW) | met |
-| placed cells | 1.2: at most 38,000 at 12 lanes, spares and their ties aside | 38,772, 37,936 without spares and ties | 40,456 in sign-off's count, spares and their ties included | the same | missed: over 38,000 (open) |
-| static IR drop | 3% per rail | 0.087% | 0.111% | 0.124% | met |
-| outline | 1.6:1, 53% +/- 0.5, die at most 2,794,000 um2 | core 2079.36 x 1300.32 um, 53.27%, die 2,761,793 um2 | core 2097.60 x 1304.10 um (1.6085:1), 53.22%, die 2,793,791 um2 | the same | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.139 ns | port skew 0.108 ns; sdc, constrained and clocks pass | the same | met |
+| skew, insertion delay | 0.6 ns, 3.0 ns | 0.242, 2.19 ns | sign-off: skew 0.204 ns, mean arrival 2.78 ns at the slow corner; own report (`make clock-report`): skew 0.442/0.308/0.237 ns with the macros (0.204/0.153/0.133 ns among flops), insertion 2.876/1.814/1.233 ns at slow/typical/fast | the same layout | met (run 30: 3.216 ns) |
+| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.17 mW, 4.24 mW clock | 20.98 mW, 4.99 mW clock | 23.29 mW, 5.54 mW clock | met |
+| idle standard-cell power | at most 15% of full load | 9.7% | 12.2% (2.457 of 20.189 mW), `tools/idle_power.sh` | 12.1% (2.706 of 22.410 mW) | met |
+| placed cells | 1.2: at most 38,000 at 12 lanes, spares and their ties aside | 38,772, 37,936 without spares and ties | 40,483 in sign-off's count; 39,540 without the 943 spares and spare ties | the same | missed: over 38,000 (open) |
+| static IR drop | 3% per rail | 0.087% | 0.074% | 0.083% | met |
+| outline | 1.6:1, 53% +/- 0.5, die at most 2,794,000 um2 | core 2079.36 x 1300.32 um, 53.27%, die 2,761,793 um2 | core 2097.60 x 1304.10 um (1.6085:1), 53.17%, die 2,793,791 um2 | the same | met |
 | window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | 223, 228 | met |
 | DRC, LVS, antennas, routing | no violation | pass | pass (kit's main rules, SRAMs as black boxes) | pass | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.9%; 28 of 30, 20 of 20 | 99.9% / 98.7%; 27 of 30, 20 of 20 | the same | met; one survivor listed below |
-| supply droop (own estimate) | 2.0: 57.6 mV per region, worst cycle, or a matching setup margin | north-west quarter about 166 mV | window 57.5 mV, rotators 68.2 mV (10.6 mV over, within their 16.0 mV margin), every other region within 57.6 mV | window 55.9 mV, rotators 65.8 mV | met, by setup margin for the rotators |
+| supply droop (own estimate) | 2.0: 57.6 mV per region, worst cycle, or a matching setup margin | north-west quarter about 166 mV | window 55.6 mV, rotators 68.6 mV (11.0 mV over, within their 16.0 mV margin), every other region within 57.6 mV | window 54.2 mV, rotators 66.5 mV (8.9 mV over) | met, by setup margin for the rotators |
 
 ### ECO revision
 
-| target | specification | release 1.2 (run 16), metal only | release 2.0 (run 30), `srch-eco` | release 2.0, `srch_fast-eco` | status |
+| target | specification | release 1.2 (run 16), metal only | release 2.0 (run 31), `srch-eco` | release 2.0, `srch_fast-eco` | status |
 |---|---|---|---|---|---|
 | function | OPTIONS.WIDE sets W = 2 | bench run `wide`; EQUIVALENT to the patched RTL | bench run `wide` at 7.2338 ns; equiv in sign-off; `make REVISION=eco equivalence`: EQUIVALENT | bench run `wide` at 6.5104 ns; equiv in sign-off | met |
 | metal only | 0 cells added, removed, moved or resized | 0; 347 nets rerouted | 108 spare gates and the spare flop take the change; 281 nets change; sign-off's frozen check 8 of 8 | the same layout | met |
 | frozen | base layers, clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1 | all unchanged | frozen check 8 of 8, nothing excepted | frozen check 8 of 8 | met |
 | new flop | on an existing leaf of the configuration clock and on chain 8 | `u_ring.wide_spare` on `clknet_leaf_5__00516_` | `u_ring.wide_spare` on `clknet_leaf_5__00516_`, on the scan chain after `u_ring.aborted` | the same | met |
-| setup, hold | as the base | +0.588 ns, +0.027 ns | +0.798 ns, +0.0406 ns; 20.96 mW | +0.091 ns, +0.0406 ns; 23.26 mW | met |
+| setup, hold | as the base | +0.588 ns, +0.027 ns | +0.882 ns, +0.0366 ns; 20.98 mW | +0.159 ns, +0.0366 ns; 23.29 mW | met |
 
 ## What is closed and what is open
 
-Closed at release 2.0, run 30 (flow of beb0f09): all four configurations,
+Closed at release 2.0, run 31 (flow of a692523): all four configurations,
 `srch`, `srch_fast`, `srch-eco` and `srch_fast-eco`, give SIGNOFF PASS with
 `--record` on one layout of each revision, with both grades' power under
-their limits, hold at the fast corner at +0.0406 ns in both grades, and every
-region's droop within the budget or the setup margin that the constraints
-hold for it. The project's own checks on run 30's base at 7.2338 ns (`make -k
-checks-routed`): four-state reset on the RTL and the final netlist, the clock
-gates' assertions, the scan shift through all nine chains, idle power, gate
-activity, the droop estimate, the outline, the views and the delivered
-timing (within 5 ps of sign-off) pass, and so do the fast grade's idle power,
-gate activity and droop (`make GRADE=fast checks-grade`); the clock report
-fails (below). On run 29's layouts, which differ from run 30 only by the loop
-margin, the same checks had passed. On run 30's ECO revision `make -k
-REVISION=eco equivalence checks-routed` gives EQUIVALENT and the same
-results as the base, and the fast grade's delivered timing passes. CI
-(`.ci/run` on a clean clone of 7568329, the flow of run 28 with this
-release's CI steps) passed in 23 minutes. The constraints take the period as
+their limits, hold at the fast corner at +0.0361 ns (ECO +0.0366 ns) in both
+grades, every region's droop within the budget or the setup margin that the
+constraints hold for it, and the clock tree's insertion delay at 2.876 ns at
+the slow corner (ECO 2.884 ns) against 3.0 ns. The project's own checks on
+run 31's base at 7.2338 ns (`make -k checks-routed delivered-timing`):
+four-state reset on the RTL and the final netlist, the clock gates'
+assertions, the scan shift through all nine chains, the clock report at
+every corner, idle power, gate activity, the droop estimate, the outline,
+the views and the delivered timing (within 5 ps of sign-off) pass, and so do
+the fast grade's idle power, gate activity, droop and delivered timing (`make
+GRADE=fast checks-grade delivered-timing` on the routed inputs). On run 31's
+ECO revision `make -k REVISION=eco equivalence checks-routed
+delivered-timing` gives EQUIVALENT and the same passes (insertion 2.884 ns,
+idle power 12.2%), and its fast-grade checks on its own routed inputs pass
+(idle power 12.1%). The constraints take the period as
 sign-off's mode variable `CLK_PERIOD`, the hand-off holds resolved
 constraints for each grade and mode, the locked bench passes at both grades,
 and `tb/pending`, the one list of open items, is empty.
 
+The insertion delay, open at run 30 (3.216 ns), was closed at its cause: the
+lanes' holding gates and the window's prefill gate clocked registers 400 to
+1,600 um apart, the tree crossed the core to each gate and again to its
+registers, and the tree builder balanced every other branch to that way. The
+flow now copies such a gate for its second group of registers and leaves the
+unit gates where placement puts them (`doc/plan.rst`, Clocks).
+
 Open:
 
-- The clock tree's insertion delay. The droop margins (extra setup
-  uncertainty on the window's and rotators' registers) made the tree builder
-  lengthen the gated branches: sign-off's mean arrival at the slow corner
-  rose from 2.40 ns (run 26) to 2.79 ns (run 28) and 3.07 ns (runs 29 and 30),
-  and the project's clock report reads 3.216 ns at
-  `g_rotator[1].u_rotator.coherent_pin[41]` against the 3.0 ns target
-  (typical 1.991 ns, fast 1.333 ns). Sign-off has no bound on it.
-- No `signoff run --release`, no `make signoff` on a clean clone of a release
-  commit and no CI run on this commit: run 30's layout was fixed too late in
-  the session. Run 30 was built at 6 threads (`make final eco THREADS=6`);
-  the README's commands use 8, which may give a different layout.
-- The kit's extra rules were not run on run 30's GDS; on run 29's they were
-  stopped unfinished when that layout was superseded. Release 1.2's GDS had
-  0 markers. The density rules were not run, and the GDS has no metal fill.
-- Placed cells are 40,456 in sign-off's count, over release 1.2's bound of
-  38,000; run 29's netlist has 1,100 hold buffers and, as spares, 546 grid
-  gates, 160 entry gates and 211 spare ties.
+- No `signoff run --release` and no `make signoff` on a clean clone of the
+  release commit have run yet on run 31's flow, and CI has not run on it.
+- The kit's extra rules were not run to their end on run 31's GDS at this
+  commit. Release 1.2's GDS had 0 markers. The density rules were not run,
+  and the GDS has no metal fill.
+- Placed cells are 40,483 in sign-off's count, over release 1.2's bound of
+  38,000; the final netlist has 1,026 hold buffers and, as spares, 546 grid
+  cells, 160 entry cells, 10 candidate, 9 ring and 7 read cells (spare flops
+  among them) and 211 spare ties.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
   budget of 57.6 mV that the block sets itself. The rotators are held to it
@@ -124,10 +125,18 @@ Open:
   `ring_registers` for `wide`, and the ECO's net search is no proof (the
   equivalence of the final netlist is).
 - Synthesis infers no clock gates; the units', lanes' and prefill gates are
-  written in the RTL.
+  written in the RTL, and the layout's copies of the inner ones are proven
+  equal by the equivalence checks, not written in the RTL.
+- The tree builder's latency moves by 0.2 to 0.5 ns between neighbouring
+  settings of the copy distance (`runs/r31-clock-gate-copies.rst`), so a
+  change upstream of the tree can move insertion again; the clock report
+  measures it on each routed layout.
 - The delivered DEF passes through `flow/def_joins.tcl` and `.py`, which
   rewrite in OpenROAD's order the wiring of any net that OpenROAD's reader
-  takes as open (one net in run 27, none in runs 28 to 30).
+  takes as open (one net in run 27, none in runs 28 to 31).
+- Runs 26 to 30 took the ECO revision's fast-grade idle power, gate activity
+  and droop with the base's parasitics (a fault of `make signoff`, mended in
+  817506d); run 31's come from the ECO's own SPEF.
 
 ## Use
 
