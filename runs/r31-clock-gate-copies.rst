@@ -144,6 +144,44 @@ coverage 99.9% of lines and 98.7% of branches, mutants 27 of 30 and 20 of
 ``u_ring.wide_spare`` on ``clknet_leaf_5__00516_`` after ``u_ring.aborted`` on
 its chain, 281 nets changed, frozen 8 of 8.
 
+Excerpts of the sign-off logs, fast grade, ``signoff run --record
+signoff/srch_fast.toml`` and ``signoff/srch_fast_eco.toml``::
+
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  clocks       16 of 16 items passed, 373 s
+   PASS  power        4 of 4 items passed, 514 s
+   PASS  lvs          12 of 12 items passed, 1114 s
+   PASS  drc          3 of 3 items passed, 1250 s
+   PASS  ir           2 of 2 items passed, 1346 s
+   SIGNOFF PASS srch_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  frozen       8 of 8 items passed, 287 s
+   PASS  drc          3 of 3 items passed, 972 s
+   SIGNOFF PASS srch_fast-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Size and power from the reports (``report.json``) of run 31, beside run 30's
+(``runs/signoff.csv`` at 4a72fe2 and ``runs/r27-release-2.0-closing.rst``):
+
+========================== ================ ================ ================
+figure                     run 30           run 31, 7.2338   run 31, 6.5104
+========================== ================ ================ ================
+placed cells               40,456           40,483           40,483
+cell area (um2)            700,758          699,223          699,223
+utilization                53.22%           53.17%           53.17%
+setup, slow (ns)           +0.798 / +0.091  +0.882           +0.159
+hold, fast (ns)            +0.0406          +0.0361          +0.0361
+skew, mean arrival (ns)    0.261, 3.07      0.204, 2.78      0.204, 2.78
+port skew (ns)             0.147            0.108            0.108
+power, full load (mW)      20.95 / 23.26    20.98            23.29
+clock tree (mW)            4.98 / 5.53      4.99             5.54
+registers (mW)             not kept         10.75            11.93
+SRAMs (mW)                 not kept         0.85             0.95
+leakage (mW)               not kept         0.075            0.075
+IR drop                    0.111% / 0.124%  0.074%           0.083%
+wire (m)                   2.604            2.585            2.585
+========================== ================ ================ ================
+
 The slowest register's clock now (slow SPEF, slow corner, no derates)::
 
    clk port (1150, 0)                                0.010
