@@ -57,24 +57,28 @@ describes the block at its pins only, and every value counts from the clock at
 the block's clock pin, so the block's insertion delay is already inside the
 setup and hold checks and the clock-to-output delays. The driving cell of the
 inputs is left out of the view's constraints, because it would count into every
-arc and hide hold at the chip top. The figures below come from the slow view of
-run 16 (release 1.2), at the smallest input slew and load of each table, with
-run 14's (release 1.1) in brackets.
+arc and hide hold at the chip top. The views of release 2.0 are written from
+the constraints at the fast grade's period, 6.5104 ns, which the flow closes;
+the arcs do not depend on the period, and ``minimum_period`` tells what the
+block meets. The figures below come from the slow view of run 31 (release
+2.0), at the smallest input slew and load of each table, with run 16's
+(release 1.2) in brackets. They were read from ``build/srch/final/views/srch_slow.lib``
+with a throwaway parser, not by a check of the project.
 
 =========================== ========================================== =======================================
-pins                        arcs and limits                            slow corner, run 16 (run 14)
+pins                        arcs and limits                            slow corner, run 31 (run 16)
 =========================== ========================================== =======================================
 ``clk``, ``ring_clk``       ``min_clock_tree_path`` and                earliest and latest clock arrival
-                            ``max_clock_tree_path`` over the input     inside 1.81 and 2.23 ns (1.95, 2.47)
-                            slew, ``min_pulse_width``,                 on ``clk``, 0.46 and 0.54 ns (0.46,
-                            ``minimum_period``                         0.51) on ``ring_clk``, minimum period
-                                                                       6.65 (6.71) and 3.31 (3.23) ns
-data inputs                 ``setup_rising`` and ``hold_rising`` to    ``smp_*`` setup -1.62 to -1.38 ns
-                            their own clock, over both slews           (-1.81 to -1.65), hold 1.71 to 1.94 ns
-                                                                       (2.02 to 2.15)
-outputs                     ``rising_edge`` clock-to-output over the   ``path_*`` 2.75 to 3.28 ns (2.97 to
-                            input slew and the load                    3.48)
-``rst_n``, ``ring_rst_n``   ``setup_rising`` only                      -1.12 and 0.05 ns (-0.96 and 0.08)
+                            ``max_clock_tree_path`` over the input     inside 2.31 and 2.84 ns (1.81, 2.23)
+                            slew, ``min_pulse_width``,                 on ``clk``, 0.73 and 0.78 ns (0.46,
+                            ``minimum_period``                         0.54) on ``ring_clk``, minimum period
+                                                                       6.35 (6.65) and 3.32 (3.31) ns
+data inputs                 ``setup_rising`` and ``hold_rising`` to    ``smp_*`` setup -1.98 to -1.74 ns
+                            their own clock, over both slews           (-1.62 to -1.38), hold 2.13 to 2.39 ns
+                                                                       (1.71 to 1.94)
+outputs                     ``rising_edge`` clock-to-output over the   ``path_*`` but ``path_ready`` 3.41 to
+                            input slew and the load                    4.06 ns (2.75 to 3.28)
+``rst_n``, ``ring_rst_n``   ``setup_rising`` only                      -1.72 and -0.19 ns (-1.12 and 0.05)
 ``scan_en``, ``test_mode``  capacitance only                           held at 0 in the view
 =========================== ========================================== =======================================
 
@@ -135,7 +139,10 @@ the bench's workload run on its routed netlist with the typical SPEF, by group
 of run 14 and ``runs/r11-power.rst`` of run 11. At full load the base of
 release 1.2 takes 20.2 mW, 4.2 mW of it in the clock tree and
 0.86 mW in the SRAMs, and idle it takes 1.9 mW (release 1.1: 20.1,
-4.3, 0.84 and 1.8 mW). ``make gate-activity`` gives the power by unit and by
+4.3, 0.84 and 1.8 mW). Release 2.0's base (run 31) takes 20.98 mW at full load
+at 138.24 MHz, 4.99 mW of it in the clock tree and 0.85 mW in the SRAMs, and
+23.29, 5.54 and 0.95 mW at 153.60 MHz; idle it takes 2.46 and 2.71 mW
+(``runs/r31-clock-gate-copies.rst``). ``make gate-activity`` gives the power by unit and by
 clock gate (``doc/plan.rst``, Registers and clock gates).
 
 Spares and decoupling
@@ -150,13 +157,16 @@ with D tied low. The chip top needs do nothing for them. The base also holds
 592,886 um2, 1,649 pF between VDD and VSS by the cells' simulated
 capacitance), which sign-off counts in neither, and which leak about 37 uW at
 the typical corner. They were placed before detailed routing and are part of
-the GDS; the chip top's fill must leave them as they are.
+the GDS; the chip top's fill must leave them as they are. Release 2.0's base
+(run 31) holds 943 spare cells and spare ties, and 85,367 decap cells (77,408
+``sg13g2_decap_8`` and 7,959 ``sg13g2_decap_4``), placed at a density of 0.40
+so that every unit has decap within one TopMetal1 stripe pitch.
 
 Clocks and resets
 -----------------
 
-``clk`` must be 138.24 MHz from the chip's clock generator, and ``ring_clk``
-25 MHz. The two are asynchronous inside the block, so they need no phase
+``clk`` must be 138.24 MHz (standard grade) or 153.60 MHz (fast grade) from
+the chip's clock generator, and ``ring_clk`` 25 MHz. The two are asynchronous inside the block, so they need no phase
 relation at the top. The block's clock tree adds its own insertion delay, and
 the port budgets count from the mean arrival at the block's registers, so the
 top balances its tree against the latency that the timing views give.
