@@ -309,3 +309,27 @@ plan and release 1.2's layout timed at the new period (run 17).
        margins stay. ``runs/r31-clock-gate-copies.rst``.
      - ``make clock-report`` (fails on run 29 and on run 30 at 3.216 ns,
        passes on run 31 at 2.876 ns)
+   * - R4-11
+     - ``make signoff`` passed the base's routed inputs, its typical SPEF
+       among them, to the ECO revision's fast-grade idle power, gate
+       activity and droop, so runs 26 to 30 read the ECO netlist with the
+       base's parasitics there.
+     - medium
+     - Closed in 817506d: ``ROUTED_CHECK_INPUTS_OF`` gives each build folder
+       its own inputs. Run 31's ECO figures come from the ECO's own SPEF.
+     - ``make -k REVISION=eco GRADE=fast checks-grade delivered-timing`` on
+       run 31 with the ECO's inputs (idle power 12.1%, droop window 54.2 mV,
+       rotators 66.5 mV)
+   * - R4-12
+     - The unit clock gates leave the spine gap and the inner gates get
+       copies: the copies are cells that the RTL does not name, the tree
+       builder's latency moves by 0.2 to 0.5 ns between neighbouring copy
+       distances, and the loop's margin for the ECO had to rise from 0.55 to
+       0.70 ns on the new tree.
+     - medium
+     - Open as a watch item: equivalence proves the copies (sign-off's equiv
+       and ``make REVISION=eco equivalence`` pass on run 31), and the clock
+       report measures insertion on every routed layout; a change upstream
+       of the tree is judged on that report, not on the builder's figure.
+     - sign-off's equiv, ``make clock-report`` and the ECO's hand-off view
+       (``runs/r31-clock-gate-copies.rst``)
