@@ -218,7 +218,7 @@ fast-design: build/fast/design.json
 SIGNOFF_ARGS ?=
 SIGNOFF_PAIR = signoff run $(SIGNOFF_ARGS) signoff/$(1).toml > build/signoff/$(1).log 2>&1 & first=$$!; \
   signoff run $(SIGNOFF_ARGS) signoff/$(2).toml > build/signoff/$(2).log 2>&1 & second=$$!; \
-  wait $$first || status=1; wait $$second || status=1; tail -1 build/signoff/$(1).log build/signoff/$(2).log
+  wait $$first || status=1; wait $$second || status=1; tail -n 1 build/signoff/$(1).log build/signoff/$(2).log
 
 signoff: final eco build/fast/design.json
 	mkdir -p build/signoff
