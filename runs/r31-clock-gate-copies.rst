@@ -224,3 +224,34 @@ base's routed inputs, its typical SPEF among them, to the ECO revision's
 fast-grade idle power, gate activity and droop, which so read the ECO
 netlist with the base's parasitics (runs 26 to 30). 817506d gives each
 revision its own; run 31's ECO figures come from its own SPEF.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit b355ceb, which differs from the flow of run 31 only in
+documents and in the Makefile's ``make signoff`` recipe. A clean clone of
+b6a6091 had run ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: its first
+pair, ``srch`` and ``srch_fast``, gave SIGNOFF PASS under ``--release``, and
+then make stopped with error 1, because ``tail -1`` with two files stops with
+"option used in invalid context" and the recipe runs under ``-e``. b355ceb
+prints the pairs' last lines with ``tail -n 1``.
+
+On a clean clone of b355ceb, without a build folder, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` exited 0 after 60 minutes (508 minutes of CPU)::
+
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_fast-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal run 31's to the digits above (setup +0.8819, +0.1592,
++0.8819 and +0.1591 ns, hold +0.0361 and +0.0366 ns, 20.982, 23.291, 20.984
+and 23.293 mW, 40,483 placed cells), its routed DEF equals run 31's byte for
+byte, and its own checks pass on both revisions in both grades (clock report
+2.876 and 2.884 ns, idle power 12.2% and 12.1%, droop, delivered timing,
+EQUIVALENT). ``.ci/run`` on another clean clone of b355ceb, with an empty
+HOME, exited 0 after 6.6 minutes.
+
+The kit's extra rules (``scripts/kit_drc.sh GDS FOLDER extra``) ran on run
+31's base and ECO GDS, written in the build of a692523's flow whose DEF the
+clean clone reproduces: 0 markers on each, in 5,626 s and 5,561 s on one core.

@@ -9,10 +9,10 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-This is release 2.0. Release 1.2 is commit `bd12627`, release 1.1 commit
-`4e34e5c` and release 1.0 commit `0d8d7a6`; a clone of the project's own
-repository may also carry the tags `v1.2`, `v1.1` and `v1.0` on them, as a
-convenience only. Two revisions are delivered: the base, and the ECO
+This is release 2.0, commit `b355ceb`. Release 1.2 is commit `bd12627`,
+release 1.1 commit `4e34e5c` and release 1.0 commit `0d8d7a6`; a clone of the
+project's own repository may also carry the tags `v2.0`, `v1.2`, `v1.1` and
+`v1.0` on them, as a convenience only. Two revisions are delivered: the base, and the ECO
 revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
 neighbour suppression to two half-chips (`doc/eco.rst`) and changes metal and
 vias alone.
@@ -66,6 +66,20 @@ of a692523, `runs/r31-clock-gate-copies.rst`), release 1.2 figures from run
 
 ## What is closed and what is open
 
+Release 2.0 is commit b355ceb. On a clean clone of it, without a build
+folder, `make signoff THREADS=8 SIGNOFF_ARGS=--release` rebuilt both
+revisions and gave SIGNOFF PASS in all four configurations under `--release`
+(`srch` and `srch_fast` 30 checks passed, `srch-eco` and `srch_fast-eco` 31),
+with the figures below to the last digit (setup +0.882 and +0.159 ns, hold
++0.0361 and +0.0366 ns, 20.98 and 23.29 mW, 40,483 placed cells), and the
+project's own checks of both revisions in both grades passed, the clock
+report among them (insertion 2.876 and 2.884 ns); make exited 0 after 60
+minutes. CI (`.ci/run` on a clean clone of b355ceb, with an
+empty HOME) passed in 6.6 minutes. The kit's extra rules
+(`scripts/kit_drc.sh GDS FOLDER extra`) gave 0 markers on run 31's base GDS
+(94 minutes on one core) and on its ECO GDS (93 minutes); the clean clone's
+DEF is equal to that build's byte for byte.
+
 Closed at release 2.0, run 31 (flow of a692523): all four configurations,
 `srch`, `srch_fast`, `srch-eco` and `srch_fast-eco`, give SIGNOFF PASS with
 `--record` on one layout of each revision, with both grades' power under
@@ -97,11 +111,7 @@ unit gates where placement puts them (`doc/plan.rst`, Clocks).
 
 Open:
 
-- No `signoff run --release` and no `make signoff` on a clean clone of the
-  release commit have run yet on run 31's flow, and CI has not run on it.
-- The kit's extra rules were not run to their end on run 31's GDS at this
-  commit. Release 1.2's GDS had 0 markers. The density rules were not run,
-  and the GDS has no metal fill.
+- The kit's density rules were not run, and the GDS has no metal fill.
 - Placed cells are 40,483 in sign-off's count, over release 1.2's bound of
   38,000; the final netlist has 1,026 hold buffers and, as spares, 546 grid
   cells, 160 entry cells, 10 candidate, 9 ring and 7 read cells (spare flops
