@@ -12,21 +12,27 @@ export THREADS ?= 4
 
 # The ECO revision (make REVISION=eco) is built from a patched copy of the
 # sources in build/eco/src, and its layout from the base's routed database.
+# Each outline (OUTLINE=base or column, flow/config.mk) has a build folder of
+# its own: build/srch and build/eco/srch for the base, build/column/srch and
+# build/column/eco/srch for the column.
 REVISION ?= base
-BASE_BUILD := build/srch
+OUTLINE_BUILD := $(if $(filter column,$(OUTLINE)),build/column,build)
+BASE_BUILD := $(OUTLINE_BUILD)/srch
 ECO_SOURCE := build/eco/src
+# the sign-off configuration of the outline's base revision in the standard grade
+SIGNOFF_CONFIG := $(if $(filter column,$(OUTLINE)),srch_column,srch)
 ifeq ($(REVISION),eco)
-BUILD := build/eco/srch
+BUILD := $(OUTLINE_BUILD)/eco/srch
 DESIGN := build/eco/design.json
 export FUNC_SDC := $(ECO_SOURCE)/flow/srch_func.sdc
 export SHIFT_SDC := $(ECO_SOURCE)/flow/srch_shift.sdc
 CROSSINGS_SDC := $(ECO_SOURCE)/flow/srch_crossings.sdc
-LAYOUT_PICTURE := doc/srch_eco_layout.png
+LAYOUT_PICTURE := $(OUTLINE_ECO_PICTURE)
 else
 BUILD := $(BASE_BUILD)
 DESIGN := design.json
 CROSSINGS_SDC := flow/srch_crossings.sdc
-LAYOUT_PICTURE := doc/srch_layout.png
+LAYOUT_PICTURE := $(OUTLINE_PICTURE)
 endif
 SYNTH := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
@@ -38,14 +44,14 @@ export DESIGN_JSON := $(DESIGN)
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place cts route final signoff fast-design eco ci equivalence early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff fast-design eco ci column-lock equivalence early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
 # rewritten only when that hash changes, so stages follow content, not dates.
 define stamp
 mkdir -p $(@D)
-{ sha256sum $(1); echo '$(2) CLK_PERIOD=$(CLK_PERIOD)'; } | sha256sum > $@.new
+{ sha256sum $(1); echo '$(2) CLK_PERIOD=$(CLK_PERIOD) OUTLINE=$(OUTLINE)'; } | sha256sum > $@.new
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -75,9 +81,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
 	mv $$@.tmp $$@
 endef
 
-FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) $(MACRO_GAP_X) $(MACRO_GAP_Y) $(SPINE_GAP) \
+FLOORPLAN_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(MACRO_HALO) $(MACRO_GAP_X) $(MACRO_GAP_Y) $(OUTLINE_SETTINGS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_VERTICAL_LAYER) $(PIN_HORIZONTAL_LAYER)
-$(eval $(call layout_stage,1_floorplan,$(SYNTH)/srch.v,$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH)/srch.v,$(FLOORPLAN_SETTINGS),flow/floorplan_$(OUTLINE).tcl))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_grid,$(LAYOUT_DIR)/2_scan.odb,))
 $(eval $(call layout_stage,4_global,$(LAYOUT_DIR)/3_grid.odb,$(PLACE_DENSITY) $(PLACE_SEED)))
@@ -192,17 +198,19 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/srch.def flow/picture.
 	  openroad -exit flow/picture.tcl >> $(LAYOUT_DIR)/picture_final.log 2>&1
 
 # the base layout with its spare cells highlighted
-doc/srch_spares.png: $(BASE_BUILD)/layout/9_final.odb $(BASE_BUILD)/final/srch.def flow/picture.tcl
+SPARES_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_spares.png,doc/srch_spares.png)
+$(SPARES_PICTURE): $(BASE_BUILD)/layout/9_final.odb $(BASE_BUILD)/final/srch.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BASE_BUILD)/final/srch.def IMAGE=$@ IMAGE_WIDTH=960 HIGHLIGHT='*spare*' \
 	  openroad -exit flow/picture.tcl > $(BASE_BUILD)/layout/picture_spares.log 2>&1
 
 final: $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch_func.sdc $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE) \
-  $(if $(filter base,$(REVISION)),doc/srch_spares.png)
+  $(if $(filter base,$(REVISION)),$(SPARES_PICTURE))
 
 # the ECO's cells in the path list, highlighted
-doc/srch_eco_cells.png: build/eco/srch/layout/9_final.odb build/eco/srch/final/srch.def flow/picture_eco.tcl
-	QT_QPA_PLATFORM=offscreen DEF=build/eco/srch/final/srch.def IMAGE=$@ IMAGE_WIDTH=480 \
-	  openroad -exit flow/picture_eco.tcl > build/eco/srch/layout/picture_eco.log 2>&1
+ECO_CELLS_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_eco_cells.png,doc/srch_eco_cells.png)
+$(ECO_CELLS_PICTURE): $(OUTLINE_BUILD)/eco/srch/layout/9_final.odb $(OUTLINE_BUILD)/eco/srch/final/srch.def flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(OUTLINE_BUILD)/eco/srch/final/srch.def IMAGE=$@ IMAGE_WIDTH=480 \
+	  openroad -exit flow/picture_eco.tcl > $(OUTLINE_BUILD)/eco/srch/layout/picture_eco.log 2>&1
 
 # the fast grade's design description: design.json with clk at its period
 build/fast/design.json: design.json scripts/grade_design.py
@@ -211,23 +219,31 @@ build/fast/design.json: design.json scripts/grade_design.py
 fast-design: build/fast/design.json
 
 # Sign-off of the routed block in both grades and the project's own checks,
-# the delivered views' timing against sign-off's among them. The two grades
-# of a revision are signed off side by side. All always run, and any failing
-# fails the target.
+# the delivered views' timing against sign-off's among them, of both outlines,
+# the base first. The two grades of a revision are signed off side by side.
+# All always run, and any failing fails the target.
 # SIGNOFF_ARGS passes options such as --release to each run.
 SIGNOFF_ARGS ?=
 SIGNOFF_PAIR = signoff run $(SIGNOFF_ARGS) signoff/$(1).toml > build/signoff/$(1).log 2>&1 & first=$$!; \
   signoff run $(SIGNOFF_ARGS) signoff/$(2).toml > build/signoff/$(2).log 2>&1 & second=$$!; \
   wait $$first || status=1; wait $$second || status=1; tail -n 1 build/signoff/$(1).log build/signoff/$(2).log
 
-signoff: final eco build/fast/design.json
+.PHONY: signoff-outline
+signoff:
+	status=0; \
+	$(MAKE) OUTLINE=base signoff-outline || status=1; \
+	$(MAKE) OUTLINE=column signoff-outline || status=1; \
+	exit $$status
+
+# one outline's two revisions in both grades
+signoff-outline: final eco build/fast/design.json
 	mkdir -p build/signoff
-	status=0; $(call SIGNOFF_PAIR,srch,srch_fast); \
+	status=0; $(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG)_fast); \
 	$(MAKE) checks-routed delivered-timing || status=1; \
 	$(MAKE) GRADE=fast checks-grade delivered-timing $(ROUTED_CHECK_INPUTS) || status=1; \
-	$(call SIGNOFF_PAIR,srch_eco,srch_fast_eco); \
+	$(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG)_eco,$(SIGNOFF_CONFIG)_fast_eco); \
 	$(MAKE) REVISION=eco equivalence checks-routed delivered-timing || status=1; \
-	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(call ROUTED_CHECK_INPUTS_OF,build/eco/srch) || status=1; \
+	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(call ROUTED_CHECK_INPUTS_OF,$(OUTLINE_BUILD)/eco/srch) || status=1; \
 	exit $$status
 
 # ECO revision: the patched sources, then its layout from the base's routed
@@ -239,7 +255,7 @@ build/eco/design.json: build/eco/stamp
 	eco/apply.sh $(ECO_SOURCE)
 
 eco: final build/eco/design.json
-	$(MAKE) REVISION=eco synth final doc/srch_eco_cells.png
+	$(MAKE) REVISION=eco synth final $(ECO_CELLS_PICTURE)
 
 FORCE:
 
@@ -259,8 +275,8 @@ equivalence: $(BUILD)/equivalence/report.json
 
 # sign-off's early checks of the constraints on the placed layout, in both grades
 early: $(LAYOUT_DIR)/6_detail.odb build/fast/design.json
-	signoff run signoff/srch.toml --early $(LAYOUT_DIR)/6_detail.def
-	signoff run signoff/srch_fast.toml --early $(LAYOUT_DIR)/6_detail.def
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(LAYOUT_DIR)/6_detail.def
+	signoff run signoff/$(SIGNOFF_CONFIG)_fast.toml --early $(LAYOUT_DIR)/6_detail.def
 
 # the placed layout against the floorplan and scan plan, and a spoiled copy that must fail
 FLOORPLAN_CHECK = DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit scripts/check_floorplan.tcl
@@ -270,7 +286,7 @@ check-floorplan: $(LAYOUT_DIR)/6_detail.odb
 
 check-floorplan-bad: $(LAYOUT_DIR)/6_detail.odb
 	! CASE=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/reports/check_floorplan_bad.txt 2>&1
-	for item in utilization keep_outs macros grid pins layers chains ties spares; do \
+	for item in utilization keep_outs macros grid pins layers chains ties spares $(if $(filter column,$(OUTLINE)),abutment); do \
 	  grep -q "^FAIL $$item:" $(LAYOUT_DIR)/reports/check_floorplan_bad.txt || { echo "the spoiled layout passed $$item"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: every spoiled item failed, as it must"
@@ -295,23 +311,58 @@ design-check: build/fast/design.json
 	signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/rtl-checks
 	signoff run signoff/srch_fast.toml --only lock,design,bench -j 6 --out build/signoff/rtl-checks-fast
 
+# the column outline's configurations against the lock
+column-lock: build/fast/design.json build/eco/design.json
+	for config in srch_column srch_column_fast srch_column_eco srch_column_fast_eco; do \
+	  signoff run signoff/$$config.toml --only lock --out build/signoff/lock-$$config || exit 1; \
+	done
+
 # the ECO revision's RTL and testbench, from the patched copy, in both grades
 eco-design-check: build/eco/design.json
 	signoff run signoff/srch_eco.toml --only lock,design,bench -j 6 --out build/signoff/eco-rtl-checks
 	signoff run signoff/srch_fast_eco.toml --only lock,design,bench -j 6 --out build/signoff/eco-rtl-checks-fast
+
+# the IR feed points of the outline's sign-off configurations, from its grid
+# (scripts/feed_points.py): feed-points writes the committed file, and
+# check-feed-points holds the committed file to the placed layout's grid
+FEED_POINTS := signoff/srch_feed_$(OUTLINE).toml
+.PHONY: feed-points check-feed-points check-feed-points-bad
+feed-points: $(LAYOUT_DIR)/6_detail.odb
+	python3 scripts/feed_points.py --def $(LAYOUT_DIR)/6_detail.def --outline $(OUTLINE) --out $(FEED_POINTS)
+
+check-feed-points: $(LAYOUT_DIR)/6_detail.odb
+	mkdir -p $(LAYOUT_DIR)/reports
+	python3 scripts/feed_points.py --def $(LAYOUT_DIR)/6_detail.def --outline $(OUTLINE) --out $(LAYOUT_DIR)/reports/feed_points.toml
+	cmp $(FEED_POINTS) $(LAYOUT_DIR)/reports/feed_points.toml || { echo "FAIL feed_points: $(FEED_POINTS) is not the grid's"; exit 1; }
+	@echo "check-feed-points: $(FEED_POINTS) matches the grid of $(LAYOUT_DIR)/6_detail.def"
+
+check-feed-points-bad: $(LAYOUT_DIR)/6_detail.odb
+	mkdir -p $(LAYOUT_DIR)/reports
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/ { /TopMetal1 .* SHAPE STRIPE/d }' $(LAYOUT_DIR)/6_detail.def > $(LAYOUT_DIR)/reports/feed_points_bad.def
+	! python3 scripts/feed_points.py --def $(LAYOUT_DIR)/reports/feed_points_bad.def --outline $(OUTLINE) \
+	  --out $(LAYOUT_DIR)/reports/feed_points_bad.toml 2> $(LAYOUT_DIR)/reports/feed_points_bad.log
+	grep -q '^FAIL feed_points: .* has no vertical TopMetal1 stripe of VDD' $(LAYOUT_DIR)/reports/feed_points_bad.log
+	sed '$$d' $(FEED_POINTS) > $(LAYOUT_DIR)/reports/feed_points_short.toml
+	! $(MAKE) --no-print-directory check-feed-points FEED_POINTS=$(LAYOUT_DIR)/reports/feed_points_short.toml > $(LAYOUT_DIR)/reports/feed_points_short.log 2>&1
+	grep -q '^FAIL feed_points: .* is not the grid' $(LAYOUT_DIR)/reports/feed_points_short.log
+	@echo "check-feed-points-bad: the grid without stripes and the shortened file were refused, as they must be"
 
 # the tools' versions, which also fails where one is missing
 tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-ci: design-check eco-design-check tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
+# of the base outline, then the column's flow through placement, its
+# floorplan, its equivalence and the early sign-off of its constraints
+ci: design-check eco-design-check column-lock tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad check-feed-points check-feed-points-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
+	$(MAKE) OUTLINE=column synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
 
 # layout pictures from the placed DEF; the small one is kept in doc/
+PLACED_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_placed.png,doc/srch_placed.png)
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl
 picture: $(LAYOUT_DIR)/6_detail.odb
 	IMAGE=$(LAYOUT_DIR)/reports/placed.png IMAGE_WIDTH=1600 $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1
-	IMAGE=doc/srch_placed.png IMAGE_WIDTH=640 $(PICTURE) >> $(LAYOUT_DIR)/picture.log 2>&1
+	IMAGE=$(PLACED_PICTURE) IMAGE_WIDTH=640 $(PICTURE) >> $(LAYOUT_DIR)/picture.log 2>&1
 
 # congestion of the placed layout, from a global route that is not kept
 congestion: $(LAYOUT_DIR)/6_detail.odb

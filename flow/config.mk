@@ -46,22 +46,19 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
                          sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # floorplan
-# Closed at the fast grade, the placed and clock-built layout holds 1.444 mm2
-# of cells and macros (runs/r18-fast-placement.rst), 53.4% of release 1.2's
-# core before routing adds its cells. The core grows to the largest outline
-# whose die stays within 2,794,000 um2: 4,370 sites (0.48 um) by 345 rows
-# (3.78 um), 2097.60 by 1304.10 um, 1.6085:1. The margin outside the core,
-# 10.08 um (21 sites) east and west and 7.56 um (two rows, since rows start
-# on the row grid) north and south, carries the pins and nothing else. The die
-# is then 2117.76 x 1319.22 um, 2,793,791 um2; doc/plan.rst derives the figures.
-export CORE_WIDTH := 2097.60
-export CORE_HEIGHT := 1304.10
+# The outline, its core and the settings that follow it are in
+# flow/outline_$(OUTLINE).mk: base (1.6:1, release 2.0's) or column (1:1.6).
+OUTLINE ?= base
+ifeq ($(filter base column,$(OUTLINE)),)
+$(error OUTLINE is base or column, not $(OUTLINE))
+endif
+export OUTLINE
+include flow/outline_$(OUTLINE).mk
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 7.56
 export MACRO_HALO := 10
 export MACRO_GAP_X := 4.8
 export MACRO_GAP_Y := 4.2
-export SPINE_GAP := 100
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export PIN_VERTICAL_LAYER := Metal2
@@ -93,11 +90,8 @@ export SPARE_RING_CELLS := sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf
 export SPARE_READ_CELLS := sg13g2_and4_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1
 export SPARE_GRID_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
                            sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1
-export SPARE_GRID := 8 7
 export SPARE_GRID_MIN_CELLS := 30
-# The floorplan check's bounds on the plan. The farthest logic cells are the
-# input buffers in the channel between the south macros.
-export SPARE_REACH := 420
+# The floorplan check's bounds on the plan; SPARE_REACH is the outline's.
 export SPARE_GRID_SHARE := 1.1
 
 # tie cells of the SRAMs' constant pins

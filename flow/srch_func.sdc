@@ -26,8 +26,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # figures keep more than 3 mV in hand over the last). Cells
 # at the slow corner take up to 1.96% more delay for each 10 mV, so the
 # registers of those regions take that share of the period as extra setup
-# uncertainty.
-set droop_excess_mv {window 12.0 rotator 16.0}
+# uncertainty. The excess depends on the layout, so each outline has its row
+# in the one table below, which the droop check (scripts/checks.mk) reads too;
+# the outline is the variable OUTLINE (sign-off's mode variable, the flow's
+# setting): base or column (doc/plan.rst, Column outline, for the column's row).
+set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 16.0}}
+if {![info exists ::env(OUTLINE)] || ![dict exists $droop_excess_mv_by_outline $::env(OUTLINE)]} {
+  error "srch_func.sdc: OUTLINE, the layout's outline (base or column), is not set"
+}
+set droop_excess_mv [dict get $droop_excess_mv_by_outline $::env(OUTLINE)]
 set droop_registers {window {u_window.*/CLK} rotator {g_rotator*.u_rotator.*/CLK}}
 foreach {region excess_mv} $droop_excess_mv {
   set_clock_uncertainty -setup [expr {0.22 + $clk_period * 0.00196 * $excess_mv}] [get_pins [dict get $droop_registers $region]]

@@ -75,12 +75,23 @@ foreach inst [$block getInsts] {
 }
 verdict keep_outs $faults "no cell within $::env(MACRO_HALO) um of a macro"
 
-# macros: the rows of the plan, never turned by 90 degrees, pins towards the logic
-set row_orient {
-  u_sample_bank1 R0 u_sample_bank2 R0 u_energy_bank1 R0
-  u_coherent_bank1 MX u_coherent_bank2 MX
-  u_coherent_bank0 R0 u_coherent_bank3 R0
-  u_sample_bank0 MX u_code_buffer MX u_energy_bank0 MX
+# macros: the rows of the outline's plan (doc/plan.rst), never turned by 90
+# degrees, pins towards the logic
+if {$::env(OUTLINE) eq "column"} {
+  set row_orient {
+    u_coherent_bank0 MX u_coherent_bank1 R0
+    u_sample_bank0 MX u_energy_bank0 MX
+    u_sample_bank2 MX u_code_buffer MX
+    u_sample_bank1 R0 u_energy_bank1 R0
+    u_coherent_bank2 MX u_coherent_bank3 R0
+  }
+} else {
+  set row_orient {
+    u_sample_bank1 R0 u_sample_bank2 R0 u_energy_bank1 R0
+    u_coherent_bank1 MX u_coherent_bank2 MX
+    u_coherent_bank0 R0 u_coherent_bank3 R0
+    u_sample_bank0 MX u_code_buffer MX u_energy_bank0 MX
+  }
 }
 set faults {}
 set placed {}
@@ -172,11 +183,21 @@ foreach macro $macros {
 }
 verdict grid $faults "Metal5 crosses all $straps supply straps of the macros"
 
-# pins: each interface on its edge, clear of the macros' rows
-set sides {
-  smp_* west
-  dec_* north path_* north
-  ring_* south clk south rst_n south test_mode south scan_* south
+# pins: each interface on its outline's edge, clear of the macros' rows
+if {$::env(OUTLINE) eq "column"} {
+  set sides {
+    smp_* west
+    dec_* east path_* east
+    ring_in_* south {scan_in\[8\]} south
+    ring_out_* north {scan_out\[8\]} north
+    clk west rst_n west ring_clk west ring_rst_n west test_mode west scan_* west
+  }
+} else {
+  set sides {
+    smp_* west
+    dec_* north path_* north
+    ring_* south clk south rst_n south test_mode south scan_* south
+  }
 }
 set faults {}
 set pin_count 0
@@ -208,7 +229,8 @@ foreach bterm [$block getBTerms] {
     set macro_box [$macro getBBox]
     if {($edge in {north south} && $x > [$macro_box xMin] && $x < [$macro_box xMax] &&
          ($edge eq "north" ? [$macro_box yMax] == [$core yMax] : [$macro_box yMin] == [$core yMin])) ||
-        ($edge eq "west" && $y > [$macro_box yMin] && $y < [$macro_box yMax] && [$macro_box xMin] == [$core xMin])} {
+        ($edge eq "west" && $y > [$macro_box yMin] && $y < [$macro_box yMax] && [$macro_box xMin] == [$core xMin]) ||
+        ($edge eq "east" && $y > [$macro_box yMin] && $y < [$macro_box yMax] && [$macro_box xMax] == [$core xMax])} {
       lappend faults "$name lies in front of [$macro getName]"
     }
   }
@@ -219,6 +241,75 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pins $faults "$pin_count signal pins on their edges"
+
+# abutment (column outline): the searchers of the chip's column join by
+# abutment, so the south and north edges hold only pairs. Each ring_out bit
+# and scan_out[8] stands on the north edge at the x, on the layer and with the
+# shape of the ring_in bit and scan_in[8] that it feeds in the next searcher
+# on the south edge, and no other pin stands on either edge. The base outline
+# stacks nothing, so the item is not asked of it.
+if {$::env(OUTLINE) eq "column"} {
+  proc pin_shape {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [expr {[$box yMax] - [$box yMin]}]
+  }
+  set faults {}
+  set pairs 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set near_edge [lindex [lsort -integer -index 1 [list \
+      [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+      [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+    if {$near_edge ni {north south}} {
+      continue
+    }
+    if {$near_edge eq "north"} {
+      if {[regexp {^ring_out_(.*)$} $name -> bit]} {
+        set partner "ring_in_$bit"
+      } elseif {$name eq "scan_out\[8\]"} {
+        set partner "scan_in\[8\]"
+      } else {
+        lappend faults "$name stands on the north edge with no partner in the next searcher"
+        continue
+      }
+    } else {
+      if {[regexp {^ring_in_(.*)$} $name -> bit]} {
+        set partner "ring_out_$bit"
+      } elseif {$name eq "scan_in\[8\]"} {
+        set partner "scan_out\[8\]"
+      } else {
+        lappend faults "$name stands on the south edge with no partner in the next searcher"
+      }
+      continue
+    }
+    set other [$block findBTerm $partner]
+    if {$other eq "NULL"} {
+      lappend faults "$name has no partner $partner"
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[expr {([$other_box yMin] + [$other_box yMax]) / 2}] - [$die yMin] > [$die yMax] - [expr {([$other_box yMin] + [$other_box yMax]) / 2}]} {
+      lappend faults "$partner, the partner of $name, is not on the south edge"
+      continue
+    }
+    if {[pin_shape $bterm] ne [pin_shape $other]} {
+      lappend faults "$name is [pin_shape $bterm] (layer, x from, x to, length) and $partner is [pin_shape $other]"
+      continue
+    }
+    incr pairs
+  }
+  set wanted [expr {[llength [$block getBTerms]] > 0 ? [llength [lsearch -all [lmap b [$block getBTerms] { $b getName }] ring_out_*]] + 1 : 0}]
+  if {$pairs != $wanted} {
+    lappend faults "$pairs pairs abut, where the ring and chain 8 have $wanted"
+  }
+  verdict abutment $faults "$pairs ring and chain 8 pins on the north edge over their partners on the south edge, no other pin on either"
+}
 
 # layers: signals within Metal1 to Metal5, supplies brought out on TopMetal1
 set faults {}

@@ -9,7 +9,6 @@ export CLOCK_SKEW_NS := 0.6
 export CLOCK_INSERTION_NS := 3.0
 export IDLE_POWER_PCT := 15
 export UTILIZATION_WINDOW := 0.5
-export ASPECT_RATIO := 1.6
 export ASPECT_TOLERANCE_PCT := 1
 
 # The speed grade of the checks whose figures follow the clock: idle power,
@@ -239,7 +238,7 @@ size-table-bad:
 
 # Setup and hold from the delivered netlist, SPEF and constraints alone, each
 # mode at the slow and fast corners, against sign-off's report of the same layout
-SIGNOFF_NAME := srch$(GRADE_SUFFIX)$(if $(filter eco,$(REVISION)),-eco)
+SIGNOFF_NAME := $(SIGNOFF_CONFIG)$(GRADE_SUFFIX)$(if $(filter eco,$(REVISION)),-eco)
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 DELIVERED_SDC_DIR ?= $(FINAL_DIR)
 DELIVERED_TIMING_DIR ?= $(CHECKS)/delivered_timing$(GRADE_SUFFIX)
@@ -275,8 +274,9 @@ decap-capacitance:
 DROOP_DIR = $(CHECKS)/droop$(GRADE_SUFFIX)
 DROOP_BAD = $(CHECKS)/droop_bad$(GRADE_SUFFIX)
 # The regions whose excess the constraints cover with setup uncertainty, as
-# the functional constraints list them
-DROOP_COVERED := $(shell sed -n 's/^set droop_excess_mv {\(.*\)}$$/\1/p' $(FUNC_SDC) | \
+# the functional constraints' table lists them for the outline; a missing
+# table or row leaves no region covered, and the check then fails on them
+DROOP_COVERED := $(shell sed -n 's/^set droop_excess_mv_by_outline {.*\<$(OUTLINE) {\([^}]*\)}.*}$$/\1/p' $(FUNC_SDC) | \
   awk '{ for (i = 1; i < NF; i += 2) printf "--covered %s=%s ", $$i, $$(i + 1) }')
 DROOP_ESTIMATE = CLK_PERIOD=$(GRADE_PERIOD) LIBS="$(TYPICAL_LIBS)" SDC="$(FUNC_SDC)" scripts/droop_estimate.py \
   --design $(GRADE_DESIGN) --netlist $(POWER_NETLIST) --spef $(or $(POWER_SPEF),$(FINAL_DIR)/spef/typical.spef) \

@@ -49,376 +49,9 @@ reason = "asynchronous reset inputs, released through two-flop synchronizers"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Feed points where the chip top's TopMetal2 straps, taken as horizontal and
-# 200 um apart for each net, cross the block's TopMetal1 stripes of that net.
-sources.VDD = [
-  ["TopMetal1", 30.88, 100.0],
-  ["TopMetal1", 30.88, 300.0],
-  ["TopMetal1", 30.88, 500.0],
-  ["TopMetal1", 30.88, 700.0],
-  ["TopMetal1", 30.88, 900.0],
-  ["TopMetal1", 30.88, 1100.0],
-  ["TopMetal1", 30.88, 1300.0],
-  ["TopMetal1", 106.48, 100.0],
-  ["TopMetal1", 106.48, 300.0],
-  ["TopMetal1", 106.48, 500.0],
-  ["TopMetal1", 106.48, 700.0],
-  ["TopMetal1", 106.48, 900.0],
-  ["TopMetal1", 106.48, 1100.0],
-  ["TopMetal1", 106.48, 1300.0],
-  ["TopMetal1", 182.08, 100.0],
-  ["TopMetal1", 182.08, 300.0],
-  ["TopMetal1", 182.08, 500.0],
-  ["TopMetal1", 182.08, 700.0],
-  ["TopMetal1", 182.08, 900.0],
-  ["TopMetal1", 182.08, 1100.0],
-  ["TopMetal1", 182.08, 1300.0],
-  ["TopMetal1", 257.68, 100.0],
-  ["TopMetal1", 257.68, 300.0],
-  ["TopMetal1", 257.68, 500.0],
-  ["TopMetal1", 257.68, 700.0],
-  ["TopMetal1", 257.68, 900.0],
-  ["TopMetal1", 257.68, 1100.0],
-  ["TopMetal1", 257.68, 1300.0],
-  ["TopMetal1", 333.28, 100.0],
-  ["TopMetal1", 333.28, 300.0],
-  ["TopMetal1", 333.28, 500.0],
-  ["TopMetal1", 333.28, 700.0],
-  ["TopMetal1", 333.28, 900.0],
-  ["TopMetal1", 333.28, 1100.0],
-  ["TopMetal1", 333.28, 1300.0],
-  ["TopMetal1", 408.88, 100.0],
-  ["TopMetal1", 408.88, 300.0],
-  ["TopMetal1", 408.88, 500.0],
-  ["TopMetal1", 408.88, 700.0],
-  ["TopMetal1", 408.88, 900.0],
-  ["TopMetal1", 408.88, 1100.0],
-  ["TopMetal1", 408.88, 1300.0],
-  ["TopMetal1", 484.48, 100.0],
-  ["TopMetal1", 484.48, 300.0],
-  ["TopMetal1", 484.48, 500.0],
-  ["TopMetal1", 484.48, 700.0],
-  ["TopMetal1", 484.48, 900.0],
-  ["TopMetal1", 484.48, 1100.0],
-  ["TopMetal1", 484.48, 1300.0],
-  ["TopMetal1", 560.08, 100.0],
-  ["TopMetal1", 560.08, 300.0],
-  ["TopMetal1", 560.08, 500.0],
-  ["TopMetal1", 560.08, 700.0],
-  ["TopMetal1", 560.08, 900.0],
-  ["TopMetal1", 560.08, 1100.0],
-  ["TopMetal1", 560.08, 1300.0],
-  ["TopMetal1", 635.68, 100.0],
-  ["TopMetal1", 635.68, 300.0],
-  ["TopMetal1", 635.68, 500.0],
-  ["TopMetal1", 635.68, 700.0],
-  ["TopMetal1", 635.68, 900.0],
-  ["TopMetal1", 635.68, 1100.0],
-  ["TopMetal1", 635.68, 1300.0],
-  ["TopMetal1", 711.28, 100.0],
-  ["TopMetal1", 711.28, 300.0],
-  ["TopMetal1", 711.28, 500.0],
-  ["TopMetal1", 711.28, 700.0],
-  ["TopMetal1", 711.28, 900.0],
-  ["TopMetal1", 711.28, 1100.0],
-  ["TopMetal1", 711.28, 1300.0],
-  ["TopMetal1", 786.88, 100.0],
-  ["TopMetal1", 786.88, 300.0],
-  ["TopMetal1", 786.88, 500.0],
-  ["TopMetal1", 786.88, 700.0],
-  ["TopMetal1", 786.88, 900.0],
-  ["TopMetal1", 786.88, 1100.0],
-  ["TopMetal1", 786.88, 1300.0],
-  ["TopMetal1", 862.48, 100.0],
-  ["TopMetal1", 862.48, 300.0],
-  ["TopMetal1", 862.48, 500.0],
-  ["TopMetal1", 862.48, 700.0],
-  ["TopMetal1", 862.48, 900.0],
-  ["TopMetal1", 862.48, 1100.0],
-  ["TopMetal1", 862.48, 1300.0],
-  ["TopMetal1", 938.08, 100.0],
-  ["TopMetal1", 938.08, 300.0],
-  ["TopMetal1", 938.08, 500.0],
-  ["TopMetal1", 938.08, 700.0],
-  ["TopMetal1", 938.08, 900.0],
-  ["TopMetal1", 938.08, 1100.0],
-  ["TopMetal1", 938.08, 1300.0],
-  ["TopMetal1", 1013.68, 100.0],
-  ["TopMetal1", 1013.68, 300.0],
-  ["TopMetal1", 1013.68, 500.0],
-  ["TopMetal1", 1013.68, 700.0],
-  ["TopMetal1", 1013.68, 900.0],
-  ["TopMetal1", 1013.68, 1100.0],
-  ["TopMetal1", 1013.68, 1300.0],
-  ["TopMetal1", 1089.28, 100.0],
-  ["TopMetal1", 1089.28, 300.0],
-  ["TopMetal1", 1089.28, 500.0],
-  ["TopMetal1", 1089.28, 700.0],
-  ["TopMetal1", 1089.28, 900.0],
-  ["TopMetal1", 1089.28, 1100.0],
-  ["TopMetal1", 1089.28, 1300.0],
-  ["TopMetal1", 1164.88, 100.0],
-  ["TopMetal1", 1164.88, 300.0],
-  ["TopMetal1", 1164.88, 500.0],
-  ["TopMetal1", 1164.88, 700.0],
-  ["TopMetal1", 1164.88, 900.0],
-  ["TopMetal1", 1164.88, 1100.0],
-  ["TopMetal1", 1164.88, 1300.0],
-  ["TopMetal1", 1240.48, 100.0],
-  ["TopMetal1", 1240.48, 300.0],
-  ["TopMetal1", 1240.48, 500.0],
-  ["TopMetal1", 1240.48, 700.0],
-  ["TopMetal1", 1240.48, 900.0],
-  ["TopMetal1", 1240.48, 1100.0],
-  ["TopMetal1", 1240.48, 1300.0],
-  ["TopMetal1", 1316.08, 100.0],
-  ["TopMetal1", 1316.08, 300.0],
-  ["TopMetal1", 1316.08, 500.0],
-  ["TopMetal1", 1316.08, 700.0],
-  ["TopMetal1", 1316.08, 900.0],
-  ["TopMetal1", 1316.08, 1100.0],
-  ["TopMetal1", 1316.08, 1300.0],
-  ["TopMetal1", 1391.68, 100.0],
-  ["TopMetal1", 1391.68, 300.0],
-  ["TopMetal1", 1391.68, 500.0],
-  ["TopMetal1", 1391.68, 700.0],
-  ["TopMetal1", 1391.68, 900.0],
-  ["TopMetal1", 1391.68, 1100.0],
-  ["TopMetal1", 1391.68, 1300.0],
-  ["TopMetal1", 1467.28, 100.0],
-  ["TopMetal1", 1467.28, 300.0],
-  ["TopMetal1", 1467.28, 500.0],
-  ["TopMetal1", 1467.28, 700.0],
-  ["TopMetal1", 1467.28, 900.0],
-  ["TopMetal1", 1467.28, 1100.0],
-  ["TopMetal1", 1467.28, 1300.0],
-  ["TopMetal1", 1542.88, 100.0],
-  ["TopMetal1", 1542.88, 300.0],
-  ["TopMetal1", 1542.88, 500.0],
-  ["TopMetal1", 1542.88, 700.0],
-  ["TopMetal1", 1542.88, 900.0],
-  ["TopMetal1", 1542.88, 1100.0],
-  ["TopMetal1", 1542.88, 1300.0],
-  ["TopMetal1", 1618.48, 100.0],
-  ["TopMetal1", 1618.48, 300.0],
-  ["TopMetal1", 1618.48, 500.0],
-  ["TopMetal1", 1618.48, 700.0],
-  ["TopMetal1", 1618.48, 900.0],
-  ["TopMetal1", 1618.48, 1100.0],
-  ["TopMetal1", 1618.48, 1300.0],
-  ["TopMetal1", 1694.08, 100.0],
-  ["TopMetal1", 1694.08, 300.0],
-  ["TopMetal1", 1694.08, 500.0],
-  ["TopMetal1", 1694.08, 700.0],
-  ["TopMetal1", 1694.08, 900.0],
-  ["TopMetal1", 1694.08, 1100.0],
-  ["TopMetal1", 1694.08, 1300.0],
-  ["TopMetal1", 1769.68, 100.0],
-  ["TopMetal1", 1769.68, 300.0],
-  ["TopMetal1", 1769.68, 500.0],
-  ["TopMetal1", 1769.68, 700.0],
-  ["TopMetal1", 1769.68, 900.0],
-  ["TopMetal1", 1769.68, 1100.0],
-  ["TopMetal1", 1769.68, 1300.0],
-  ["TopMetal1", 1845.28, 100.0],
-  ["TopMetal1", 1845.28, 300.0],
-  ["TopMetal1", 1845.28, 500.0],
-  ["TopMetal1", 1845.28, 700.0],
-  ["TopMetal1", 1845.28, 900.0],
-  ["TopMetal1", 1845.28, 1100.0],
-  ["TopMetal1", 1845.28, 1300.0],
-  ["TopMetal1", 1920.88, 100.0],
-  ["TopMetal1", 1920.88, 300.0],
-  ["TopMetal1", 1920.88, 500.0],
-  ["TopMetal1", 1920.88, 700.0],
-  ["TopMetal1", 1920.88, 900.0],
-  ["TopMetal1", 1920.88, 1100.0],
-  ["TopMetal1", 1920.88, 1300.0],
-  ["TopMetal1", 1996.48, 100.0],
-  ["TopMetal1", 1996.48, 300.0],
-  ["TopMetal1", 1996.48, 500.0],
-  ["TopMetal1", 1996.48, 700.0],
-  ["TopMetal1", 1996.48, 900.0],
-  ["TopMetal1", 1996.48, 1100.0],
-  ["TopMetal1", 1996.48, 1300.0],
-  ["TopMetal1", 2072.08, 100.0],
-  ["TopMetal1", 2072.08, 300.0],
-  ["TopMetal1", 2072.08, 500.0],
-  ["TopMetal1", 2072.08, 700.0],
-  ["TopMetal1", 2072.08, 900.0],
-  ["TopMetal1", 2072.08, 1100.0],
-  ["TopMetal1", 2072.08, 1300.0]
-]
-sources.VSS = [
-  ["TopMetal1", 23.68, 200.0],
-  ["TopMetal1", 23.68, 400.0],
-  ["TopMetal1", 23.68, 600.0],
-  ["TopMetal1", 23.68, 800.0],
-  ["TopMetal1", 23.68, 1000.0],
-  ["TopMetal1", 23.68, 1200.0],
-  ["TopMetal1", 99.28, 200.0],
-  ["TopMetal1", 99.28, 400.0],
-  ["TopMetal1", 99.28, 600.0],
-  ["TopMetal1", 99.28, 800.0],
-  ["TopMetal1", 99.28, 1000.0],
-  ["TopMetal1", 99.28, 1200.0],
-  ["TopMetal1", 174.88, 200.0],
-  ["TopMetal1", 174.88, 400.0],
-  ["TopMetal1", 174.88, 600.0],
-  ["TopMetal1", 174.88, 800.0],
-  ["TopMetal1", 174.88, 1000.0],
-  ["TopMetal1", 174.88, 1200.0],
-  ["TopMetal1", 250.48, 200.0],
-  ["TopMetal1", 250.48, 400.0],
-  ["TopMetal1", 250.48, 600.0],
-  ["TopMetal1", 250.48, 800.0],
-  ["TopMetal1", 250.48, 1000.0],
-  ["TopMetal1", 250.48, 1200.0],
-  ["TopMetal1", 326.08, 200.0],
-  ["TopMetal1", 326.08, 400.0],
-  ["TopMetal1", 326.08, 600.0],
-  ["TopMetal1", 326.08, 800.0],
-  ["TopMetal1", 326.08, 1000.0],
-  ["TopMetal1", 326.08, 1200.0],
-  ["TopMetal1", 401.68, 200.0],
-  ["TopMetal1", 401.68, 400.0],
-  ["TopMetal1", 401.68, 600.0],
-  ["TopMetal1", 401.68, 800.0],
-  ["TopMetal1", 401.68, 1000.0],
-  ["TopMetal1", 401.68, 1200.0],
-  ["TopMetal1", 477.28, 200.0],
-  ["TopMetal1", 477.28, 400.0],
-  ["TopMetal1", 477.28, 600.0],
-  ["TopMetal1", 477.28, 800.0],
-  ["TopMetal1", 477.28, 1000.0],
-  ["TopMetal1", 477.28, 1200.0],
-  ["TopMetal1", 552.88, 200.0],
-  ["TopMetal1", 552.88, 400.0],
-  ["TopMetal1", 552.88, 600.0],
-  ["TopMetal1", 552.88, 800.0],
-  ["TopMetal1", 552.88, 1000.0],
-  ["TopMetal1", 552.88, 1200.0],
-  ["TopMetal1", 628.48, 200.0],
-  ["TopMetal1", 628.48, 400.0],
-  ["TopMetal1", 628.48, 600.0],
-  ["TopMetal1", 628.48, 800.0],
-  ["TopMetal1", 628.48, 1000.0],
-  ["TopMetal1", 628.48, 1200.0],
-  ["TopMetal1", 704.08, 200.0],
-  ["TopMetal1", 704.08, 400.0],
-  ["TopMetal1", 704.08, 600.0],
-  ["TopMetal1", 704.08, 800.0],
-  ["TopMetal1", 704.08, 1000.0],
-  ["TopMetal1", 704.08, 1200.0],
-  ["TopMetal1", 779.68, 200.0],
-  ["TopMetal1", 779.68, 400.0],
-  ["TopMetal1", 779.68, 600.0],
-  ["TopMetal1", 779.68, 800.0],
-  ["TopMetal1", 779.68, 1000.0],
-  ["TopMetal1", 779.68, 1200.0],
-  ["TopMetal1", 855.28, 200.0],
-  ["TopMetal1", 855.28, 400.0],
-  ["TopMetal1", 855.28, 600.0],
-  ["TopMetal1", 855.28, 800.0],
-  ["TopMetal1", 855.28, 1000.0],
-  ["TopMetal1", 855.28, 1200.0],
-  ["TopMetal1", 930.88, 200.0],
-  ["TopMetal1", 930.88, 400.0],
-  ["TopMetal1", 930.88, 600.0],
-  ["TopMetal1", 930.88, 800.0],
-  ["TopMetal1", 930.88, 1000.0],
-  ["TopMetal1", 930.88, 1200.0],
-  ["TopMetal1", 1006.48, 200.0],
-  ["TopMetal1", 1006.48, 400.0],
-  ["TopMetal1", 1006.48, 600.0],
-  ["TopMetal1", 1006.48, 800.0],
-  ["TopMetal1", 1006.48, 1000.0],
-  ["TopMetal1", 1006.48, 1200.0],
-  ["TopMetal1", 1082.08, 200.0],
-  ["TopMetal1", 1082.08, 400.0],
-  ["TopMetal1", 1082.08, 600.0],
-  ["TopMetal1", 1082.08, 800.0],
-  ["TopMetal1", 1082.08, 1000.0],
-  ["TopMetal1", 1082.08, 1200.0],
-  ["TopMetal1", 1157.68, 200.0],
-  ["TopMetal1", 1157.68, 400.0],
-  ["TopMetal1", 1157.68, 600.0],
-  ["TopMetal1", 1157.68, 800.0],
-  ["TopMetal1", 1157.68, 1000.0],
-  ["TopMetal1", 1157.68, 1200.0],
-  ["TopMetal1", 1233.28, 200.0],
-  ["TopMetal1", 1233.28, 400.0],
-  ["TopMetal1", 1233.28, 600.0],
-  ["TopMetal1", 1233.28, 800.0],
-  ["TopMetal1", 1233.28, 1000.0],
-  ["TopMetal1", 1233.28, 1200.0],
-  ["TopMetal1", 1308.88, 200.0],
-  ["TopMetal1", 1308.88, 400.0],
-  ["TopMetal1", 1308.88, 600.0],
-  ["TopMetal1", 1308.88, 800.0],
-  ["TopMetal1", 1308.88, 1000.0],
-  ["TopMetal1", 1308.88, 1200.0],
-  ["TopMetal1", 1384.48, 200.0],
-  ["TopMetal1", 1384.48, 400.0],
-  ["TopMetal1", 1384.48, 600.0],
-  ["TopMetal1", 1384.48, 800.0],
-  ["TopMetal1", 1384.48, 1000.0],
-  ["TopMetal1", 1384.48, 1200.0],
-  ["TopMetal1", 1460.08, 200.0],
-  ["TopMetal1", 1460.08, 400.0],
-  ["TopMetal1", 1460.08, 600.0],
-  ["TopMetal1", 1460.08, 800.0],
-  ["TopMetal1", 1460.08, 1000.0],
-  ["TopMetal1", 1460.08, 1200.0],
-  ["TopMetal1", 1535.68, 200.0],
-  ["TopMetal1", 1535.68, 400.0],
-  ["TopMetal1", 1535.68, 600.0],
-  ["TopMetal1", 1535.68, 800.0],
-  ["TopMetal1", 1535.68, 1000.0],
-  ["TopMetal1", 1535.68, 1200.0],
-  ["TopMetal1", 1611.28, 200.0],
-  ["TopMetal1", 1611.28, 400.0],
-  ["TopMetal1", 1611.28, 600.0],
-  ["TopMetal1", 1611.28, 800.0],
-  ["TopMetal1", 1611.28, 1000.0],
-  ["TopMetal1", 1611.28, 1200.0],
-  ["TopMetal1", 1686.88, 200.0],
-  ["TopMetal1", 1686.88, 400.0],
-  ["TopMetal1", 1686.88, 600.0],
-  ["TopMetal1", 1686.88, 800.0],
-  ["TopMetal1", 1686.88, 1000.0],
-  ["TopMetal1", 1686.88, 1200.0],
-  ["TopMetal1", 1762.48, 200.0],
-  ["TopMetal1", 1762.48, 400.0],
-  ["TopMetal1", 1762.48, 600.0],
-  ["TopMetal1", 1762.48, 800.0],
-  ["TopMetal1", 1762.48, 1000.0],
-  ["TopMetal1", 1762.48, 1200.0],
-  ["TopMetal1", 1838.08, 200.0],
-  ["TopMetal1", 1838.08, 400.0],
-  ["TopMetal1", 1838.08, 600.0],
-  ["TopMetal1", 1838.08, 800.0],
-  ["TopMetal1", 1838.08, 1000.0],
-  ["TopMetal1", 1838.08, 1200.0],
-  ["TopMetal1", 1913.68, 200.0],
-  ["TopMetal1", 1913.68, 400.0],
-  ["TopMetal1", 1913.68, 600.0],
-  ["TopMetal1", 1913.68, 800.0],
-  ["TopMetal1", 1913.68, 1000.0],
-  ["TopMetal1", 1913.68, 1200.0],
-  ["TopMetal1", 1989.28, 200.0],
-  ["TopMetal1", 1989.28, 400.0],
-  ["TopMetal1", 1989.28, 600.0],
-  ["TopMetal1", 1989.28, 800.0],
-  ["TopMetal1", 1989.28, 1000.0],
-  ["TopMetal1", 1989.28, 1200.0],
-  ["TopMetal1", 2064.88, 200.0],
-  ["TopMetal1", 2064.88, 400.0],
-  ["TopMetal1", 2064.88, 600.0],
-  ["TopMetal1", 2064.88, 800.0],
-  ["TopMetal1", 2064.88, 1000.0],
-  ["TopMetal1", 2064.88, 1200.0]
-]
+# The IR feed points follow the outline's grid: signoff/srch_feed_base.toml
+# and signoff/srch_feed_column.toml, each included by its outline's
+# configurations.
 
 # DRC runs the kit's main rules, as a release of over 10,000 cells does.
 [decks]

@@ -1,5 +1,5 @@
 # Zevio-SRCH, level srch: sign-off configuration of the ECO revision (OPTIONS.WIDE)
-include = ["signoff/srch.limits.toml", "signoff/srch_common.toml"]
+include = ["signoff/srch.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
 name = "srch-eco"
 design = "build/eco/design.json"
 
@@ -8,17 +8,17 @@ synth = "build/eco/srch/synth/srch.v"
 def = "build/eco/srch/final/srch.def"
 gds = "build/eco/srch/final/srch.gds"
 
-# The constraints take the core clock's period from CLK_PERIOD: the standard
-# grade's 7.2338 ns here.
+# The constraints take the core clock's period from CLK_PERIOD, the standard
+# grade's 7.2338 ns here, and the droop margins of the outline from OUTLINE.
 [[mode]]
 name = "func"
 sdc = ["build/eco/src/flow/srch_func.sdc"]
-vars = { CLK_PERIOD = "7.2338" }
+vars = { CLK_PERIOD = "7.2338", OUTLINE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["build/eco/src/flow/srch_shift.sdc"]
-vars = { CLK_PERIOD = "7.2338" }
+vars = { CLK_PERIOD = "7.2338", OUTLINE = "base" }
 
 [[crossing]]
 scheme = "static"

@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_fast: sign-off configuration of the base revision in
 # the fast grade, 153.60 MHz, on the same layout as srch
-include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml"]
+include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
 # design.json with clk at 6.5104 ns, written by scripts/grade_design.py (make fast-design)
 design = "build/fast/design.json"
 
@@ -9,14 +9,14 @@ synth = "build/srch/synth/srch.v"
 def = "build/srch/final/srch.def"
 gds = "build/srch/final/srch.gds"
 
-# The constraints take the core clock's period from CLK_PERIOD: the fast
-# grade's 6.5104 ns here.
+# The constraints take the core clock's period from CLK_PERIOD, the fast
+# grade's 6.5104 ns here, and the droop margins of the outline from OUTLINE.
 [[mode]]
 name = "func"
 sdc = ["flow/srch_func.sdc"]
-vars = { CLK_PERIOD = "6.5104" }
+vars = { CLK_PERIOD = "6.5104", OUTLINE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/srch_shift.sdc"]
-vars = { CLK_PERIOD = "6.5104" }
+vars = { CLK_PERIOD = "6.5104", OUTLINE = "base" }

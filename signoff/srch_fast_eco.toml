@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_fast: sign-off configuration of the ECO revision
 # (OPTIONS.WIDE) in the fast grade, 153.60 MHz, on the same layout as srch-eco
-include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml"]
+include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
 name = "srch_fast-eco"
 # the patched design.json with clk at 6.5104 ns, written by eco/apply.sh
 design = "build/eco/design_fast.json"
@@ -10,17 +10,17 @@ synth = "build/eco/srch/synth/srch.v"
 def = "build/eco/srch/final/srch.def"
 gds = "build/eco/srch/final/srch.gds"
 
-# The constraints take the core clock's period from CLK_PERIOD: the fast
-# grade's 6.5104 ns here.
+# The constraints take the core clock's period from CLK_PERIOD, the fast
+# grade's 6.5104 ns here, and the droop margins of the outline from OUTLINE.
 [[mode]]
 name = "func"
 sdc = ["build/eco/src/flow/srch_func.sdc"]
-vars = { CLK_PERIOD = "6.5104" }
+vars = { CLK_PERIOD = "6.5104", OUTLINE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["build/eco/src/flow/srch_shift.sdc"]
-vars = { CLK_PERIOD = "6.5104" }
+vars = { CLK_PERIOD = "6.5104", OUTLINE = "base" }
 
 [[crossing]]
 scheme = "static"

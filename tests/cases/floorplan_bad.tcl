@@ -70,3 +70,14 @@ foreach inst [$block getInsts] {
 }
 set tie [$block findInst spare_tie_0]
 $tie setLocation [expr {[[$tie getBBox] xMin] + 300 * $dbu}] [[$tie getBBox] yMin]
+
+# a ring output moved one Metal2 track east of the ring input that it feeds
+# in the next searcher (the column outline's abutment)
+set pin [lindex [[$block findBTerm {ring_out_data[3]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create [$block findBTerm {ring_out_data[3]}]]
+odb::dbBox_create $pin $layer [expr {$x0 + 480}] $y0 [expr {$x1 + 480}] $y1
+$pin setPlacementStatus PLACED
