@@ -1,5 +1,5 @@
 # Floorplan of the column outline (OUTLINE=column), sourced by flow/floorplan.tcl:
-# a 1:1.6 core standing on its short side, seven macro rows, the samples and
+# a 1:1.6 core standing on its short side, nine macro levels, the samples and
 # clocks on the west edge, the report on the east edge, and the ring passing
 # from the south edge to the north edge at the same x (doc/plan.rst, Column
 # outline)
@@ -35,45 +35,52 @@ set north [expr {$margin_y + $height - $macro_height}]
 set gap_x $::env(MACRO_GAP_X)
 set gap_y $::env(MACRO_GAP_Y)
 
-# Seven macro rows, south to north, and four logic bands between them:
-#   1  coherent bank 0 at the east end, pins north      band A: rotator slices 0 and 1, lanes
-#   2  coherent bank 1 at the east end, pins south
-#   3  sample bank 0 west, energy bank 0 east, pins north, back to back with row 2
-#                                                       band ML: capture, energy stage
-#   4  sample bank 2 and the code buffer, pins north, a corridor west of them at mid-height
-#                                                       band MU: window, path list
-#   5  sample bank 1 west, energy bank 1 east, pins south
-#   6  coherent bank 2 at the east end, pins north, back to back with row 5
-#                                                       band D: rotator slices 2 and 3, lanes
-#   7  coherent bank 3 at the east end, pins south
-# Row 4 stands at mid-height, so the two halves are the same height, and the
-# band heights BAND_OUTER (A and D) and BAND_INNER (ML and MU) fill them.
+# Nine macro levels, south to north. Coherent and energy banks stand at the
+# east edge and sample banks at the west edge, never both at one height, so
+# every level leaves at least 467 um of the width free for the wires that
+# run up the column, and a band of rows spans the whole width between levels.
+#   1  coherent bank 0, pins north                     band A: rotator slices 0 and 1, lanes
+#   2  coherent bank 1, pins south, back to back with
+#   3  energy bank 0, pins north                       band B: energy stage
+#   4  sample bank 0, pins north                       band ML: capture, window
+#   5  sample bank 2 and the code buffer, pins north, a corridor west of them
+#                                                      band MU: window
+#   6  sample bank 1, pins south                       band C: path list
+#   7  energy bank 1, pins south, back to back with
+#   8  coherent bank 2, pins north                     band D: rotator slices 2 and 3, lanes
+#   9  coherent bank 3, pins south
+# Level 5 stands at mid-height, so the two halves are the same height. The
+# outer bands are BAND_OUTER high, the energy bands BAND_ENERGY, and the
+# window's bands ML and MU take the rest of each half.
 set band_outer $::env(BAND_OUTER)
+set band_energy $::env(BAND_ENERGY)
 set middle [expr {$margin_y + $height / 2}]
-set row4 [on_grid [expr {$middle - $macro_height / 2}]]
-set band_inner [expr {$row4 - $south - 3 * $macro_height - $gap_y - $band_outer}]
-if {$band_inner < 200} {
-  error "floorplan_column.tcl: the inner bands are [format %.1f $band_inner] um high, under 200 um"
+set level5 [on_grid [expr {$middle - $macro_height / 2}]]
+set band_window [expr {$level5 - $south - 4 * $macro_height - $gap_y - $band_outer - $band_energy}]
+if {$band_window < 120} {
+  error "floorplan_column.tcl: the window's bands are [format %.1f $band_window] um high, under 120 um"
 }
-set row2 [on_grid [expr {$south + $macro_height + $band_outer}]]
-set row3 [on_grid [expr {$row2 + $macro_height + $gap_y}]]
-set row5 [on_grid [expr {$row4 + $macro_height + $band_inner}]]
-set row6 [on_grid [expr {$row5 + $macro_height + $gap_y}]]
+set level2 [on_grid [expr {$south + $macro_height + $band_outer}]]
+set level3 [on_grid [expr {$level2 + $macro_height + $gap_y}]]
+set level4 [on_grid [expr {$level3 + $macro_height + $band_energy}]]
+set level6 [on_grid [expr {$level5 + $macro_height + $band_window}]]
+set level7 [on_grid [expr {$level6 + $macro_height + $band_energy}]]
+set level8 [on_grid [expr {$level7 + $macro_height + $gap_y}]]
 set coherent_x [on_grid [expr {$east - $coherent_width}]]
 set energy_x [on_grid [expr {$east - $sample_width}]]
-# row 4 leaves a corridor at the west edge for the clock, reset and test pins
+# level 5 leaves a corridor at the west edge for the clock, reset and test pins
 set corridor $::env(WEST_CORRIDOR)
-set row4_x [on_grid [expr {$west + $corridor}]]
+set level5_x [on_grid [expr {$west + $corridor}]]
 
 place_at $macro(u_coherent_bank0) $coherent_x $south MX
-place_at $macro(u_coherent_bank1) $coherent_x $row2 R0
-place_at $macro(u_sample_bank0) $west $row3 MX
-place_at $macro(u_energy_bank0) $energy_x $row3 MX
-place_at $macro(u_sample_bank2) $row4_x $row4 MX
-place_at $macro(u_code_buffer) [on_grid [expr {$row4_x + $sample_width + $gap_x}]] $row4 MX
-place_at $macro(u_sample_bank1) $west $row5 R0
-place_at $macro(u_energy_bank1) $energy_x $row5 R0
-place_at $macro(u_coherent_bank2) $coherent_x $row6 MX
+place_at $macro(u_coherent_bank1) $coherent_x $level2 R0
+place_at $macro(u_energy_bank0) $energy_x $level3 MX
+place_at $macro(u_sample_bank0) $west $level4 MX
+place_at $macro(u_sample_bank2) $level5_x $level5 MX
+place_at $macro(u_code_buffer) [on_grid [expr {$level5_x + $sample_width + $gap_x}]] $level5 MX
+place_at $macro(u_sample_bank1) $west $level6 R0
+place_at $macro(u_energy_bank1) $energy_x $level7 R0
+place_at $macro(u_coherent_bank2) $coherent_x $level8 MX
 place_at $macro(u_coherent_bank3) $coherent_x $north R0
 foreach name [array names macro] {
   $macro($name) setPlacementStatus FIRM
@@ -115,10 +122,9 @@ foreach {south_pin north_pin} $pairs {
   incr index
 }
 
-# samples on the west edge, level with capture in band ML, clear of sample bank 0
-set ml_bottom [expr {$row3 + $macro_height + 20}]
-set ml_top [expr {$row4 - 20}]
-set_io_pin_constraint -pin_names [port_names smp_*] -group -order -region left:$ml_bottom-$ml_top
+# samples on the west edge, level with capture in band ML
+set_io_pin_constraint -pin_names [port_names smp_*] -group -order \
+  -region left:[expr {$level4 + $macro_height + 10}]-[expr {$level5 - 10}]
 
 # clocks, resets and test on the west edge at mid-height, in front of row 4's corridor
 set clock_pins [port_names {clk rst_n ring_clk ring_rst_n test_mode scan_en}]
@@ -128,9 +134,9 @@ foreach chain {0 1 2 3 4 5 6 7} {
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -group \
   -region left:[expr {$middle - 10}]-[expr {$middle + 10}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $clock_pins {^(clk|rst_n)$}] \
-  -region left:[expr {$row4 + 5}]-[expr {$row4 + $macro_height - 5}]
+  -region left:[expr {$level5 + 5}]-[expr {$level5 + $macro_height - 5}]
 
 # decisions and path report on the east edge, between energy banks 0 and 1
 set_io_pin_constraint -pin_names [port_names {dec_* path_*}] -group \
-  -region right:[expr {$row3 + $macro_height + 20}]-[expr {$row5 - 20}]
+  -region right:[expr {$level3 + $macro_height + 20}]-[expr {$level7 - 20}]
 place_pins -hor_layers $::env(PIN_HORIZONTAL_LAYER) -ver_layers $::env(PIN_VERTICAL_LAYER)

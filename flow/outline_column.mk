@@ -11,9 +11,11 @@ export CORE_HEIGHT := 2090.34
 export ASPECT_RATIO := 0.625
 
 # Band heights and the west corridor of the floorplan (flow/floorplan_column.tcl):
-# the outer bands A and D hold the lanes and the rotator slices, the inner
-# bands ML and MU take the rest of each half.
-export BAND_OUTER := 320
+# the outer bands A and D hold the rotator slices and lanes, the energy bands
+# B and C the energy stage and path list, and the window's bands take the rest
+# of each half.
+export BAND_OUTER := 200
+export BAND_ENERGY := 140
 export WEST_CORRIDOR := 130
 # The ring pairs: the centre of their span on the south and north edges, in
 # die coordinates, and their pitch, ten Metal2 tracks.
@@ -28,6 +30,6 @@ export SPARE_GRID := 5 10
 export SPARE_REACH := 420
 
 # the settings of this outline's floorplan, for the stage's stamp
-OUTLINE_SETTINGS := $(BAND_OUTER) $(WEST_CORRIDOR) $(RING_PIN_X) $(RING_PIN_PITCH)
+OUTLINE_SETTINGS := $(BAND_OUTER) $(BAND_ENERGY) $(WEST_CORRIDOR) $(RING_PIN_X) $(RING_PIN_PITCH)
 OUTLINE_PICTURE := doc/srch_column_layout.png
 OUTLINE_ECO_PICTURE := doc/srch_column_eco_layout.png
