@@ -29,9 +29,18 @@ proc repair_hold_misses {hold_margin} {
 }
 
 # Repair on extracted routes, which routes and extracts again after each round.
+# An outline may ask for setup slack and capacitance in hand
+# (ROUTED_SETUP_MARGIN in ns, ROUTED_CAP_MARGIN in percent of each limit).
 proc repair_extracted_routes {hold_margin route_args rules} {
+  set margins {}
+  if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne ""} {
+    lappend margins -setup_margin $::env(ROUTED_SETUP_MARGIN)
+  }
+  if {[info exists ::env(ROUTED_CAP_MARGIN)] && $::env(ROUTED_CAP_MARGIN) ne ""} {
+    lappend margins -design_args [list -cap_margin $::env(ROUTED_CAP_MARGIN)]
+  }
   repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -route_args $route_args \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$margins
 }
 
 # the router's rule check of the routed design, as a count
