@@ -378,6 +378,16 @@ proc stage_up {net} {
     }
   }
 }
+# An outline may bound the step by skew (SRAM_SKEW_BOUND): a step that
+# leaves the macro's clock more than that ahead of the latest register is
+# taken back, since one stage can move it by 0.2 ns.
+set skew_bound [expr {[info exists ::env(SRAM_SKEW_BOUND)] && $::env(SRAM_SKEW_BOUND) ne "" ? $::env(SRAM_SKEW_BOUND) : ""}]
+if {$skew_bound ne ""} {
+  set latest_register 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set latest_register [expr {max($latest_register, [late_arrival $pin])}]
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -395,9 +405,19 @@ foreach inst [$block getInsts] {
     if {$loads >= $::env(FANOUT_LIMIT)} {
       break
     }
+    set below [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $trunk
     estimate_parasitics -placement
+    if {$skew_bound ne "" && $latest_register - [late_arrival [get_pins $name/A_CLK]] > $skew_bound} {
+      $clock_pin disconnect
+      $clock_pin connect $below
+      estimate_parasitics -placement
+      set lead [sram_lead $name]
+      puts [format "cts: %s stays below %s, which would clock it over %s ns ahead of the latest register" \
+        $name [$trunk getName] $skew_bound]
+      break
+    }
     set lead [sram_lead $name]
   }
   puts [format "cts: %s clocked from %s in place of %s, %.3f ns ahead of its read registers" \

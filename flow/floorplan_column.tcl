@@ -1,5 +1,5 @@
 # Floorplan of the column outline (OUTLINE=column), sourced by flow/floorplan.tcl:
-# a 1:1.6 core standing on its short side, nine macro levels, the samples and
+# a 1:1.6 core standing on its short side, seven macro levels, the samples and
 # clocks on the west edge, the report on the east edge, and the ring passing
 # from the south edge to the north edge at the same x (doc/plan.rst, Column
 # outline)
@@ -35,53 +35,52 @@ set north [expr {$margin_y + $height - $macro_height}]
 set gap_x $::env(MACRO_GAP_X)
 set gap_y $::env(MACRO_GAP_Y)
 
-# Nine macro levels, south to north. Coherent and energy banks stand at the
-# east edge and sample banks at the west edge, never both at one height, so
-# every level leaves at least 467 um of the width free for the wires that
-# run up the column, and a band of rows spans the whole width between levels.
-#   1  coherent bank 0, pins north                     band A: rotator slices 0 and 1, lanes
-#   2  coherent bank 1, pins south, back to back with
-#   3  energy bank 0, pins north                       band B: energy stage
-#   4  sample bank 0, pins north                       band ML: capture, window
-#   5  sample bank 2 and the code buffer, pins north, a corridor west of them
-#                                                      band MU: window
-#   6  sample bank 1, pins south                       band C: path list
-#   7  energy bank 1, pins south, back to back with
-#   8  coherent bank 2, pins north                     band D: rotator slices 2 and 3, lanes
-#   9  coherent bank 3, pins south
-# Level 5 stands at mid-height, so the two halves are the same height. The
-# outer bands are BAND_OUTER high, the energy bands BAND_ENERGY, and the
-# window's bands ML and MU take the rest of each half.
-set band_outer $::env(BAND_OUTER)
-set band_energy $::env(BAND_ENERGY)
-set middle [expr {$margin_y + $height / 2}]
-set level5 [on_grid [expr {$middle - $macro_height / 2}]]
-set band_window [expr {$level5 - $south - 4 * $macro_height - $gap_y - $band_outer - $band_energy}]
-if {$band_window < 120} {
-  error "floorplan_column.tcl: the window's bands are [format %.1f $band_window] um high, under 120 um"
+# The stages follow the data up the column, as they follow it along the base's
+# long side: capture and the window between the sample banks and the code
+# buffer, the lanes, the rotator slices beside their coherent banks, and the
+# energy stage and path list between the energy banks. Each stage's wide buses
+# (the window's samples to the lanes, the holding chain, lane 0 to every
+# slice, the slices to the energy stage) then stay short. Between the edges no
+# two macros of the ones that the data passes stand at one height, so every
+# level leaves at least 467 um of the width free for the wires between
+# neighbouring stages.
+#   1  south edge: sample banks 0 west and 2 east, pins north
+#                                          band W: capture, window
+#   2  sample bank 1 west and the code buffer, pins south
+#                                          band L: lanes, rotator slice 0
+#   3  coherent bank 0 east, pins south, back to back with
+#   4  coherent bank 1 east, pins north
+#                                          band R: rotator slices 1 and 2, sequencer
+#   5  coherent bank 2 east, pins south, back to back with
+#   6  coherent bank 3 east, pins north
+#                                          band E: rotator slice 3, energy stage, path list
+#   7  north edge: energy banks 0 west and 1 east, pins south
+# The banks at each edge leave the same 112.64 um gap, where the ring passes.
+set band_window $::env(BAND_WINDOW)
+set band_lanes $::env(BAND_LANES)
+set band_rotator $::env(BAND_ROTATOR)
+set level2 [on_grid [expr {$south + $macro_height + $band_window}]]
+set level3 [on_grid [expr {$level2 + $macro_height + $band_lanes}]]
+set level4 [on_grid [expr {$level3 + $macro_height + $gap_y}]]
+set level5 [on_grid [expr {$level4 + $macro_height + $band_rotator}]]
+set level6 [on_grid [expr {$level5 + $macro_height + $gap_y}]]
+set band_energy [expr {$north - $level6 - $macro_height}]
+if {$band_energy < 200} {
+  error "floorplan_column.tcl: the energy stage's band is [format %.1f $band_energy] um high, under 200 um"
 }
-set level2 [on_grid [expr {$south + $macro_height + $band_outer}]]
-set level3 [on_grid [expr {$level2 + $macro_height + $gap_y}]]
-set level4 [on_grid [expr {$level3 + $macro_height + $band_energy}]]
-set level6 [on_grid [expr {$level5 + $macro_height + $band_window}]]
-set level7 [on_grid [expr {$level6 + $macro_height + $band_energy}]]
-set level8 [on_grid [expr {$level7 + $macro_height + $gap_y}]]
 set coherent_x [on_grid [expr {$east - $coherent_width}]]
-set energy_x [on_grid [expr {$east - $sample_width}]]
-# level 5 leaves a corridor at the west edge for the clock, reset and test pins
-set corridor $::env(WEST_CORRIDOR)
-set level5_x [on_grid [expr {$west + $corridor}]]
+set east_x [on_grid [expr {$east - $sample_width}]]
 
-place_at $macro(u_coherent_bank0) $coherent_x $south MX
-place_at $macro(u_coherent_bank1) $coherent_x $level2 R0
-place_at $macro(u_energy_bank0) $energy_x $level3 MX
-place_at $macro(u_sample_bank0) $west $level4 MX
-place_at $macro(u_sample_bank2) $level5_x $level5 MX
-place_at $macro(u_code_buffer) [on_grid [expr {$level5_x + $sample_width + $gap_x}]] $level5 MX
-place_at $macro(u_sample_bank1) $west $level6 R0
-place_at $macro(u_energy_bank1) $energy_x $level7 R0
-place_at $macro(u_coherent_bank2) $coherent_x $level8 MX
-place_at $macro(u_coherent_bank3) $coherent_x $north R0
+place_at $macro(u_sample_bank0) $west $south MX
+place_at $macro(u_sample_bank2) $east_x $south MX
+place_at $macro(u_sample_bank1) $west $level2 R0
+place_at $macro(u_code_buffer) [on_grid [expr {$west + $sample_width + $gap_x}]] $level2 R0
+place_at $macro(u_coherent_bank0) $coherent_x $level3 R0
+place_at $macro(u_coherent_bank1) $coherent_x $level4 MX
+place_at $macro(u_coherent_bank2) $coherent_x $level5 R0
+place_at $macro(u_coherent_bank3) $coherent_x $level6 MX
+place_at $macro(u_energy_bank0) $west $north R0
+place_at $macro(u_energy_bank1) $east_x $north R0
 foreach name [array names macro] {
   $macro($name) setPlacementStatus FIRM
 }
@@ -100,8 +99,8 @@ set die_height [expr {$height + 2 * $margin_y}]
 # The ring and chain 8 cross the column: each ring_out bit stands on the north
 # edge at the x, on the layer and with the shape of the ring_in bit that it
 # feeds in the next searcher, so that stacked searchers join by abutment. The
-# pairs stand RING_PIN_PITCH apart, centred on RING_PIN_X, west of the
-# coherent banks of rows 1 and 7, on the vertical pin layer's tracks.
+# pairs stand RING_PIN_PITCH apart, centred on RING_PIN_X, in the gap between
+# the banks at each edge, on the vertical pin layer's tracks.
 set pairs {}
 foreach port [lsort -dictionary [port_names ring_in_*]] {
   lappend pairs $port [string map {ring_in_ ring_out_} $port]
@@ -122,11 +121,12 @@ foreach {south_pin north_pin} $pairs {
   incr index
 }
 
-# samples on the west edge, level with capture in band ML
+# samples on the west edge, level with capture in band W
 set_io_pin_constraint -pin_names [port_names smp_*] -group -order \
-  -region left:[expr {$level4 + $macro_height + 10}]-[expr {$level5 - 10}]
+  -region left:[expr {$south + $macro_height + 20}]-[expr {$level2 - 20}]
 
-# clocks, resets and test on the west edge at mid-height, in front of row 4's corridor
+# clocks, resets and test on the west edge at mid-height, beside coherent banks 0 and 1
+set middle [expr {$margin_y + $height / 2}]
 set clock_pins [port_names {clk rst_n ring_clk ring_rst_n test_mode scan_en}]
 foreach chain {0 1 2 3 4 5 6 7} {
   lappend clock_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -134,9 +134,9 @@ foreach chain {0 1 2 3 4 5 6 7} {
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -group \
   -region left:[expr {$middle - 10}]-[expr {$middle + 10}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $clock_pins {^(clk|rst_n)$}] \
-  -region left:[expr {$level5 + 5}]-[expr {$level5 + $macro_height - 5}]
+  -region left:[expr {$middle - 70}]-[expr {$middle + 70}]
 
-# decisions and path report on the east edge, between energy banks 0 and 1
+# decisions and path report on the east edge, beside the path list in band E
 set_io_pin_constraint -pin_names [port_names {dec_* path_*}] -group \
-  -region right:[expr {$level3 + $macro_height + 20}]-[expr {$level7 - 20}]
+  -region right:[expr {$level6 + $macro_height + 20}]-[expr {$north - 20}]
 place_pins -hor_layers $::env(PIN_HORIZONTAL_LAYER) -ver_layers $::env(PIN_VERTICAL_LAYER)

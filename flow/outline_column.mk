@@ -10,17 +10,32 @@ export CORE_HEIGHT := 2090.34
 # the outline check's aspect ratio, width to height
 export ASPECT_RATIO := 0.625
 
-# Band heights and the west corridor of the floorplan (flow/floorplan_column.tcl):
-# the outer bands A and D hold the rotator slices and lanes, the energy bands
-# B and C the energy stage and path list, and the window's bands take the rest
-# of each half.
-export BAND_OUTER := 200
-export BAND_ENERGY := 140
-export WEST_CORRIDOR := 130
+# Band heights of the floorplan (flow/floorplan_column.tcl): the window's
+# band between the sample banks, the lanes' band, the rotators' band between
+# the coherent banks' pairs, and the energy stage's band takes the rest.
+export BAND_WINDOW := 260
+export BAND_LANES := 330
+export BAND_ROTATOR := 300
 # The ring pairs: the centre of their span on the south and north edges, in
-# die coordinates, and their pitch, ten Metal2 tracks.
-export RING_PIN_X := 270
-export RING_PIN_PITCH := 4.8
+# die coordinates, in the middle of the 112.64 um gap between the energy banks,
+# and their pitch, eight Metal2 tracks.
+export RING_PIN_X := 662.88
+export RING_PIN_PITCH := 3.84
+
+# Repair on extracted routes keeps setup slack and capacitance in hand, since
+# the flow extracts with the nominal rules and sign-off's slow corner takes
+# 1.12 times their capacitance. On the first column layout (run 32) the long
+# nets from the window to the lanes read 0.19 ns worse at sign-off than in the
+# flow, and an inverter's 270 fF load read 302.6 fF, over its 300 fF limit.
+export ROUTED_SETUP_MARGIN := 0.15
+export ROUTED_CAP_MARGIN := 11
+
+# Each SRAM's clock climbs the tree towards SRAM_CLOCK_LEAD only while it
+# stays within this bound of the latest register at the slow corner. On the
+# seven-level floorplan's first layout (run 34) coherent bank 3 climbed to
+# 0.462 ns ahead of its read registers in one step, and the clock report read
+# 0.624 ns of skew with the macros against the 0.6 ns target.
+export SRAM_SKEW_BOUND := 0.45
 
 # spare grid: columns and rows of fields over the core, about the base's
 # field of 262 by 186 um: 261 by 209 um, since 5 by 11 took 1.11% of the
@@ -30,6 +45,6 @@ export SPARE_GRID := 5 10
 export SPARE_REACH := 420
 
 # the settings of this outline's floorplan, for the stage's stamp
-OUTLINE_SETTINGS := $(BAND_OUTER) $(BAND_ENERGY) $(WEST_CORRIDOR) $(RING_PIN_X) $(RING_PIN_PITCH)
+OUTLINE_SETTINGS := $(BAND_WINDOW) $(BAND_LANES) $(BAND_ROTATOR) $(RING_PIN_X) $(RING_PIN_PITCH)
 OUTLINE_PICTURE := doc/srch_column_layout.png
 OUTLINE_ECO_PICTURE := doc/srch_column_eco_layout.png

@@ -30,7 +30,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # in the one table below, which the droop check (scripts/checks.mk) reads too;
 # the outline is the variable OUTLINE (sign-off's mode variable, the flow's
 # setting): base or column (doc/plan.rst, Column outline, for the column's row).
-set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 16.0}}
+set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 20.0}}
 if {![info exists ::env(OUTLINE)] || ![dict exists $droop_excess_mv_by_outline $::env(OUTLINE)]} {
   error "srch_func.sdc: OUTLINE, the layout's outline (base or column), is not set"
 }

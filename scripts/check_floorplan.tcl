@@ -79,9 +79,9 @@ verdict keep_outs $faults "no cell within $::env(MACRO_HALO) um of a macro"
 # degrees, pins towards the logic
 if {$::env(OUTLINE) eq "column"} {
   set row_orient {
-    u_coherent_bank0 MX u_coherent_bank1 R0 u_energy_bank0 MX
-    u_sample_bank0 MX u_sample_bank2 MX u_code_buffer MX u_sample_bank1 R0
-    u_energy_bank1 R0 u_coherent_bank2 MX u_coherent_bank3 R0
+    u_sample_bank0 MX u_sample_bank2 MX u_sample_bank1 R0 u_code_buffer R0
+    u_coherent_bank0 R0 u_coherent_bank1 MX u_coherent_bank2 R0 u_coherent_bank3 MX
+    u_energy_bank0 R0 u_energy_bank1 R0
   }
 } else {
   set row_orient {
