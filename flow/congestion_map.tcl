@@ -1,6 +1,6 @@
 # Congestion map of a placed layout: a trial global route with the router's
 # layer adjustments, its routing-congestion heat map as a picture and a table,
-# and the usage of the two logic bands between the macro rows.
+# and the usage of the logic bands between the macro levels.
 # openroad -exit flow/congestion_map.tcl, with DEF, IMAGE, MAP and the flow's
 # settings in the environment. OpenROAD reads the DEF, since the layout tool's
 # database is of a newer revision.
@@ -28,36 +28,34 @@ gui::show {
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 } false
 
-# The logic bands lie between the macro rows: the lower one from the top of the
-# south row to the bottom of the spine, the upper one from the top of the spine
-# to the bottom of the north row.
+# The logic bands lie between the macro levels, from the south: each band runs
+# from the top of one level (macros whose heights overlap) to the bottom of
+# the next.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set south_top 0
-set north_bottom 1e9
-set spine_bottom 1e9
-set spine_top 0
+set levels {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  set y1 [expr {[$box yMax] / double($dbu)}]
-  if {[string match *coherent* [$inst getName]]} {
-    set spine_bottom [expr {min($spine_bottom, $y0)}]
-    set spine_top [expr {max($spine_top, $y1)}]
-  } elseif {$y1 < $middle} {
-    set south_top [expr {max($south_top, $y1)}]
+  lappend levels [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set merged {}
+foreach level [lsort -real -index 0 $levels] {
+  lassign $level y0 y1
+  if {[llength $merged] && $y0 <= [lindex $merged end 1] + 10} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $y1)}]
   } else {
-    set north_bottom [expr {min($north_bottom, $y0)}]
+    lappend merged [list $y0 $y1]
   }
 }
-if {$south_top == 0 || $spine_top == 0 || $north_bottom == 1e9} {
-  puts "FAIL congestion map: the macro rows were not found"
+set bands {}
+for {set index 1} {$index < [llength $merged]} {incr index} {
+  lappend bands "band $index" [lindex $merged [expr {$index - 1}] 1] [lindex $merged $index 0]
+}
+if {[llength $bands] < 3} {
+  puts "FAIL congestion map: the macro levels were not found"
   exit 1
 }
-set bands [list lower $south_top $spine_bottom upper $spine_top $north_bottom]
 
 # Each line of the map is a gcell: x0,y0,x1,y1,usage in percent of capacity.
 set file [open $::env(MAP)]

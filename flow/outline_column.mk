@@ -31,11 +31,12 @@ export ROUTED_SETUP_MARGIN := 0.15
 export ROUTED_CAP_MARGIN := 11
 
 # Each SRAM's clock climbs the tree towards SRAM_CLOCK_LEAD only while it
-# stays within this bound of the latest register at the slow corner. On the
-# seven-level floorplan's first layout (run 34) coherent bank 3 climbed to
-# 0.462 ns ahead of its read registers in one step, and the clock report read
-# 0.624 ns of skew with the macros against the 0.6 ns target.
-export SRAM_SKEW_BOUND := 0.45
+# stays within this bound of the latest register at the slow corner, with
+# placement parasitics. Routing added about 0.17 ns: with a bound of 0.45 ns
+# the clock report read 0.618 ns of skew with the macros (run 35), with
+# 0.35 ns 0.546 ns (run 36). Without a bound (run 34) coherent bank 3 climbed
+# to 0.462 ns ahead of its read registers in one step, and the skew was 0.624 ns.
+export SRAM_SKEW_BOUND := 0.35
 
 # spare grid: columns and rows of fields over the core, about the base's
 # field of 262 by 186 um: 261 by 209 um, since 5 by 11 took 1.11% of the
