@@ -333,3 +333,81 @@ plan and release 1.2's layout timed at the new period (run 17).
        of the tree is judged on that report, not on the builder's figure.
      - sign-off's equiv, ``make clock-report`` and the ECO's hand-off view
        (``runs/r31-clock-gate-copies.rst``)
+
+Release 2.1: the column outline
+-------------------------------
+
+Release 2.1 adds the column outline, the same block in a 1:1.6 core for a
+chip that stacks four searchers in one column (``doc/plan.rst``, Column
+outline). Its plan was reviewed from the requirements, the plan and the
+chip's column, before the first column layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - Stacked searchers meet at a seam with no channel. A ring pin whose
+       partner stands at another x, on another layer or with another shape,
+       or any other pin on the south or north edge, cannot be reached in the
+       column. The ring clock and reset, which the base takes on its south
+       edge, would be such pins.
+     - high
+     - Each ``ring_out`` bit and ``scan_out[8]`` is placed on the north edge
+       at the x, layer and shape of the ``ring_in`` bit and ``scan_in[8]``
+       that it feeds; ``ring_clk`` and ``ring_rst_n`` enter on the west edge
+       with the other clocks. The floorplan check's ``abutment`` item tests
+       both rules.
+     - ``make OUTLINE=column check-floorplan`` and ``check-floorplan-bad``
+       (the spoiled case moves ``ring_out_data[3]`` by one track and puts
+       ``smp_valid`` on the north edge), in CI
+   * - R5-2
+     - The IR feed points stood in ``signoff/srch_common.toml``, which every
+       configuration includes and none can override. On the column's core
+       137 of the 364 points lie outside the core and its top 798 um has none.
+     - high
+     - One file of feed points per outline, included by that outline's
+       configurations, written from the grid by ``scripts/feed_points.py``;
+       for the base it gives release 2.0's 364 points in their order.
+     - ``make check-feed-points`` and ``check-feed-points-bad`` in CI for
+       both outlines; sign-off's grid, power and ir on the base's four
+       configurations at a3fcd5a (20.98 and 23.29 mW, 0.074% and 0.083%, as
+       run 31)
+   * - R5-3
+     - The droop margin is a figure of the layout, but the droop check read
+       the one literal ``droop_excess_mv`` line of the constraints. A lookup
+       there leaves the base's check uncovered (rotators 68.6 and 66.5 mV
+       against 57.6 mV), and a second literal line would set the last value
+       for both outlines.
+     - high
+     - One table, ``droop_excess_mv_by_outline``, holds each outline's row;
+       the constraints take the row of the mode variable ``OUTLINE``, and
+       ``scripts/checks.mk`` reads the same line for the outline that it
+       builds. A missing row leaves no region covered, so the check fails.
+     - ``make droop-estimate`` on both outlines at both grades; the base's
+       rows pass as in release 2.0
+   * - R5-4
+     - Droop needs the tree, the decap of the route stage and a SPEF, so a
+       floorplan judged at placement alone can leave a region over its
+       margin until sign-off.
+     - medium
+     - Each column floorplan was taken through routing and judged by the
+       droop estimate at the fast grade before the next was chosen; the
+       column's rotator margin came from run 34's figure.
+     - ``runs/r32-column-floorplan.rst``, runs 32 to 36
+   * - R5-5
+     - CI built the base alone, so a change to a shared script could break
+       the column's floorplan, scan, equivalence or constraints unseen until
+       a release run.
+     - medium
+     - CI also takes the column through detailed placement at 6.5104 ns,
+       with its floorplan check and spoiled case, the equivalence of its
+       placed netlist, its feed points and the early sign-off of its
+       constraints in both grades, and checks the lock of its four
+       configurations.
+     - ``make ci`` (``.ci/run``)

@@ -283,3 +283,116 @@ the base's cells and their places, clock tree, ports, pins, outline and the
 grid's TopVia1 and TopMetal1, and its goals hold the change to no cell added,
 removed, moved or resized, within the specification's 300 cells added or
 moved.
+
+Column outline
+--------------
+
+A chip that stacks its four searchers in one column takes the column
+derivative (Zevio-SRCH implementation plan, Column outline), the same block in
+a die of 1325.76 x 2105.46 um that stands on its short side. Its ports,
+function, constraints and port budgets are the base's. Every make target takes
+the outline from ``OUTLINE``. ``make OUTLINE=column final`` builds the views of
+the column's base revision under ``build/column/srch/final``, and ``make
+OUTLINE=column eco`` those of its ECO revision under
+``build/column/eco/srch/final``, with the same file names as the base's.
+``make signoff`` signs off both outlines, the base first, in these
+configurations:
+
+======================== ===================================== ================================
+configuration            file                                  layout
+======================== ===================================== ================================
+``srch_column``          ``signoff/srch_column.toml``          ``build/column/srch/final``
+``srch_column_fast``     ``signoff/srch_column_fast.toml``     ``build/column/srch/final``
+``srch_column-eco``      ``signoff/srch_column_eco.toml``      ``build/column/eco/srch/final``
+``srch_column_fast-eco`` ``signoff/srch_column_fast_eco.toml`` ``build/column/eco/srch/final``
+======================== ===================================== ================================
+
+Pins
+~~~~
+
+Places are in um of the die, from its south-west corner. The west and east
+pins are on Metal3, the south and north pins on Metal2. The pin placer puts
+the west and east pins within their regions, and the ring pins stand at the
+places listed under Ring abutment.
+
+=================== =============================================== ==========================
+edge                pins                                            region
+=================== =============================================== ==========================
+west                ``smp_*``                                       y = 146.34 to 366.34
+west, mid-height    ``clk``, ``rst_n``                              y = 1,042.73 to 1,062.73
+west, mid-height    ``ring_clk``, ``ring_rst_n``, ``test_mode``,    y = 982.73 to 1,122.73
+                    ``scan_en``, ``scan_in[0..7]``,
+                    ``scan_out[0..7]``
+east                ``dec_*``, ``path_*``                           y = 1,638.64 to 1,959.12
+south               ``ring_in_*``, ``scan_in[8]``                   x = 630.24 to 695.52
+north               ``ring_out_*``, ``scan_out[8]``                 x = 630.24 to 695.52
+=================== =============================================== ==========================
+
+Ring abutment
+~~~~~~~~~~~~~
+
+The searchers of the column abut, with no channel at the seam. Each
+``ring_out`` bit stands on the north edge over the ``ring_in`` bit that it
+feeds in the next searcher, at the same x, on Metal2 and with the same shape,
+0.2 by 0.72 um, and ``scan_out[8]`` stands over ``scan_in[8]`` in the same
+way. No other pin stands on either edge. The 18 pairs are 3.84 um apart,
+eight Metal2 tracks (``RING_PIN_PITCH``), centred on x = 662.88 um
+(``RING_PIN_X``), and every centre lies on the 0.48 um track grid:
+
+========================================= ===========================
+pins, south and north                     x of the centre (um)
+========================================= ===========================
+``ring_*_data[k]``, k from 0 to 15        630.24 + 3.84 k
+``ring_*_valid``                          691.68
+``scan_in[8]``, ``scan_out[8]``           695.52
+========================================= ===========================
+
+The south pins reach from the die's edge to y = 0.72 um and the north pins
+from y = 2,104.74 um to the edge. They stand in the 112.64 um gap between the
+two macros at each edge, 23.58 um clear of either.
+
+The searchers thus join in the ring and in chain 8 without a wire of the chip
+top. The controller feeds ``ring_in`` of the first searcher (HOP 0) at the
+south end of the column and takes ``ring_out`` of the last one at the north
+end. Chain 8 of the four searchers forms one chain in the same way, from
+``scan_in[8]`` at the south end to ``scan_out[8]`` at the north end. The chip
+top times each seam with the two searchers' timing views, as any ring
+connection. The floorplan check's ``abutment`` item tests the rule on the
+placed layout (``make OUTLINE=column check-floorplan``). Its spoiled case
+moves ``ring_out_data[3]`` one Metal2 track east, and ``make OUTLINE=column
+check-floorplan-bad`` fails unless the item fails on it.
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` and ``rst_n`` enter on the west edge within 10 um of mid-height
+(1,052.73 um), with the ring clock and reset and the test pins beside them.
+The chip top brings ``ring_clk`` and ``ring_rst_n`` to each searcher, since
+they are not passed up the column. In the column the four searchers' ``clk``
+pins stand one above the other, 2,105.46 um apart. The column's own timing
+views, from ``make OUTLINE=column final``, give the clock latency that the chip
+top balances against. The base's figures (Timing views, above) do not apply to
+it.
+
+IR feed points
+~~~~~~~~~~~~~~
+
+The column has 17 VDD and 18 VSS TopMetal1 stripes, at the base's pitch of
+75.6 um from the core's west edge, with VSS at x = 23.68 um and VDD 7.2 um to
+its east in each pair. Its static IR drop is measured with the chip top's
+TopMetal2 straps taken as horizontal and 200 um apart for each net, VDD at
+y = 100, 300 to 1,900 um and VSS at y = 200, 400 to 2,000 um. That gives 170
+VDD and 180 VSS feed points in ``signoff/srch_feed_column.toml``, which
+``scripts/feed_points.py`` writes from the column's grid (``make
+OUTLINE=column feed-points``). The chip top must provide straps and vias as
+for the base (Pins and power, above), at these heights in each searcher.
+With straps elsewhere, the feed points must be moved to the real crossings and
+the column signed off again.
+
+Decoupling
+~~~~~~~~~~
+
+The column keeps the base's decap settings. Its decap cells, their capacitance
+and their leakage are given in the run record of its routed layout. As in the
+base, they are part of the GDS and the chip top's fill must leave them as they
+are.

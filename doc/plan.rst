@@ -863,3 +863,276 @@ wires clear of their Metal1. In a test layout outside the flow, every cell that
 the design uses, abutted to both decap cells in every orientation, passed the
 kit's DRC with its extra rules. Sign-off's DRC of the routed layout is the
 check of record (``runs/r16-release-1.2.rst``).
+
+Column outline
+--------------
+
+A chip that stacks its four searchers in one column takes the column
+derivative of the block. It has the same RTL, constraints and sign-off limits
+as the base, in a core of 1:1.6 that stands on its short side, and the ring
+passes up the column from each searcher to the next by abutment. The base
+outline of release 2.0 stays as it is. The variable ``OUTLINE`` selects the
+outline in every make target (``make OUTLINE=column final``).
+``flow/outline_column.mk`` holds the column's settings and
+``flow/floorplan_column.tcl`` places its macros and pins. Of the
+specification's pin sides the column keeps the samples on the west edge and
+the ring's entry on the south edge. The decisions and the path report move to
+the east edge and the ring's exit to the north edge, so that the searchers can
+stack.
+
+Outline
+~~~~~~~
+
+The column keeps the base's pin margins, 10.08 um on the east and west edges
+and 7.56 um on the north and south edges, and the limit of 2,794,000 um2 on
+``die_area_um2``. Its core is 2,720 sites of 0.48 um by 553 rows of 3.78 um.
+
+======================== ===================== =====================
+figure                   base (release 2.0)    column
+======================== ===================== =====================
+core, sites by rows      4,370 by 345          2,720 by 553
+core (um)                2097.60 x 1304.10     1305.60 x 2090.34
+core area (um2)          2,735,480             2,729,148
+core, width to height    1.6085:1              1:1.6011
+die (um)                 2117.76 x 1319.22     1325.76 x 2105.46
+die area (um2)           2,793,791             2,791,335
+run 31 over the core     53.17%                53.29%
+======================== ===================== =====================
+
+Run 31, the base of release 2.0, has 1,454,322 um2 of cells and macros by
+its outline check. The outline check takes the column's aspect ratio as 0.625,
+width to height (``ASPECT_RATIO``), and the die and core lie within its 1% of
+that.
+
+Macro levels
+~~~~~~~~~~~~
+
+The stages stand up the long side of the column in the order of the data:
+capture and the window between the sample banks and the code buffer, then the
+lanes, the rotator slices beside their coherent banks, and the energy stage and
+path list under the energy banks. The wide buses of the pipeline then stay
+short, because each joins two neighbouring stages: the window's 24 sample bits
+and two code bits for each lane (``step_samples``, ``step_code``), the holding
+chain from lane to lane towards lane 0 (``hold_chain``), the 64 bits of lane 0
+to all four rotator slices, and the slices' final sums to the energy stage. The
+base's data also runs along its long side, from capture in the west to the path
+list in the east. The chip fixes only the edges of the pins (samples west,
+report east, clocks at mid-height on the west edge, the ring from south to
+north), so only the port nets cross the short side.
+
+The macros stand in seven levels with four logic bands between them. Levels 3
+and 4, and 5 and 6, stand back to back. Between the edges no two of the macros
+that the data passes stand at one height, so each of levels 2 to 6 leaves at
+least 467 um of the width free for the wires between neighbouring stages. Each
+macro's pins are on its bottom edge, so a macro whose pins face south is placed
+as drawn (R0) and one whose pins face north is mirrored (MX). No macro is
+rotated. Figures are in um of the die, from its south-west corner, and the core
+runs from (10.08, 7.56) to (1315.68, 2097.90).
+
+===== ============================== ================ ========== ==========
+level macros, west to east           x                y          pins face
+===== ============================== ================ ========== ==========
+7     energy banks 0 and 1           10.08, 719.20    1,979.12   south (R0)
+6     coherent bank 3                531.20           1,499.86   north (MX)
+5     coherent bank 2                531.20           1,376.88   south (R0)
+4     coherent bank 1                531.20           958.10     north (MX)
+3     coherent bank 0                531.20           835.12     south (R0)
+2     sample bank 1, code buffer     10.08, 611.36    386.34     south (R0)
+1     sample banks 0 and 2           10.08, 719.20    7.56       north (MX)
+===== ============================== ================ ========== ==========
+
+Every macro is 118.78 um high. Level 1 lies on the core's south edge and
+level 7 on its north edge, at 2,097.90 - 118.78 = 1,979.12 um. The levels
+between follow from the band heights of ``flow/outline_column.mk`` and the
+back-to-back gap of 4.2 um (``MACRO_GAP_Y``):
+
+* level 2: 7.56 + 118.78 + 260 (``BAND_WINDOW``) = 386.34 um
+* level 3: 386.34 + 118.78 + 330 (``BAND_LANES``) = 835.12 um
+* level 4: 835.12 + 118.78 + 4.2 = 958.10 um
+* level 5: 958.10 + 118.78 + 300 (``BAND_ROTATOR``) = 1,376.88 um
+* level 6: 1,376.88 + 118.78 + 4.2 = 1,499.86 um
+
+The energy stage's band takes the rest, 1,979.12 - 1,499.86 - 118.78 =
+360.48 um, and the script stops if it comes out under 200 um. In x, the
+sample banks and energy banks on the west stand on the core's west edge, and
+those on the east and the coherent banks end on its east edge (1,315.68 -
+596.48 = 719.20 um and 1,315.68 - 784.48 = 531.20 um). The code buffer stands
+4.8 um east of sample bank 1 (``MACRO_GAP_X``), at 611.36 um, and leaves
+467.52 um free east of it. West of the coherent banks 521.12 um are free, so
+the clock and test pins at mid-height on the west edge face rows.
+
+====== ======================== ========= =========================================
+band   from, to (um)            height    logic
+====== ======================== ========= =========================================
+E      1,618.64 to 1,979.12     360.48    rotator slice 3, energy stage, path list
+R      1,076.88 to 1,376.88     300.00    rotator slices 1 and 2, sequencer
+L      505.12 to 835.12         330.00    lanes, rotator slice 0
+W      126.34 to 386.34         260.00    capture, window
+====== ======================== ========= =========================================
+
+Each macro faces the logic that uses it. The three sample banks and the code
+buffer face band W from both sides, where capture writes them and the window
+reads them. Each coherent bank faces its own rotator slice: bank 0 faces band
+L, banks 1 and 2 face band R from both sides, and bank 3 faces band E. The
+energy banks face band E, where the energy stage writes them and scans them
+into the path list. The floorplan check holds the macros to these
+orientations, with their pins towards the logic.
+
+How the floorplan was found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four plans were tried on the column's core. The first left no way up the
+column but over the macros. The second routed, but it put the rotator slices
+at both ends of the column, about 1,800 um apart, and missed the fast grade's
+23.5 mW and the standard grade's 22.0 mW. The third set the stages in the
+pipeline's order and met power, but missed setup on the one sample bank that
+stood across a back-to-back pair from the window. The committed plan keeps
+that order with all three sample banks facing the window's band.
+
+======= ============================================ =============================================
+run     plan                                         result
+======= ============================================ =============================================
+32 A    seven rows, sample and energy banks side by  global routing stopped: 821 nets had to
+        side at the height of the coherent rows      cross the middle third, where the router
+                                                     counted 658 tracks
+32 B    nine levels, coherent and energy banks       2.989 m of wire against the base's 2.585 m,
+        east, sample banks west                      25.10 mW at 153.60 MHz and 22.62 mW at
+                                                     138.24 MHz, window droop 75.7 mV at the fast
+                                                     grade
+33      stages in pipeline order, sample bank 2      22.90 mW at the fast grade, sample bank 2's
+        back to back with sample bank 1              read to the window missed by 0.087 ns
+34      the seven levels above                       22.55 mW at the fast grade, setup +0.104 ns
+                                                     and hold +0.044 ns at sign-off
+======= ============================================ =============================================
+
+Run 34 left two figures that the column settles with settings of its own: the
+skew of the macros' clocks (Clock tree, below) and the rotators' droop (Droop
+margins, below).
+
+Pins
+~~~~
+
+Every pin stands on the edge of its interface and clear of the macros that
+touch that edge, as the floorplan check requires. The west and east pins are on
+Metal3 and the south and north pins on Metal2, as in the base.
+
+* The samples enter on the west edge level with band W, from 146.34 to
+  366.34 um, 20 um clear of sample banks 0 and 1.
+* ``clk`` and ``rst_n`` enter on the west edge within 10 um of the core's
+  middle line at 1,052.73 um. ``ring_clk``, ``ring_rst_n``, ``test_mode``,
+  ``scan_en`` and chains 0 to 7 stand within 70 um of it.
+* The decisions and the path report stand on the east edge level with band E,
+  from 1,638.64 to 1,959.12 um, 20 um clear of coherent bank 3 and energy
+  bank 1.
+* The ring and chain 8 stand on the south and north edges (Ring abutment,
+  below).
+
+Ring abutment
+~~~~~~~~~~~~~
+
+The four searchers of the column abut, with no channel between them, so the
+ring passes from one to the next without a wire of the chip top. Each
+``ring_out`` bit stands on the north edge at the x, on the layer and with the
+shape of the ``ring_in`` bit that it feeds in the next searcher on the south
+edge, and ``scan_out[8]`` stands over ``scan_in[8]`` in the same way, so chain
+8 also passes up the column. No other pin stands on either edge.
+
+The 18 pairs are Metal2 pins of 0.2 by 0.72 um, ``RING_PIN_PITCH`` (3.84 um,
+eight Metal2 tracks) apart and centred on ``RING_PIN_X`` (662.88 um). Their
+centres run from x = 630.24 to 695.52 um, every one on the 0.48 um track grid.
+They lie in the middle of the 112.64 um gap that the two macros at each edge
+leave, between sample banks 0 and 2 at the south edge (606.56 to 719.20 um)
+and between energy banks 0 and 1 at the north edge. The integration notes
+(Column outline) list the place of each pin. ``ring_clk`` and ``ring_rst_n``
+are not passed up the column, because the chip top brings them to each
+searcher, so they enter on the west edge with the other clocks. The floorplan
+check's ``abutment`` item holds the placed layout to this rule, and CI runs it
+on the column's placement.
+
+Area budget
+~~~~~~~~~~~
+
+The outline check holds the routed layout to 53.0% +/- 0.5 point. At 53.5% of
+the column's core, 1,460,094 um2, the cells that the column adds over run 31
+may take 1,460,094 - 1,454,322 = 5,772 um2, mostly repair buffers and clock
+tree on the column's longer wires. The routed column (run 36) holds
+1,449,410 um2, 53.11%: 4,912 um2 less than run 31, since the pipeline's
+order took the repair buffers down (``runs/r36-column-release-2.1.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree, the clock gates and their copies come from the base's scripts
+and settings. Each SRAM's clock climbs the tree until it leads its read
+registers by ``SRAM_CLOCK_LEAD``, as in the base (Fast grade, above). In
+run 34 coherent bank 3's clock came 0.490 ns ahead of its read registers, and
+the clock report read 0.624 ns of skew with the macros against the 0.6 ns
+target. One stage can move a macro's clock by about 0.2 ns, so the column
+bounds the climb with ``SRAM_SKEW_BOUND``. A step that would clock a macro
+more than that ahead of the latest register at the slow corner, with
+placement parasitics, is taken back. Routing adds about 0.17 ns to that
+estimate: a bound of 0.45 ns read 0.618 ns of skew (run 35) and 0.35 ns read
+0.546 ns (run 36), so the bound is 0.35 ns. The base sets no bound, so its
+steps are unchanged.
+
+Routed repair margins
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow extracts the routed layout with the nominal rules, and sign-off's slow
+corner takes 1.12 times their capacitance (Integration notes, Parasitics). On
+the long nets of the column that difference was larger than the repair's
+slack. Run 32 read -0.153 ns of setup and a 302.6 fF load at sign-off where
+the flow had read +0.06 ns and 270 fF, over the 300 fF limit. So on the column
+alone the repair on extracted routes keeps 0.15 ns of setup slack in hand
+(``ROUTED_SETUP_MARGIN``) and 11% of each capacitance limit
+(``ROUTED_CAP_MARGIN``). The 11% holds a 300 fF limit to 267 fF in the flow,
+which the slow corner's factor takes to 299 fF. The base sets neither, so its
+repair is unchanged.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's script, ``flow/grid.tcl``, unchanged. The TopMetal1
+stripes keep their pitch of 75.6 um from the core's west edge, with VSS at
+x = 23.68 um and VDD 7.2 um to its east in each pair. On the column's core
+that gives 18 VSS stripes, the last at 1,308.88 um, and 17 VDD stripes, the
+last at 1,240.48 um, since an 18th VDD stripe at 1,316.08 um would lie past the
+core's east edge at 1,315.68 um.
+
+The chip top's TopMetal2 straps are taken as horizontal and 200 um apart for
+each net, VDD at y = 100, 300 to 1,900 um and VSS at y = 200, 400 to 2,000 um.
+Each crossing with a stripe of the same net is a feed point. That gives 10 on
+each stripe, 170 for VDD and 180 for VSS. ``scripts/feed_points.py`` writes
+them from the grid into ``signoff/srch_feed_column.toml`` (``make
+OUTLINE=column feed-points``), and ``check-feed-points`` holds the committed
+file to the placed layout's grid.
+
+Spare grid
+~~~~~~~~~~
+
+The spare groups of the path list, the candidate and the ring node are the
+base's. The grid's fields follow the core, 5 by 10 fields of 261.12 by
+209.03 um, close to the base's 262.20 by 186.30 um. On 5 by 11 fields the
+grid's spares took 1.11% of the logic area, over the bound of 1.1%
+(``SPARE_GRID_SHARE``). The reach bound stays at 420 um.
+
+Droop margins
+~~~~~~~~~~~~~
+
+The excess of each region over the 57.6 mV droop budget is covered by extra
+setup uncertainty (Decoupling, above), and each outline has its own row in the
+table ``droop_excess_mv_by_outline`` of ``flow/srch_func.sdc``. The droop
+check reads the same line (``scripts/checks.mk``).
+
+======== =========================== ===================================
+outline  row                         reason
+======== =========================== ===================================
+base     {window 12.0 rotator 16.0}  run 28 (Decoupling, above)
+column   {window 12.0 rotator 20.0}  run 34
+======== =========================== ===================================
+
+At the fast grade run 34 read 59.3 mV in the window, 1.7 mV over the budget
+and within its 12.0 mV, and 73.1 mV in the rotators, 15.5 mV over. That left
+only 0.5 mV in hand under the base's 16.0 mV, where each placement moves the
+figures by up to 6 mV. So the column's rotators hold 20.0 mV, 4.5 mV in hand,
+which is 255 ps of extra setup uncertainty at 6.5104 ns and 284 ps at 7.2338 ns.

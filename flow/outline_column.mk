@@ -2,8 +2,8 @@
 # 1:1.6 rectangle standing on its short side, for a chip that stacks four
 # searchers in one column (doc/plan.rst, Column outline)
 # 2,720 sites (0.48 um) by 553 rows (3.78 um) give a core of 1305.60 by
-# 2090.34 um, 1:1.6010. Run 31's 1,454,470 um2 of cells and macros is 53.29%
-# of it, and with the base's margins of 10.08 and 7.56 um the die is
+# 2090.34 um, 1:1.6011. Run 31's 1,454,322 um2 of cells and macros (the
+# outline check's count) is 53.29% of it, and with the base's margins of 10.08 and 7.56 um the die is
 # 1325.76 x 2105.46 um, 2,791,335 um2, under the 2,794,000 um2 of the limits.
 export CORE_WIDTH := 1305.60
 export CORE_HEIGHT := 2090.34
@@ -25,7 +25,7 @@ export RING_PIN_PITCH := 3.84
 # Repair on extracted routes keeps setup slack and capacitance in hand, since
 # the flow extracts with the nominal rules and sign-off's slow corner takes
 # 1.12 times their capacitance. On the first column layout (run 32) the long
-# nets from the window to the lanes read 0.19 ns worse at sign-off than in the
+# nets from the window to the lanes read 0.21 ns worse at sign-off than in the
 # flow, and an inverter's 270 fF load read 302.6 fF, over its 300 fF limit.
 export ROUTED_SETUP_MARGIN := 0.15
 export ROUTED_CAP_MARGIN := 11

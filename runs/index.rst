@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Setup slack is
 at the slow corner and hold slack at the fast one, the worst of both modes.
-From run 17 on, setup is at the fast grade's 6.5104 ns.
+From run 17 on, setup is at the fast grade's 6.5104 ns. Runs 32 to 36
+are of the column outline.
 Figures marked (s) are sign-off's slack group, the others the flow's own.
 Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
 8 threads, and their letters name the layouts that the records compare. Area
@@ -90,4 +91,17 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
                                signed off
 31    r31-clock-gate-copies    four configs   +0.159 (s)  0     +0.036 (s) 0         0     1,454,321    40,483
                                signed off
+32 A  r32-column-floorplan     global route   +0.009      0     not read   stopped   n/a   not counted  not
+                                              (placed)                                                  counted
+32 B  r32-column-floorplan     sign-off, two  -0.153 (s)  -0.94 +0.049 (s) 0         0     1,457,395    40,395
+                               configs
+33    r32-column-floorplan     sign-off       -0.087 (s)  -0.11 +0.062 (s) 0         0     not counted  not
+                               slack, power                                                             counted
+34    r32-column-floorplan     sign-off       +0.104 (s)  0     +0.044 (s) 0         0     not counted  not
+                               slack, power                                                             counted
+35    r36-column-release-2.1   sign-off       +0.043 (s)  0     +0.050 (s) 0         0     not counted  not
+                               slack, power                                                             counted
+36    r36-column-release-2.1   four column    +0.131 (s)  0     +0.054 (s) 0         0     1,449,410    39,660
+                               configs signed
+                               off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

@@ -45,6 +45,98 @@ srch-eco,timed_endpoints,36526
 srch-eco,update_overhead_cycles,227.667
 srch-eco,window_overhead_cycles,222.667
 srch-eco,wire_length_um,2.59408e+06
+srch_column,bench_idle_end_ns,1.42326e+06
+srch_column,bench_idle_start_ns,1.27858e+06
+srch_column,bench_lanes,12
+srch_column,bench_load_end_ns,1.27561e+06
+srch_column,bench_load_start_ns,151064
+srch_column,bench_update_latency_cycles,5689
+srch_column,bench_window_cycles,5684
+srch_column,cell_area_um2,694311
+srch_column,core_area_um2,2.72915e+06
+srch_column,die_area_um2,2.79133e+06
+srch_column,excepted_endpoints,420
+srch_column,exceptions,16
+srch_column,hold_slack_ns,0.054144
+srch_column,max_delays_ns,7.2338
+srch_column,period_ns,7.2338
+srch_column,power_mw,20.8554
+srch_column,setup_slack_ns,0.854504
+srch_column,synth_cells,32076
+srch_column,timed_endpoints,36512
+srch_column,update_overhead_cycles,227.667
+srch_column,window_overhead_cycles,222.667
+srch_column,wire_length_um,2.70661e+06
+srch_column-eco,bench_idle_end_ns,1.42326e+06
+srch_column-eco,bench_idle_start_ns,1.27858e+06
+srch_column-eco,bench_lanes,12
+srch_column-eco,bench_load_end_ns,1.27561e+06
+srch_column-eco,bench_load_start_ns,151064
+srch_column-eco,bench_update_latency_cycles,5689
+srch_column-eco,bench_window_cycles,5684
+srch_column-eco,cell_area_um2,694311
+srch_column-eco,core_area_um2,2.72915e+06
+srch_column-eco,die_area_um2,2.79133e+06
+srch_column-eco,eco_cells_added_or_moved,0
+srch_column-eco,eco_cells_changed,0
+srch_column-eco,excepted_endpoints,2660
+srch_column-eco,exceptions,16
+srch_column-eco,hold_slack_ns,0.054174
+srch_column-eco,max_delays_ns,7.2338
+srch_column-eco,period_ns,7.2338
+srch_column-eco,power_mw,20.8568
+srch_column-eco,setup_slack_ns,0.854504
+srch_column-eco,synth_cells,32510
+srch_column-eco,timed_endpoints,36514
+srch_column-eco,update_overhead_cycles,227.667
+srch_column-eco,window_overhead_cycles,222.667
+srch_column-eco,wire_length_um,2.71736e+06
+srch_column_fast,bench_idle_end_ns,1.28103e+06
+srch_column_fast,bench_idle_start_ns,1.15083e+06
+srch_column_fast,bench_lanes,12
+srch_column_fast,bench_load_end_ns,1.14806e+06
+srch_column_fast,bench_load_start_ns,136062
+srch_column_fast,bench_update_latency_cycles,5689
+srch_column_fast,bench_window_cycles,5684
+srch_column_fast,cell_area_um2,694311
+srch_column_fast,core_area_um2,2.72915e+06
+srch_column_fast,die_area_um2,2.79133e+06
+srch_column_fast,excepted_endpoints,420
+srch_column_fast,exceptions,16
+srch_column_fast,hold_slack_ns,0.054144
+srch_column_fast,max_delays_ns,6.5104
+srch_column_fast,period_ns,6.5104
+srch_column_fast,power_mw,23.1404
+srch_column_fast,setup_slack_ns,0.131104
+srch_column_fast,synth_cells,32076
+srch_column_fast,timed_endpoints,36512
+srch_column_fast,update_overhead_cycles,227.667
+srch_column_fast,window_overhead_cycles,222.667
+srch_column_fast,wire_length_um,2.70661e+06
+srch_column_fast-eco,bench_idle_end_ns,1.28103e+06
+srch_column_fast-eco,bench_idle_start_ns,1.15083e+06
+srch_column_fast-eco,bench_lanes,12
+srch_column_fast-eco,bench_load_end_ns,1.14806e+06
+srch_column_fast-eco,bench_load_start_ns,136062
+srch_column_fast-eco,bench_update_latency_cycles,5689
+srch_column_fast-eco,bench_window_cycles,5684
+srch_column_fast-eco,cell_area_um2,694311
+srch_column_fast-eco,core_area_um2,2.72915e+06
+srch_column_fast-eco,die_area_um2,2.79133e+06
+srch_column_fast-eco,eco_cells_added_or_moved,0
+srch_column_fast-eco,eco_cells_changed,0
+srch_column_fast-eco,excepted_endpoints,2660
+srch_column_fast-eco,exceptions,16
+srch_column_fast-eco,hold_slack_ns,0.054174
+srch_column_fast-eco,max_delays_ns,6.5104
+srch_column_fast-eco,period_ns,6.5104
+srch_column_fast-eco,power_mw,23.1418
+srch_column_fast-eco,setup_slack_ns,0.131104
+srch_column_fast-eco,synth_cells,32510
+srch_column_fast-eco,timed_endpoints,36514
+srch_column_fast-eco,update_overhead_cycles,227.667
+srch_column_fast-eco,window_overhead_cycles,222.667
+srch_column_fast-eco,wire_length_um,2.71736e+06
 srch_fast,bench_idle_end_ns,1.28103e+06
 srch_fast,bench_idle_start_ns,1.15083e+06
 srch_fast,bench_lanes,12

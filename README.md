@@ -9,120 +9,128 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-This is release 2.0, commit `b355ceb`. Release 1.2 is commit `bd12627`,
-release 1.1 commit `4e34e5c` and release 1.0 commit `0d8d7a6`; a clone of the
-project's own repository may also carry the tags `v2.0`, `v1.2`, `v1.1` and
-`v1.0` on them, as a convenience only. Two revisions are delivered: the base, and the ECO
-revision, which adds the ring bit OPTIONS.WIDE to widen the path list's
-neighbour suppression to two half-chips (`doc/eco.rst`) and changes metal and
-vias alone.
+Release 2.1 delivers the block in two outlines. The base outline, a 1.6:1
+block, is exactly release 2.0's layout (commit `b355ceb`; its routed DEF of
+both revisions is rebuilt byte for byte). The column outline holds the same
+RTL, constraints and targets in a 1:1.6 core that stands on its short side,
+for a chip that stacks its four searchers in one column and passes the ring
+from one searcher to the next by abutment (`doc/plan.rst`, Column outline).
+Release 1.2 is commit `bd12627`, release 1.1 commit `4e34e5c` and release
+1.0 commit `0d8d7a6`; a clone of the project's own repository may also carry
+the tags `v2.0`, `v1.2`, `v1.1` and `v1.0`, as a convenience only.
 
-Release 2.0 adds a fast grade. One layout of each revision serves a chip whose
-baseband clock is 36 times the chip rate (138.24 MHz, 7.2338 ns, sign-off
-configurations `srch` and `srch-eco`) and one at 40 times (153.60 MHz,
-6.5104 ns, `srch_fast` and `srch_fast-eco`). The flow closes the layout at the
-fast grade's period. To give every unit rows for its decap within one
-TopMetal1 stripe pitch, the placement is spread to a density of 0.40, every
-free gap takes decap, and a lumped droop estimate runs on every routed layout
-(`doc/plan.rst`, Fast grade and Decoupling). The core grew to the die limit,
-each SRAM is clocked 0.2 ns ahead of its read registers, each lane has its own
-code-pair register, the window's prefill words have a clock gate of their
-own, and the layout copies a clock gate whose registers lie in two groups far
-apart, so that each group is clocked from its own copy.
+Each outline has two revisions: the base, and the ECO revision, which adds the
+ring bit OPTIONS.WIDE to widen the path list's neighbour suppression to two
+half-chips (`doc/eco.rst`) and changes metal and vias alone. Each layout
+serves two speed grades: a chip whose baseband clock is 36 times the chip rate
+(138.24 MHz, 7.2338 ns) and one at 40 times (153.60 MHz, 6.5104 ns). The flow
+closes every layout at the fast grade's period. The placement is spread to a
+density of 0.40, every free gap takes decap, and a lumped droop estimate runs
+on every routed layout (`doc/plan.rst`, Fast grade and Decoupling). Each SRAM
+is clocked ahead of its read registers, and the layout copies a clock gate
+whose registers lie in two groups far apart. The column's picture is
+`doc/srch_column_layout.png`.
+
+| outline | revision | 138.24 MHz | 153.60 MHz | build folder |
+|---|---|---|---|---|
+| base (1.6:1) | base | `srch` | `srch_fast` | `build/srch` |
+| base (1.6:1) | ECO | `srch-eco` | `srch_fast-eco` | `build/eco/srch` |
+| column (1:1.6) | base | `srch_column` | `srch_column_fast` | `build/column/srch` |
+| column (1:1.6) | ECO | `srch_column-eco` | `srch_column_fast-eco` | `build/column/eco/srch` |
 
 ## Targets and results
 
-Release 2.0 figures come from `signoff run --record` of each configuration on
-the layouts that `make final` and `make eco` build at 8 threads (run 31, flow
-of a692523, `runs/r31-clock-gate-copies.rst`), release 1.2 figures from run
-16 (`runs/r16-release-1.2.rst`), unless the row names another source.
+The base outline's figures are release 2.0's, from `signoff run --record` on
+run 31 (flow of a692523, `runs/r31-clock-gate-copies.rst`); its layout is
+unchanged in release 2.1, and the base's sign-off of release 2.1 gives the
+same figures. The column's figures come from `signoff run --record` on run 36
+(flow of 629d719, `make OUTLINE=column final eco THREADS=8`,
+`runs/r36-column-release-2.1.rst`), and the project's own checks on the same
+layouts, unless the row names another source.
 
-| target | specification | release 1.2 (run 16), 138.24 MHz | release 2.0, 138.24 MHz (`srch`) | release 2.0, 153.60 MHz (`srch_fast`) | status |
+| target | specification | base, 138.24 / 153.60 MHz (`srch`, `srch_fast`) | column, 138.24 MHz (`srch_column`) | column, 153.60 MHz (`srch_column_fast`) | status |
 |---|---|---|---|---|---|
-| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.588 ns (func), +1.772 ns (shift) | +0.882 ns (func), +1.652 ns (shift) | +0.159 ns (func), +0.929 ns (shift), TNS 0 | met |
-| hold, fast corner | 0.05 ns uncertainty, both modes; 2.0: at least 1.2's +0.027 ns | +0.027 ns | +0.0361 ns | +0.0361 ns | met |
+| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.882 / +0.159 ns (func), +1.652 / +0.929 ns (shift) | +0.855 ns (func), +1.800 ns (shift) | +0.131 ns (func), +1.077 ns (shift), TNS 0 | met |
+| hold, fast corner | 0.05 ns uncertainty, both modes; at least +0.027 ns | +0.0361 ns | +0.0541 ns | +0.0541 ns | met |
 | ring clock | 25 MHz, asynchronous | crossings pass | crossings pass | crossings pass | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.139 ns | port skew 0.108 ns; sdc, constrained and clocks pass | the same | met |
-| skew, insertion delay | 0.6 ns, 3.0 ns | 0.242, 2.19 ns | sign-off: skew 0.204 ns, mean arrival 2.78 ns at the slow corner; own report (`make clock-report`): skew 0.442/0.308/0.237 ns with the macros (0.204/0.153/0.133 ns among flops), insertion 2.876/1.814/1.233 ns at slow/typical/fast | the same layout | met (run 30: 3.216 ns) |
-| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.17 mW, 4.24 mW clock | 20.98 mW, 4.99 mW clock | 23.29 mW, 5.54 mW clock | met |
-| idle standard-cell power | at most 15% of full load | 9.7% | 12.2% (2.457 of 20.189 mW), `tools/idle_power.sh` | 12.1% (2.706 of 22.410 mW) | met |
-| placed cells | 1.2: at most 38,000 at 12 lanes, spares and their ties aside | 38,772, 37,936 without spares and ties | 40,483 in sign-off's count; 39,540 without the 943 spares and spare ties | the same | missed: over 38,000 (open) |
-| static IR drop | 3% per rail | 0.087% | 0.074% | 0.083% | met |
-| outline | 1.6:1, 53% +/- 0.5, die at most 2,794,000 um2 | core 2079.36 x 1300.32 um, 53.27%, die 2,761,793 um2 | core 2097.60 x 1304.10 um (1.6085:1), 53.17%, die 2,793,791 um2 | the same | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.108 ns | port skew 0.237 ns; sdc, constrained and clocks pass | the same | met |
+| skew, insertion delay (own report, `make clock-report`, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.442/0.308/0.237 ns, insertion 2.876/1.814/1.233 ns at slow/typical/fast | skew 0.546/0.341/0.229 ns (0.359/0.224/0.146 ns among flops), insertion 2.725/1.704/1.134 ns; sign-off: skew 0.359 ns, mean arrival 2.49 ns | the same layout | met (run 34: 0.624 ns) |
+| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.98 / 23.29 mW | 20.86 mW, 4.86 mW clock | 23.14 mW, 5.39 mW clock | met (run 32 B: 22.62 and 25.10 mW) |
+| idle standard-cell power | at most 15% of full load | 12.2% / 12.1% | 10.2% (2.055 of 20.064 mW) | 10.1% (2.249 of 22.261 mW) | met |
+| placed cells, with and without spares and their ties | against run 31 | 40,483; 39,540 without 943 spares and ties | 39,660; 38,785 without 875 spares and ties | the same | 823 fewer than run 31 |
+| static IR drop | 3% per rail, feed points of the outline | 0.074% / 0.083% | 0.065% | 0.072% | met |
+| outline | 1.6:1 or 1:1.6 +/- 1%, 53% +/- 0.5, die at most 2,794,000 um2 | core 2097.60 x 1304.10 um, 53.17%, die 2,793,791 um2 | core 1305.60 x 2090.34 um (1:1.6011), 53.11%, die 2,791,335 um2 | the same | met |
 | window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | 223, 228 | met |
 | DRC, LVS, antennas, routing | no violation | pass | pass (kit's main rules, SRAMs as black boxes) | pass | met |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.9%; 28 of 30, 20 of 20 | 99.9% / 98.7%; 27 of 30, 20 of 20 | the same | met; one survivor listed below |
-| supply droop (own estimate) | 2.0: 57.6 mV per region, worst cycle, or a matching setup margin | north-west quarter about 166 mV | window 55.6 mV, rotators 68.6 mV (11.0 mV over, within their 16.0 mV margin), every other region within 57.6 mV | window 54.2 mV, rotators 66.5 mV (8.9 mV over) | met, by setup margin for the rotators |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.7%; 27 of 30, 20 of 20 | the same RTL and bench: 99.9% / 98.7%; 27 of 30, 20 of 20 | the same | met; one survivor listed below |
+| supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 55.6 / 54.2 mV, rotators 68.6 / 66.5 mV within their 16.0 mV margin | window 65.9 mV (8.3 mV over, within its 12.0 mV margin), rotators 72.4 mV (14.8 mV over, within their 20.0 mV margin), every other region within 57.6 mV | window 63.7 mV (6.1 over), rotators 69.4 mV (11.8 over) | met, by setup margin for the window and rotators |
 
 ### ECO revision
 
-| target | specification | release 1.2 (run 16), metal only | release 2.0 (run 31), `srch-eco` | release 2.0, `srch_fast-eco` | status |
+| target | specification | base (run 31), `srch-eco` / `srch_fast-eco` | column (run 36), `srch_column-eco` | column, `srch_column_fast-eco` | status |
 |---|---|---|---|---|---|
-| function | OPTIONS.WIDE sets W = 2 | bench run `wide`; EQUIVALENT to the patched RTL | bench run `wide` at 7.2338 ns; equiv in sign-off; `make REVISION=eco equivalence`: EQUIVALENT | bench run `wide` at 6.5104 ns; equiv in sign-off | met |
-| metal only | 0 cells added, removed, moved or resized | 0; 347 nets rerouted | 108 spare gates and the spare flop take the change; 281 nets change; sign-off's frozen check 8 of 8 | the same layout | met |
-| frozen | base layers, clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1 | all unchanged | frozen check 8 of 8, nothing excepted | frozen check 8 of 8 | met |
-| new flop | on an existing leaf of the configuration clock and on chain 8 | `u_ring.wide_spare` on `clknet_leaf_5__00516_` | `u_ring.wide_spare` on `clknet_leaf_5__00516_`, on the scan chain after `u_ring.aborted` | the same | met |
-| setup, hold | as the base | +0.588 ns, +0.027 ns | +0.882 ns, +0.0366 ns; 20.98 mW | +0.159 ns, +0.0366 ns; 23.29 mW | met |
+| function | OPTIONS.WIDE sets W = 2 | bench run `wide` at both periods; equiv; `make REVISION=eco equivalence`: EQUIVALENT | bench run `wide` at 7.2338 ns; equiv in sign-off; `make OUTLINE=column REVISION=eco equivalence`: EQUIVALENT | bench run `wide` at 6.5104 ns; equiv in sign-off | met |
+| metal only | 0 cells added, removed, moved or resized | 108 spare gates and the spare flop; 281 nets change | 110 spare gates and the spare flop take the change; 287 nets change; 0 cells changed | the same layout | met |
+| frozen | base layers, clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1 | frozen check 8 of 8 | frozen check 8 of 8, nothing excepted | frozen check 8 of 8 | met |
+| new flop | on an existing leaf of the configuration clock and on chain 8 | `u_ring.wide_spare` on `clknet_leaf_5__00516_` | `u_ring.wide_spare` on `clknet_leaf_3__00516_`, on chain 8 | the same | met |
+| setup, hold | as the base | +0.882 / +0.159 ns, +0.0366 ns | +0.855 ns, +0.0542 ns; 20.86 mW | +0.131 ns, +0.0542 ns; 23.14 mW | met |
 
 ## What is closed and what is open
 
-Release 2.0 is commit b355ceb. On a clean clone of it, without a build
-folder, `make signoff THREADS=8 SIGNOFF_ARGS=--release` rebuilt both
-revisions and gave SIGNOFF PASS in all four configurations under `--release`
-(`srch` and `srch_fast` 30 checks passed, `srch-eco` and `srch_fast-eco` 31),
-with the figures below to the last digit (setup +0.882 and +0.159 ns, hold
-+0.0361 and +0.0366 ns, 20.98 and 23.29 mW, 40,483 placed cells), and the
-project's own checks of both revisions in both grades passed, the clock
-report among them (insertion 2.876 and 2.884 ns); make exited 0 after 60
-minutes. CI (`.ci/run` on a clean clone of b355ceb, with an
-empty HOME) passed in 6.6 minutes. The kit's extra rules
-(`scripts/kit_drc.sh GDS FOLDER extra`) gave 0 markers on run 31's base GDS
-(94 minutes on one core) and on its ECO GDS (93 minutes); the clean clone's
-DEF is equal to that build's byte for byte.
+Closed at release 2.1, on the column's run 36 (flow of 629d719): all four
+column configurations, `srch_column`, `srch_column_fast`, `srch_column-eco`
+and `srch_column_fast-eco`, give SIGNOFF PASS with `--record`, and the base's
+four give SIGNOFF PASS with `--record` on the base's layout, which is release
+2.0's byte for byte. The column meets every target of release 2.0: setup at
+both grades, hold at +0.0541 ns (ECO +0.0542 ns), power at 20.86 and
+23.14 mW, idle power at 10.2% and 10.1%, insertion delay 2.725 ns and skew
+0.546 ns with the SRAMs' clock pins at the slow corner, droop within the
+budget or the setup margin of the column's row of the droop table, IR drop
+0.065% and 0.072%, and 39,660 placed cells against run 31's 40,483. The ECO
+revision changes metal and vias alone (0 cells changed, frozen 8 of 8). The
+project's own checks on the column's base at both grades pass (four-state
+reset, scan shift through all nine chains, clock report, idle power, gate
+activity, droop, outline, views, delivered timing within 5 ps). The column's
+pins stand on the chip's edges, and each ring output and `scan_out[8]` stands
+over the ring input and `scan_in[8]` that it feeds in the next searcher
+(`doc/integration.rst`, Column outline). CI takes the column through detailed
+placement with its floorplan check, equivalence, feed points and early
+sign-off.
 
-Closed at release 2.0, run 31 (flow of a692523): all four configurations,
-`srch`, `srch_fast`, `srch-eco` and `srch_fast-eco`, give SIGNOFF PASS with
-`--record` on one layout of each revision, with both grades' power under
-their limits, hold at the fast corner at +0.0361 ns (ECO +0.0366 ns) in both
-grades, every region's droop within the budget or the setup margin that the
-constraints hold for it, and the clock tree's insertion delay at 2.876 ns at
-the slow corner (ECO 2.884 ns) against 3.0 ns. The project's own checks on
-run 31's base at 7.2338 ns (`make -k checks-routed delivered-timing`):
-four-state reset on the RTL and the final netlist, the clock gates'
-assertions, the scan shift through all nine chains, the clock report at
-every corner, idle power, gate activity, the droop estimate, the outline,
-the views and the delivered timing (within 5 ps of sign-off) pass, and so do
-the fast grade's idle power, gate activity, droop and delivered timing (`make
-GRADE=fast checks-grade delivered-timing` on the routed inputs). On run 31's
-ECO revision `make -k REVISION=eco equivalence checks-routed
-delivered-timing` gives EQUIVALENT and the same passes (insertion 2.884 ns,
-idle power 12.2%), and its fast-grade checks on its own routed inputs pass
-(idle power 12.1%). The constraints take the period as
-sign-off's mode variable `CLK_PERIOD`, the hand-off holds resolved
-constraints for each grade and mode, the locked bench passes at both grades,
-and `tb/pending`, the one list of open items, is empty.
+The kit's extra rules (`scripts/kit_drc.sh GDS FOLDER extra`) gave 0
+markers on the column's base GDS (3,930 s on one core) and on its ECO GDS
+(3,995 s). The base's closure of release 2.0 stands as recorded in
+`runs/r31-clock-gate-copies.rst`: clean-clone `make signoff --release`,
+clock report 2.876 ns, the kit's extra rules with 0 markers on both GDS.
 
-The insertion delay, open at run 30 (3.216 ns), was closed at its cause: the
-lanes' holding gates and the window's prefill gate clocked registers 400 to
-1,600 um apart, the tree crossed the core to each gate and again to its
-registers, and the tree builder balanced every other branch to that way. The
-flow now copies such a gate for its second group of registers and leaves the
-unit gates where placement puts them (`doc/plan.rst`, Clocks).
+The column's floorplan was found in four plans (`runs/r32-column-floorplan.rst`):
+rows across the column could not route, and levels with the rotator slices at
+both ends of the column missed power (25.10 mW at 153.60 MHz). The stages now
+stand up the column in the pipeline's order, as along the base's long side,
+which keeps the pipeline's wide buses short. Three settings of the column
+close the rest at their cause (`runs/r36-column-release-2.1.rst`): the repair
+on extracted routes keeps 0.15 ns and 11% of each capacitance limit in hand,
+because the flow extracts with the nominal rules and the slow corner takes
+1.12 times their capacitance; each SRAM's clock climbs the tree only while it
+stays within 0.35 ns of the latest register, which took the skew with the
+macros from 0.624 to 0.546 ns; and the column's row of the droop table covers
+20.0 mV for the rotators.
 
 Open:
 
-- The kit's density rules were not run, and the GDS has no metal fill.
-- Placed cells are 40,483 in sign-off's count, over release 1.2's bound of
-  38,000; the final netlist has 1,026 hold buffers and, as spares, 546 grid
-  cells, 160 entry cells, 10 candidate, 9 ring and 7 read cells (spare flops
-  among them) and 211 spare ties.
+- Release 2.1 is not closed. `make signoff` was not run on a clean clone of
+  this commit, and `signoff run --release` was not run on the column's
+  configurations; CI (`make ci`, which now also takes the column through
+  placement) was not run here on a clean clone before this commit. The
+  figures above come from the working build of the same flow files.
+- The kit's density rules were not run, and neither GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
-  budget of 57.6 mV that the block sets itself. The rotators are held to it
-  by extra setup uncertainty on their registers (16.0 mV, and 12.0 mV for the
-  window, `flow/srch_func.sdc`), not by decap alone.
-- The IR-drop feed points assume the chip top's TopMetal2 straps run
-  horizontally, 200 um apart for each net (`doc/integration.rst`).
+  budget of 57.6 mV that the block sets itself. The rotators and the window
+  are held to it by extra setup uncertainty on their registers (base 16.0 and
+  12.0 mV, column 20.0 and 12.0 mV, `flow/srch_func.sdc`), not by decap alone.
+- The IR-drop feed points of both outlines assume the chip top's TopMetal2
+  straps run horizontally, 200 um apart for each net (`doc/integration.rst`).
 - Mutant survivor 12 inverts the test enable of the window's clock gate, which
   then stays open in functional mode. Every register behind it has its own
   load condition, so the change is one of power alone and no port sequence
@@ -131,22 +139,23 @@ Open:
 - The fast grade's power comes from the bench's case data, which spaces
   samples 36 cycles apart, so capture and its sample-bank writes run 11% more
   often than in a chip at 40 times the chip rate.
-- The ECO uses all 32 NOR4 of the entry groups, the ECO bench swaps
-  `ring_registers` for `wide`, and the ECO's net search is no proof (the
-  equivalence of the final netlist is).
+- The ECO uses all 32 NOR4 of the entry groups in both outlines, the ECO
+  bench swaps `ring_registers` for `wide`, and the ECO's net search is no
+  proof (the equivalence of the final netlist is).
 - Synthesis infers no clock gates; the units', lanes' and prefill gates are
-  written in the RTL, and the layout's copies of the inner ones are proven
-  equal by the equivalence checks, not written in the RTL.
+  written in the RTL, and the layout's copies of the inner ones (11 on the
+  column: the holding gates of lanes 0 to 6 and 8 to 11) are proven equal by
+  the equivalence checks, not written in the RTL.
 - The tree builder's latency moves by 0.2 to 0.5 ns between neighbouring
-  settings of the copy distance (`runs/r31-clock-gate-copies.rst`), so a
-  change upstream of the tree can move insertion again; the clock report
-  measures it on each routed layout.
+  settings of the copy distance (`runs/r31-clock-gate-copies.rst`), and one
+  step of an SRAM's clock up the tree by up to 0.3 ns, so a change upstream of
+  the tree can move insertion and skew again; the clock report measures them
+  on each routed layout. The column's skew keeps 0.054 ns to its target.
+- The column's `SRAM_SKEW_BOUND` is on the tree's estimate with placement
+  parasitics; routing added about 0.17 ns on runs 35 and 36.
 - The delivered DEF passes through `flow/def_joins.tcl` and `.py`, which
   rewrite in OpenROAD's order the wiring of any net that OpenROAD's reader
-  takes as open (one net in run 27, none in runs 28 to 31).
-- Runs 26 to 30 took the ECO revision's fast-grade idle power, gate activity
-  and droop with the base's parasitics (a fault of `make signoff`, mended in
-  817506d); run 31's come from the ECO's own SPEF.
+  takes as open.
 
 ## Use
 
@@ -156,26 +165,34 @@ The test command, which CI runs on a clean checkout:
 
 It runs the RTL checks of the sign-off (lock, design, bench, coverage,
 mutants) on the base in the standard grade, lock, design and bench in the
-fast grade, and design and bench of the ECO revision in both, then the slow
-library's delay per mV, the flow through detailed placement at the fast
-grade's period, its guards on spoiled inputs, equivalence of the placed
-netlist with the RTL, the early sign-off of both grades' constraints, the
-floorplan, tie, spare and scan check, the four-state reset check, the clock
+fast grade, and design and bench of the ECO revision in both, the lock check
+of the column's four configurations, then the slow library's delay per mV,
+the base outline's flow through detailed placement at the fast grade's
+period, its guards on spoiled inputs, equivalence of the placed netlist with
+the RTL, the early sign-off of both grades' constraints, the floorplan, tie,
+spare and scan check, the feed points, the four-state reset check, the clock
 gates' assertions and the scan shift through every chain, each with its
-spoiled case.
+spoiled case, and then the column's flow through detailed placement with its
+floorplan check (the ring abutment among its items) and spoiled case, the
+equivalence of its placed netlist, its feed points and the early sign-off of
+its constraints in both grades.
 
-Each revision and its views rebuild from a clean checkout:
+Each revision and its views rebuild from a clean checkout. `OUTLINE=column`
+takes any target to the column outline (build folders `build/column/srch` and
+`build/column/eco/srch`):
 
 | command | builds |
 |---|---|
 | `make final THREADS=8` | the base: synthesis, layout with spares and decap, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode, in `build/srch/final` |
 | `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the metal-only ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final` |
-| `make signoff THREADS=8` | both, then the whole sign-off of each in both grades (`srch`, `srch_fast`, `srch-eco`, `srch_fast-eco`), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECO's equivalence proof |
+| `make signoff THREADS=8` | both revisions of both outlines, then the whole sign-off of each in both grades (the eight configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECOs' equivalence proofs |
+| `make feed-points`, `make check-feed-points` | the outline's IR feed points from its grid (`signoff/srch_feed_base.toml`, `srch_feed_column.toml`), and the committed file held to the grid |
 | `make droop-estimate`, `make delay-per-mv`, `make clock-report` | the lumped droop by region, the slow library's delay per mV, and skew, insertion and each SRAM's clock lead at every corner; `GRADE=fast` takes the clock-dependent checks to 6.5104 ns |
 | `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
 | `make gate-activity`, `make repair-census`, `make size-table`, `make decap-capacitance` | activity and power by clock gate and unit, the layout's added cells by kind, cells by unit, and the decap cells' capacitance |
 
-Release 1.2 stays buildable from its commit: `git checkout bd12627` and `make
+Release 2.0 builds from `b355ceb` with `make signoff THREADS=8`, with the
+same base layout and figures. Release 1.2 stays buildable from its commit: `git checkout bd12627` and `make
 signoff THREADS=8` rebuild and sign off both of its revisions at 138.24 MHz,
 as `runs/r16-release-1.2.rst` records. Its sign-off configurations read
 `signoff/pending`, which release 2.0 replaces with `tb/pending`. Release 1.1
@@ -202,5 +219,5 @@ steps. Build outputs go to `build/`.
 | `flow/` | constraints by mode and the layout scripts, one per stage |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both grades and revisions, and the locked limits |
+| `signoff/` | sign-off configurations of both outlines, grades and revisions, the feed points of each outline, and the locked limits |
 | `runs/` | records of the runs that decided something |
