@@ -7,7 +7,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::env(UTILIZATION_TARGET) 75
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 
-# energy bank 0 turned to face its pins into the south edge
+# energy bank 0 turned about the x axis, to face its pins into the core's edge
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match u_energy_bank0.* [$inst getName]]} {
     set bank $inst
@@ -17,7 +17,7 @@ set x [[$bank getBBox] xMin]
 set y [[$bank getBBox] yMin]
 set pin_edge [[$bank getBBox] yMax]
 $bank setPlacementStatus PLACED
-$bank setOrient R0
+$bank setOrient [expr {[$bank getOrient] eq "R0" ? "MX" : "R0"}]
 $bank setLocation $x $y
 $bank setPlacementStatus FIRM
 
