@@ -118,11 +118,12 @@ macros from 0.624 to 0.546 ns; and the column's row of the droop table covers
 
 Open:
 
-- Release 2.1 is not closed. `make signoff` was not run on a clean clone of
-  this commit, and `signoff run --release` was not run on the column's
-  configurations; CI (`make ci`, which now also takes the column through
-  placement) was not run here on a clean clone before this commit. The
-  figures above come from the working build of the same flow files.
+- Release 2.1 is not closed. `make signoff` was not run on a clean clone,
+  and `signoff run --release` was not run on the column's configurations.
+  The figures above come from the working build of the same flow files
+  (629d719). CI (`.ci/run` on a clean clone of ab2374b, the commit that mends
+  the floorplan check's spoiled case for the column) passed in 8.4 minutes;
+  on 69ca352 it had stopped at the column's `check-floorplan-bad`.
 - The kit's density rules were not run, and neither GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
