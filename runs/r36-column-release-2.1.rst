@@ -114,3 +114,51 @@ delivered timing          within 5 ps of sign-off     within 5 ps of sign-off
 
 Not run on the column: the kit's density rules, and metal fill, as on the
 base.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 54c7a31, whose flow files are run 36's (629d719); the
+commits after 629d719 change the records, the documents and the floorplan
+check's spoiled case.
+
+On a clean clone of 54c7a31, without a build folder, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` exited 0 after 111 minutes (6,665 s) on 15 cores.
+It built both revisions of the base outline, signed them off and ran the own
+checks, then did the same for the column::
+
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_fast-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_column: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_column_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_column-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_column_fast-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures, from each configuration's ``report.json``:
+
+======================== ========== =========== ========= ============ =========
+configuration            setup (ns) hold (ns)   power     placed cells IR drop
+======================== ========== =========== ========= ============ =========
+``srch``                 +0.8819    +0.0361     20.982 mW 40,483       0.074%
+``srch_fast``            +0.1592    +0.0361     23.291 mW 40,483       0.083%
+``srch-eco``             +0.8819    +0.0366     20.984 mW 40,483       0.074%
+``srch_fast-eco``        +0.1591    +0.0366     23.293 mW 40,483       0.083%
+``srch_column``          +0.8545    +0.0541     20.855 mW 39,660       0.065%
+``srch_column_fast``     +0.1311    +0.0541     23.140 mW 39,660       0.072%
+``srch_column-eco``      +0.8545    +0.0542     20.857 mW 39,660       0.065%
+``srch_column_fast-eco`` +0.1311    +0.0542     23.142 mW 39,660       0.072%
+======================== ========== =========== ========= ============ =========
+
+Both ECO revisions changed 0 cells and are EQUIVALENT to the patched RTL. The
+own checks pass on all four layouts at both grades: clock report at the slow
+corner 2.876 ns and 0.442 ns (base), 2.884 and 0.450 ns (base ECO), 2.725 and
+0.546 ns (column and column ECO); idle power 12.2% and 12.1% (base), 10.2%
+and 10.1% (column); droop, outline, views and delivered timing within 5 ps.
+
+``cmp`` finds the clean clone's routed DEF, placed DEF and netlist of each of
+the four layouts equal to the working build's, whose base DEFs equal release
+2.0's (b355ceb). Its GDS of the base and the column differ from the working
+build's in 2,898 and 2,892 bytes; read record by record, they differ only in
+the time stamps of the BGNLIB and BGNSTR records.

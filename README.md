@@ -15,7 +15,7 @@ both revisions is rebuilt byte for byte). The column outline holds the same
 RTL, constraints and targets in a 1:1.6 core that stands on its short side,
 for a chip that stacks its four searchers in one column and passes the ring
 from one searcher to the next by abutment (`doc/plan.rst`, Column outline).
-Release 1.2 is commit `bd12627`, release 1.1 commit `4e34e5c` and release
+Release 2.1 is commit `54c7a31`, release 2.0 commit `b355ceb`. Release 1.2 is commit `bd12627`, release 1.1 commit `4e34e5c` and release
 1.0 commit `0d8d7a6`; a clone of the project's own repository may also carry
 the tags `v2.0`, `v1.2`, `v1.1` and `v1.0`, as a convenience only.
 
@@ -97,6 +97,18 @@ over the ring input and `scan_in[8]` that it feeds in the next searcher
 placement with its floorplan check, equivalence, feed points and early
 sign-off.
 
+On a clean clone of the release commit 54c7a31, without a build folder,
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` exited 0 after 111 minutes,
+with SIGNOFF PASS under `--release` in all eight configurations and the
+figures above (setup +0.882, +0.159, +0.855 and +0.131 ns, hold +0.0361,
++0.0366, +0.0541 and +0.0542 ns, 20.98, 23.29, 20.86 and 23.14 mW,
+40,483 and 39,660 placed cells, own clock report 2.876 and 2.725 ns of
+insertion and 0.442 and 0.546 ns of skew, both ECOs EQUIVALENT, delivered
+timing within 5 ps). Its routed DEFs and netlists of all four layouts equal
+the working build's byte for byte, so the base's equal release 2.0's, and its
+GDS differ only in the time stamps of their library and structure headers
+(`runs/r36-column-release-2.1.rst`, Release 2.1).
+
 The kit's extra rules (`scripts/kit_drc.sh GDS FOLDER extra`) gave 0
 markers on the column's base GDS (3,930 s on one core) and on its ECO GDS
 (3,995 s). The base's closure of release 2.0 stands as recorded in
@@ -118,12 +130,6 @@ macros from 0.624 to 0.546 ns; and the column's row of the droop table covers
 
 Open:
 
-- Release 2.1 is not closed. `make signoff` was not run on a clean clone,
-  and `signoff run --release` was not run on the column's configurations.
-  The figures above come from the working build of the same flow files
-  (629d719). CI (`.ci/run` on a clean clone of ab2374b, the commit that mends
-  the floorplan check's spoiled case for the column) passed in 8.4 minutes;
-  on 69ca352 it had stopped at the column's `check-floorplan-bad`.
 - The kit's density rules were not run, and neither GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
@@ -192,8 +198,9 @@ takes any target to the column outline (build folders `build/column/srch` and
 | `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
 | `make gate-activity`, `make repair-census`, `make size-table`, `make decap-capacitance` | activity and power by clock gate and unit, the layout's added cells by kind, cells by unit, and the decap cells' capacitance |
 
-Release 2.0 builds from `b355ceb` with `make signoff THREADS=8`, with the
-same base layout and figures. Release 1.2 stays buildable from its commit: `git checkout bd12627` and `make
+Release 2.1 builds from `54c7a31` with `make signoff THREADS=8` (both
+outlines, about two hours on 15 cores). Release 2.0 builds from `b355ceb` with
+`make signoff THREADS=8`, with the same base layout and figures. Release 1.2 stays buildable from its commit: `git checkout bd12627` and `make
 signoff THREADS=8` rebuild and sign off both of its revisions at 138.24 MHz,
 as `runs/r16-release-1.2.rst` records. Its sign-off configurations read
 `signoff/pending`, which release 2.0 replaces with `tb/pending`. Release 1.1
