@@ -107,7 +107,9 @@ insertion and 0.442 and 0.546 ns of skew, both ECOs EQUIVALENT, delivered
 timing within 5 ps). Its routed DEFs and netlists of all four layouts equal
 the working build's byte for byte, so the base's equal release 2.0's, and its
 GDS differ only in the time stamps of their library and structure headers
-(`runs/r36-column-release-2.1.rst`, Release 2.1).
+(`runs/r36-column-release-2.1.rst`, Release 2.1). CI (`.ci/run` with an
+empty HOME on a clean clone of 12eb83e, which changes only the README and run 36's record after the
+release commit) passed in 7.9 minutes.
 
 The kit's extra rules (`scripts/kit_drc.sh GDS FOLDER extra`) gave 0
 markers on the column's base GDS (3,930 s on one core) and on its ECO GDS
