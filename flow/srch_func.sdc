@@ -29,10 +29,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # uncertainty. The excess depends on the layout, so each outline has its row
 # in the one table below, which the droop check (scripts/checks.mk) reads too;
 # the outline is the variable OUTLINE (sign-off's mode variable, the flow's
-# setting): base or column (doc/plan.rst, Column outline, for the column's row).
-set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 20.0}}
+# setting): base, column or deep (doc/plan.rst, Column outline and Deep-bank
+# derivative, for their rows).
+set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 20.0} deep {window 12.0 rotator 16.0}}
 if {![info exists ::env(OUTLINE)] || ![dict exists $droop_excess_mv_by_outline $::env(OUTLINE)]} {
-  error "srch_func.sdc: OUTLINE, the layout's outline (base or column), is not set"
+  error "srch_func.sdc: OUTLINE, the layout's outline (base, column or deep), is not set"
 }
 set droop_excess_mv [dict get $droop_excess_mv_by_outline $::env(OUTLINE)]
 set droop_registers {window {u_window.*/CLK} rotator {g_rotator*.u_rotator.*/CLK}}
@@ -98,5 +99,20 @@ set_output_delay {*}$ring -min 0.0 [get_ports scan_out[8]]
 # Both resets assert at once and release through two-flop synchronizers, so only their wires are bounded.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# deep-bank derivative's coherent banks
+# The 512x64 macro gives its read data 6.42 to 6.56 ns after its clock at the
+# slow corner, more than the fast grade's period, so each bank access is
+# followed by one cycle without access and the pin-edge registers load at the
+# second edge after the read (rtl/srch_coherent_pair.sv): two cycles for
+# setup, and hold against the launching edge itself. The read-latency model
+# model/RM_IHPSG13_1P_512x64_c2_bm_bist.v proves it in every simulation: it
+# drives random data until just before the second edge after a read and
+# stops the run on an access in the cycle after an access (doc/plan.rst,
+# Deep coherent store).
+if {$::env(OUTLINE) eq "deep"} {
+  set_multicycle_path -setup 2 -from [get_pins {u_coherent_bank*.u_macro/A_CLK}] -to [get_pins {u_coherent_bank*.pin_first*/D u_coherent_bank*.pin_second*/D}]
+  set_multicycle_path -hold 1 -from [get_pins {u_coherent_bank*.u_macro/A_CLK}] -to [get_pins {u_coherent_bank*.pin_first*/D u_coherent_bank*.pin_second*/D}]
+}
 
 source flow/srch_crossings.sdc

@@ -345,6 +345,35 @@ module srch #(
   logic [63:0] coherent_write_data [4];
   logic [63:0] coherent_read_data [4];
 
+`ifdef SRCH_DEEP
+  // Deep-bank derivative: the slices see the drain two cycles late, so that
+  // both reads of each shared bank are back before they take the first field
+  // (rtl/srch_coherent_pair.sv).
+  logic        late_valid;
+  logic [2:0]  late_step;
+  logic [7:0]  late_delay;
+  logic        late_final;
+  logic [63:0] late_hold;
+  logic        late_busy;
+  logic [1:0]  pair_busy;
+
+  srch_drain_delay u_drain_delay (
+    .clk         (rotator_clk),
+    .rst_n       (core_rst_n),
+    .drain_valid (drain_valid),
+    .drain_step  (drain_step),
+    .drain_delay (drain_delay),
+    .drain_final (drain_final),
+    .hold        (hold_chain[0]),
+    .late_valid  (late_valid),
+    .late_step   (late_step),
+    .late_delay  (late_delay),
+    .late_final  (late_final),
+    .late_hold   (late_hold),
+    .busy        (late_busy)
+  );
+`endif
+
   for (genvar b = 0; b < 4; b++) begin : g_rotator
     srch_rotator #(
       .BIN (b)
@@ -354,11 +383,19 @@ module srch #(
       .symbol_distance (symbol_distance),
       .first_symbol    (first_symbol),
       .last_symbol     (last_symbol),
+`ifdef SRCH_DEEP
+      .drain_valid     (late_valid),
+      .drain_step      (late_step),
+      .drain_delay     (late_delay),
+      .drain_final     (late_final),
+      .hold            (late_hold),
+`else
       .drain_valid     (drain_valid),
       .drain_step      (drain_step),
       .drain_delay     (drain_delay),
       .drain_final     (drain_final),
       .hold            (hold_chain[0]),
+`endif
       .bank_enable     (coherent_enable[b]),
       .bank_write      (coherent_write[b]),
       .bank_address    (coherent_address[b]),
@@ -374,6 +411,44 @@ module srch #(
     );
   end
 
+`ifdef SRCH_DEEP
+  // Deep-bank derivative: bank b is shared by bins 2b and 2b + 1.
+  srch_coherent_pair u_coherent_bank0 (
+    .clk               (rotator_clk),
+    .rst_n             (core_rst_n),
+    .drain_valid       (drain_valid),
+    .drain_step        (drain_step),
+    .drain_delay       (drain_delay),
+    .first_symbol      (first_symbol),
+    .first_write       (coherent_enable[0]),
+    .first_address     (coherent_address[0]),
+    .first_write_data  (coherent_write_data[0]),
+    .second_write      (coherent_enable[1]),
+    .second_address    (coherent_address[1]),
+    .second_write_data (coherent_write_data[1]),
+    .first_read_data   (coherent_read_data[0]),
+    .second_read_data  (coherent_read_data[1]),
+    .busy              (pair_busy[0])
+  );
+
+  srch_coherent_pair u_coherent_bank1 (
+    .clk               (rotator_clk),
+    .rst_n             (core_rst_n),
+    .drain_valid       (drain_valid),
+    .drain_step        (drain_step),
+    .drain_delay       (drain_delay),
+    .first_symbol      (first_symbol),
+    .first_write       (coherent_enable[2]),
+    .first_address     (coherent_address[2]),
+    .first_write_data  (coherent_write_data[2]),
+    .second_write      (coherent_enable[3]),
+    .second_address    (coherent_address[3]),
+    .second_write_data (coherent_write_data[3]),
+    .first_read_data   (coherent_read_data[2]),
+    .second_read_data  (coherent_read_data[3]),
+    .busy              (pair_busy[1])
+  );
+`else
   srch_sram #(
     .WIDTH (64)
   ) u_coherent_bank0 (
@@ -417,6 +492,8 @@ module srch #(
     .write_data (coherent_write_data[3]),
     .read_data  (coherent_read_data[3])
   );
+
+`endif
 
   // energy stage and energy banks
   logic        first_interval;
@@ -556,7 +633,11 @@ module srch #(
     .first_symbol      (first_symbol),
     .last_symbol       (last_symbol),
     .coherent_done     (coherent_done[0]),
+`ifdef SRCH_DEEP
+    .rotator_busy      (|rotator_busy || late_busy || |pair_busy),
+`else
     .rotator_busy      (|rotator_busy),
+`endif
     .first_interval    (first_interval),
     .final_valid       (final_valid[0]),
     .energy_done       (energy_done),

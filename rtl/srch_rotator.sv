@@ -196,6 +196,11 @@ module srch_rotator #(
 
   assign pair_sum = pair_product + m2_product + 24'sd512;
 
+`ifdef SRCH_DEEP
+  // deep-bank derivative: the shared bank's pin-edge registers are in
+  // srch_coherent_pair, and this is the slice's view of them
+  assign coherent_pin = bank_read_data;
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coherent_pin <= '0;
@@ -203,6 +208,7 @@ module srch_rotator #(
       coherent_pin <= bank_read_data;
     end
   end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,6 +242,30 @@ module srch_rotator #(
   assign coherent_next = coherent_sum[16] != coherent_sum[15] ? {coherent_sum[16], {15{!coherent_sum[16]}}}
                                                               : coherent_sum[15:0];
 
+`ifdef SRCH_DEEP
+  // deep-bank derivative: the first bin of a shared bank writes in the cycle
+  // its fourth field is summed, so that field goes to the bank unregistered
+  logic [63:0] write_word;
+  logic        fourth_field;
+
+  assign fourth_field = m3_valid && m3_field == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word  <= '0;
+      final_field <= '0;
+    end else if (m3_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (m3_field == 2'(k)) begin
+          write_word[16*k +: 16] <= coherent_next;
+        end
+      end
+      final_field <= coherent_next;
+    end
+  end
+
+  assign bank_write_data = {fourth_field ? coherent_next : write_word[63:48], write_word[47:0]};
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_write_data <= '0;
@@ -249,6 +279,7 @@ module srch_rotator #(
       final_field <= coherent_next;
     end
   end
+`endif
 
   // The slices run in step, so the energy stage and the sequencer take the
   // delay, field and done flags from slice 0 alone.
@@ -278,6 +309,16 @@ module srch_rotator #(
     assign write_done  = 1'b0;
   end
 
+`ifdef SRCH_DEEP
+  // deep-bank derivative: the slice asks for its write in the cycle its
+  // fourth field is summed, but for the last symbol of an interval, and the
+  // shared bank issues the reads and places the writes
+  assign bank_enable  = fourth_field && !last_symbol;
+  assign bank_write   = bank_enable;
+  assign bank_address = m3_delay;
+
+  assign busy = m0_valid || m1_valid || m2_valid || m3_valid || final_valid || write_done;
+`else
   // bank access: read at step 2 of a delay, write after its fourth field
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,5 +340,6 @@ module srch_rotator #(
   end
 
   assign busy = m0_valid || m1_valid || m2_valid || m3_valid || bank_enable || final_valid || write_done;
+`endif
 
 endmodule

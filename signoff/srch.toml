@@ -1,5 +1,5 @@
 # Zevio-SRCH, level srch: sign-off configuration of the base revision
-include = ["signoff/srch.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
+include = ["signoff/srch.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_base.toml"]
 design = "design.json"
 
 [files]

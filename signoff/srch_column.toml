@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_column: sign-off configuration of the base revision
 # in the column outline (1:1.6, doc/plan.rst, Column outline)
-include = ["signoff/srch_column.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_column.toml"]
+include = ["signoff/srch_column.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_column.toml"]
 design = "design.json"
 
 [files]

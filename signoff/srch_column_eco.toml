@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_column: sign-off configuration of the ECO revision
 # (OPTIONS.WIDE) in the column outline
-include = ["signoff/srch_column.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_column.toml"]
+include = ["signoff/srch_column.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_column.toml"]
 name = "srch_column-eco"
 design = "build/eco/design.json"
 

@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_column_fast: sign-off configuration of the base
 # revision in the column outline and the fast grade, 153.60 MHz, on the same layout as srch_column
-include = ["signoff/srch_column_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_column.toml"]
+include = ["signoff/srch_column_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_column.toml"]
 # design.json with clk at 6.5104 ns, written by scripts/grade_design.py (make fast-design)
 design = "build/fast/design.json"
 

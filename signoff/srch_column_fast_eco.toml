@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_column_fast: sign-off configuration of the ECO revision
 # (OPTIONS.WIDE) in the column outline and the fast grade, 153.60 MHz, on the same layout as srch_column-eco
-include = ["signoff/srch_column_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_column.toml"]
+include = ["signoff/srch_column_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_column.toml"]
 name = "srch_column_fast-eco"
 # the patched design.json with clk at 6.5104 ns, written by eco/apply.sh
 design = "build/eco/design_fast.json"

@@ -1,5 +1,5 @@
 # Zevio-SRCH, level srch: sign-off configuration of the ECO revision (OPTIONS.WIDE)
-include = ["signoff/srch.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
+include = ["signoff/srch.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_base.toml"]
 name = "srch-eco"
 design = "build/eco/design.json"
 

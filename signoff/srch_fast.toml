@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_fast: sign-off configuration of the base revision in
 # the fast grade, 153.60 MHz, on the same layout as srch
-include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
+include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_base.toml"]
 # design.json with clk at 6.5104 ns, written by scripts/grade_design.py (make fast-design)
 design = "build/fast/design.json"
 

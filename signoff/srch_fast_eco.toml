@@ -1,6 +1,6 @@
 # Zevio-SRCH, level srch_fast: sign-off configuration of the ECO revision
 # (OPTIONS.WIDE) in the fast grade, 153.60 MHz, on the same layout as srch-eco
-include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_feed_base.toml"]
+include = ["signoff/srch_fast.limits.toml", "signoff/srch_common.toml", "signoff/srch_store_256x64.toml", "signoff/srch_feed_base.toml"]
 name = "srch_fast-eco"
 # the patched design.json with clk at 6.5104 ns, written by eco/apply.sh
 design = "build/eco/design_fast.json"

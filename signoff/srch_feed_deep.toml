@@ -1,0 +1,1 @@
+# placeholder until make OUTLINE=deep feed-points writes the grid's feed points
