@@ -16,7 +16,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n ring_rst_n
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# RTL_DEFINES, if set, names the design description's defines (SRCH_DEEP for
+# the deep-bank derivative); without it the RTL elaborates as the base's.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 
 # Constraints of the functional mode. The helper for port budgets lives outside the project.
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
