@@ -20,11 +20,9 @@ rm -rf "$folder"
 mkdir -p "$folder/design"
 folder=$(realpath "$folder")
 
-sources=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for size in 256x16 256x48 256x64; do
-  sources+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
-done
+source "$root/tools/design_models.sh"
+design_models "$design"
+sources=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "${macro_models[@]}")
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 [ ${#files[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || { echo "gate_assertions.sh: FAIL, design.json lists no RTL or bench"; exit 1; }
@@ -50,7 +48,7 @@ failed=0
 cd "$root"
 for test in workload random; do
   set +e
-  poppy sim -DFUNCTIONAL -nospecify --threads "${THREADS:-4}" --top srch_tb "${sources[@]}" +test=$test > "$folder/$test.log" 2>&1
+  poppy sim -DFUNCTIONAL "${define_options[@]}" -nospecify --threads "${THREADS:-4}" --top srch_tb "${sources[@]}" +test=$test > "$folder/$test.log" 2>&1
   status=$?
   set -e
   fired=$(grep -c 'concurrent assertion failed' "$folder/$test.log" || true)

@@ -39,11 +39,9 @@ if [ -n "$case_file" ]; then
   fi
 fi
 
-models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for size in 256x16 256x48 256x64; do
-  models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
-done
+source "$root/tools/design_models.sh"
+design_models "$root/${DESIGN_JSON:-design.json}"
+models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "${macro_models[@]}")
 cd "$root"
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "${DESIGN_JSON:-design.json}")
 simulate=(poppy sim -DFUNCTIONAL -nospecify --top srch_tb "${models[@]}" "$simulated" "${bench[@]}" +test=workload "+period_ns=$CLK_PERIOD")

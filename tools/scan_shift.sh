@@ -45,6 +45,7 @@ set +e
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   srch.v "$root/tb/srch_scan_tb.sv" "${plusargs[@]}") > "$folder/sim.log" 2>&1
 sim_status=$?
 set -e

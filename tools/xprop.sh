@@ -22,11 +22,9 @@ mkdir -p "$folder"
 folder=$(realpath "$folder")
 
 # sources: the kit's cell and SRAM models, then the design
-sources=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for size in 256x16 256x48 256x64; do
-  sources+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
-done
+source "$root/tools/design_models.sh"
+design_models "$root/${DESIGN_JSON:-design.json}"
+sources=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "${macro_models[@]}")
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || { echo "xprop.sh: no netlist $netlist" >&2; exit 1; }
   sources+=("$(realpath "$netlist")")
@@ -46,7 +44,7 @@ sources+=("$root/tb/srch_xprop_tb.sv")
 
 # The SRAM models run in their functional form, the cells without timing.
 set +e
-poppy sim -DFUNCTIONAL -nospecify --threads "${THREADS:-4}" --top srch_xprop_tb "${sources[@]}" > "$folder/sim.log" 2>&1
+poppy sim -DFUNCTIONAL "${define_options[@]}" -nospecify --threads "${THREADS:-4}" --top srch_xprop_tb "${sources[@]}" > "$folder/sim.log" 2>&1
 status=$?
 set -e
 grep -E 'XPROP|unknown control|error' "$folder/sim.log" | head -30 || true
