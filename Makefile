@@ -12,25 +12,30 @@ export THREADS ?= 4
 
 # The ECO revision (make REVISION=eco) is built from a patched copy of the
 # sources in build/eco/src, and its layout from the base's routed database.
-# Each outline (OUTLINE=base or column, flow/config.mk) has a build folder of
-# its own: build/srch and build/eco/srch for the base, build/column/srch and
-# build/column/eco/srch for the column.
+# Each outline (OUTLINE=base, column or deep, flow/config.mk) has a build
+# folder of its own: build/srch and build/eco/srch for the base,
+# build/column/srch and build/column/eco/srch for the column, build/deep/srch
+# and build/deep/eco/srch for the deep-bank derivative.
 REVISION ?= base
-OUTLINE_BUILD := $(if $(filter column,$(OUTLINE)),build/column,build)
+OUTLINE_BUILD := $(if $(filter base,$(OUTLINE)),build,build/$(OUTLINE))
 BASE_BUILD := $(OUTLINE_BUILD)/srch
 ECO_SOURCE := build/eco/src
-# the sign-off configuration of the outline's base revision in the standard grade
-SIGNOFF_CONFIG := $(if $(filter column,$(OUTLINE)),srch_column,srch)
+# the sign-off configuration of the outline's base revision in the standard
+# grade, which also names its pictures in doc/
+SIGNOFF_CONFIG := $(if $(filter base,$(OUTLINE)),srch,srch_$(OUTLINE))
+# The deep-bank derivative has a design description of its own
+# (design_deep.json), whose define SRCH_DEEP selects the deep store.
+DESIGN_NAME := $(if $(filter deep,$(OUTLINE)),design_deep,design)
 ifeq ($(REVISION),eco)
 BUILD := $(OUTLINE_BUILD)/eco/srch
-DESIGN := build/eco/design.json
+DESIGN := build/eco/$(DESIGN_NAME).json
 export FUNC_SDC := $(ECO_SOURCE)/flow/srch_func.sdc
 export SHIFT_SDC := $(ECO_SOURCE)/flow/srch_shift.sdc
 CROSSINGS_SDC := $(ECO_SOURCE)/flow/srch_crossings.sdc
 LAYOUT_PICTURE := $(OUTLINE_ECO_PICTURE)
 else
 BUILD := $(BASE_BUILD)
-DESIGN := design.json
+DESIGN := $(DESIGN_NAME).json
 CROSSINGS_SDC := flow/srch_crossings.sdc
 LAYOUT_PICTURE := $(OUTLINE_PICTURE)
 endif
@@ -38,6 +43,7 @@ SYNTH := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+export RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN) 2>/dev/null)
 export TOP := srch
 export RTL_FILES := $(RTL)
 export DESIGN_JSON := $(DESIGN)
@@ -57,7 +63,7 @@ endef
 
 # synthesis
 $(SYNTH)/stamp: FORCE
-	@$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(CROSSINGS_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(DONT_USE_CELLS))
+	@$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(CROSSINGS_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(DONT_USE_CELLS)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(SYNTH)/srch.v: $(SYNTH)/stamp
 	rm -rf $(SYNTH)/stages
@@ -198,7 +204,7 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/srch.def flow/picture.
 	  openroad -exit flow/picture.tcl >> $(LAYOUT_DIR)/picture_final.log 2>&1
 
 # the base layout with its spare cells highlighted
-SPARES_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_spares.png,doc/srch_spares.png)
+SPARES_PICTURE := doc/$(SIGNOFF_CONFIG)_spares.png
 $(SPARES_PICTURE): $(BASE_BUILD)/layout/9_final.odb $(BASE_BUILD)/final/srch.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BASE_BUILD)/final/srch.def IMAGE=$@ IMAGE_WIDTH=960 HIGHLIGHT='*spare*' \
 	  openroad -exit flow/picture.tcl > $(BASE_BUILD)/layout/picture_spares.log 2>&1
@@ -207,7 +213,7 @@ final: $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch_func.sdc $(foreach corner,$(CORNE
   $(if $(filter base,$(REVISION)),$(SPARES_PICTURE))
 
 # the ECO's cells in the path list, highlighted
-ECO_CELLS_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_eco_cells.png,doc/srch_eco_cells.png)
+ECO_CELLS_PICTURE := doc/$(SIGNOFF_CONFIG)_eco_cells.png
 $(ECO_CELLS_PICTURE): $(OUTLINE_BUILD)/eco/srch/layout/9_final.odb $(OUTLINE_BUILD)/eco/srch/final/srch.def flow/picture_eco.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(OUTLINE_BUILD)/eco/srch/final/srch.def IMAGE=$@ IMAGE_WIDTH=480 \
 	  openroad -exit flow/picture_eco.tcl > $(OUTLINE_BUILD)/eco/srch/layout/picture_eco.log 2>&1
@@ -216,11 +222,15 @@ $(ECO_CELLS_PICTURE): $(OUTLINE_BUILD)/eco/srch/layout/9_final.odb $(OUTLINE_BUI
 build/fast/design.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py design.json $(PERIOD_fast) $@
 
-fast-design: build/fast/design.json
+# and the deep-bank derivative's
+build/fast/design_deep.json: design_deep.json scripts/grade_design.py
+	python3 scripts/grade_design.py design_deep.json $(PERIOD_fast) $@
+
+fast-design: build/fast/design.json build/fast/design_deep.json
 
 # Sign-off of the routed block in both grades and the project's own checks,
-# the delivered views' timing against sign-off's among them, of both outlines,
-# the base first. The two grades of a revision are signed off side by side.
+# the delivered views' timing against sign-off's among them, of the three
+# outlines, the base first. The two grades of a revision are signed off side by side.
 # All always run, and any failing fails the target.
 # SIGNOFF_ARGS passes options such as --release to each run.
 SIGNOFF_ARGS ?=
@@ -233,10 +243,11 @@ signoff:
 	status=0; \
 	$(MAKE) OUTLINE=base signoff-outline || status=1; \
 	$(MAKE) OUTLINE=column signoff-outline || status=1; \
+	$(MAKE) OUTLINE=deep signoff-outline || status=1; \
 	exit $$status
 
 # one outline's two revisions in both grades
-signoff-outline: final eco build/fast/design.json
+signoff-outline: final eco build/fast/design.json build/fast/design_deep.json
 	mkdir -p build/signoff
 	status=0; $(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG)_fast); \
 	$(MAKE) checks-routed delivered-timing || status=1; \
@@ -249,12 +260,12 @@ signoff-outline: final eco build/fast/design.json
 # ECO revision: the patched sources, then its layout from the base's routed
 # database, its hand-off views and its equivalence with the patched RTL
 build/eco/stamp: FORCE
-	@$(call stamp,eco/wide.patch eco/apply.sh scripts/grade_design.py design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* flow/*.sdc),)
+	@$(call stamp,eco/wide.patch eco/apply.sh scripts/grade_design.py design.json design_deep.json $(wildcard rtl/*.sv tb/*.sv model/* tests/cases/* flow/*.sdc),)
 
-build/eco/design.json: build/eco/stamp
+build/eco/design.json build/eco/design_deep.json &: build/eco/stamp
 	eco/apply.sh $(ECO_SOURCE)
 
-eco: final build/eco/design.json
+eco: final build/eco/design.json build/eco/design_deep.json
 	$(MAKE) REVISION=eco synth final $(ECO_CELLS_PICTURE)
 
 FORCE:
@@ -269,12 +280,12 @@ EQUIVALENCE_STAGE := 6_detail
 EQUIVALENCE_NETLIST := $(LAYOUT_DIR)/6_detail.v
 endif
 $(BUILD)/equivalence/report.json: $(LAYOUT_DIR)/$(EQUIVALENCE_STAGE).odb $(SYNTH)/srch.v
-	$(EQUIVALENCE) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST) $(SYNTH)/stages $(RTL) 2>&1 | tail -20
+	$(EQUIVALENCE) $(BUILD)/equivalence $(EQUIVALENCE_NETLIST) $(SYNTH)/stages $(addprefix -D ,$(RTL_DEFINES)) $(RTL) 2>&1 | tail -20
 
 equivalence: $(BUILD)/equivalence/report.json
 
 # sign-off's early checks of the constraints on the placed layout, in both grades
-early: $(LAYOUT_DIR)/6_detail.odb build/fast/design.json
+early: $(LAYOUT_DIR)/6_detail.odb build/fast/design.json build/fast/design_deep.json
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(LAYOUT_DIR)/6_detail.def
 	signoff run signoff/$(SIGNOFF_CONFIG)_fast.toml --early $(LAYOUT_DIR)/6_detail.def
 
@@ -358,7 +369,7 @@ ci: design-check eco-design-check column-lock tool-versions delay-per-mv delay-p
 	$(MAKE) OUTLINE=column synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
 
 # layout pictures from the placed DEF; the small one is kept in doc/
-PLACED_PICTURE := $(if $(filter column,$(OUTLINE)),doc/srch_column_placed.png,doc/srch_placed.png)
+PLACED_PICTURE := doc/$(SIGNOFF_CONFIG)_placed.png
 PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/6_detail.def openroad -exit flow/picture.tcl
 picture: $(LAYOUT_DIR)/6_detail.odb
 	IMAGE=$(LAYOUT_DIR)/reports/placed.png IMAGE_WIDTH=1600 $(PICTURE) > $(LAYOUT_DIR)/picture.log 2>&1

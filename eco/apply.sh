@@ -1,7 +1,8 @@
 #!/bin/bash
 # Sources of the ECO revision (OPTIONS.WIDE) in DEST, and their design
 # descriptions beside DEST: design.json for the standard grade and
-# design_fast.json, with clk at the fast grade's period, for the fast one
+# design_fast.json, with clk at the fast grade's period, for the fast one, and
+# design_deep.json and design_deep_fast.json for the deep-bank derivative
 # Usage: eco/apply.sh DEST, for example eco/apply.sh build/eco/src
 set -euo pipefail
 
@@ -53,4 +54,28 @@ with open(target, 'w') as handle:
 EOF
 # the fast grade's: the same sources and runs, with the core clock at 6.5104 ns
 python3 scripts/grade_design.py "$(dirname "$dest")/design.json" 6.5104 "$(dirname "$dest")/design_fast.json"
-echo "apply.sh: ECO sources in $folder, designs in $(dirname "$folder")/design.json and design_fast.json"
+
+# The deep-bank derivative's: design_deep.json with the patched sources and
+# the patched bench runs, as the patch changes design.json's.
+python3 - design.json design_deep.json "$(dirname "$dest")/design.json" "$(dirname "$dest")/design_deep.json" <<'EOF'
+import json
+import sys
+
+base, deep, patched = (json.load(open(name)) for name in sys.argv[1:4])
+target = sys.argv[4]
+# the deep description adds files of its own to the base's, in the base's order
+added = [name for name in deep['files'] if name not in base['files']]
+if not added or any(name not in deep['files'] for name in base['files']):
+    sys.exit('apply.sh: design_deep.json is not design.json with files of its own')
+folder = patched['files'][0].split('/rtl/')[0]
+for name in added:
+    after = deep['files'][deep['files'].index(name) + 1]
+    patched['files'].insert(patched['files'].index(f'{folder}/{after}'), f'{folder}/{name}')
+for key in ('defines', 'macros'):
+    patched[key] = deep[key]
+with open(target, 'w') as handle:
+    json.dump(patched, handle, indent=2)
+    handle.write('\n')
+EOF
+python3 scripts/grade_design.py "$(dirname "$dest")/design_deep.json" 6.5104 "$(dirname "$dest")/design_deep_fast.json"
+echo "apply.sh: ECO sources in $folder, designs in $(dirname "$folder")/design.json, design_fast.json, design_deep.json and design_deep_fast.json"

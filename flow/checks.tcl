@@ -55,8 +55,10 @@ proc check_macros {} {
     }
     lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  if {[llength $boxes] != 20} {
-    lappend faults "[expr {[llength $boxes] / 2}] macros where the design has ten"
+  # ten SRAMs, or eight in the deep-bank derivative, whose coherent store is two macros for four
+  set expected [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "deep" ? 8 : 10}]
+  if {[llength $boxes] != 2 * $expected} {
+    lappend faults "[expr {[llength $boxes] / 2}] macros where the design has $expected"
   }
   if {[llength $faults]} {
     error "illegal macros: [join $faults {; }]"

@@ -8,10 +8,21 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# SRAM views from the kit. The flow platform's copies of the 256x48 and 256x64
-# Liberty give their outputs a load limit of 6.4e-14 pF, a unit slip.
+# The outline, OUTLINE: base (1.6:1, release 2.0's), column (1:1.6) or deep,
+# the deep-bank derivative, whose coherent store is two 512x64 macros in the
+# base's 1.6:1 shape. Its core and the settings that follow it are in
+# flow/outline_$(OUTLINE).mk.
+OUTLINE ?= base
+ifeq ($(filter base column deep,$(OUTLINE)),)
+$(error OUTLINE is base, column or deep, not $(OUTLINE))
+endif
+export OUTLINE
+
+# SRAM views from the kit. The flow platform's copies of the 256x48, 256x64
+# and 512x64 Liberty give their outputs a load limit of 6.4e-14 pF, a unit slip.
 SRAM48 := $(SRAM_DIR)/%/RM_IHPSG13_1P_256x48_c2_bm_bist
-SRAM64 := $(SRAM_DIR)/%/RM_IHPSG13_1P_256x64_c2_bm_bist
+# the coherent store: four 256x64 banks, or two 512x64 in the deep-bank derivative
+SRAM64 := $(SRAM_DIR)/%/RM_IHPSG13_1P_$(if $(filter deep,$(OUTLINE)),512x64,256x64)_c2_bm_bist
 SRAM16 := $(SRAM_DIR)/%/RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAMS := $(SRAM48) $(SRAM64) $(SRAM16)
 export MACRO_LEFS := $(subst %,lef,$(addsuffix .lef,$(SRAMS)))
@@ -46,13 +57,6 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
                          sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # floorplan
-# The outline, its core and the settings that follow it are in
-# flow/outline_$(OUTLINE).mk: base (1.6:1, release 2.0's) or column (1:1.6).
-OUTLINE ?= base
-ifeq ($(filter base column,$(OUTLINE)),)
-$(error OUTLINE is base or column, not $(OUTLINE))
-endif
-export OUTLINE
 include flow/outline_$(OUTLINE).mk
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 7.56

@@ -22,8 +22,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # macro rows and pins of the outline
-if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) ni {base column}} {
-  error "floorplan.tcl: OUTLINE is base or column"
+if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) ni {base column deep}} {
+  error "floorplan.tcl: OUTLINE is base, column or deep"
 }
 source flow/floorplan_$::env(OUTLINE).tcl
 

@@ -83,6 +83,13 @@ if {$::env(OUTLINE) eq "column"} {
     u_coherent_bank0 R0 u_coherent_bank1 MX u_coherent_bank2 R0 u_coherent_bank3 MX
     u_energy_bank0 R0 u_energy_bank1 R0
   }
+} elseif {$::env(OUTLINE) eq "deep"} {
+  set row_orient {
+    u_sample_bank1 R0 u_sample_bank2 R0 u_energy_bank1 R0
+    u_coherent_bank1 MX
+    u_coherent_bank0 R0
+    u_sample_bank0 MX u_code_buffer MX u_energy_bank0 MX
+  }
 } else {
   set row_orient {
     u_sample_bank1 R0 u_sample_bank2 R0 u_energy_bank1 R0

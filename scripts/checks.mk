@@ -21,7 +21,7 @@ GRADE_PERIOD := $(PERIOD_$(GRADE))
 GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
 POWER_DIR := $(CHECKS)/power$(GRADE_SUFFIX)
 # the design description with the grade's clock, as sign-off reads it
-GRADE_DESIGN := $(if $(filter fast,$(GRADE)),$(if $(filter eco,$(REVISION)),build/eco/design_fast.json,build/fast/design.json),$(DESIGN))
+GRADE_DESIGN := $(if $(filter fast,$(GRADE)),$(if $(filter eco,$(REVISION)),build/eco/$(DESIGN_NAME)_fast.json,build/fast/$(DESIGN_NAME).json),$(DESIGN))
 
 # typical corner, for the clock report and power
 export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -315,3 +315,15 @@ delay-per-mv-bad:
 	! scripts/delay_per_mv.py $(SLOW_LOW_VOLTAGE_LIB) $(SLOW_LOW_VOLTAGE_LIB) > $(CHECKS)/delay_per_mv_bad.log 2>&1
 	grep -q '^FAIL delay_per_mv: the libraries lie 0 mV apart' $(CHECKS)/delay_per_mv_bad.log
 	@echo "delay-per-mv-bad: the same library twice was refused, as it must be"
+
+# The deep-bank derivative's slot table against its RTL (doc/plan.rst, Deep
+# coherent store), and the pin-edge register that loads one edge early, which
+# must fail it
+.PHONY: slot-table slot-table-bad
+slot-table:
+	tools/slot_table.sh build/deep/checks/slot_table
+
+slot-table-bad:
+	! tools/slot_table.sh build/deep/checks/slot_table_bad --patch tests/cases/deep_early_load.patch
+	grep -q "^SLOT FAIL bank 0 edge [0-9]*: the first bin's pin register loaded, no load planned there" build/deep/checks/slot_table_bad/workload.log
+	@echo "slot-table-bad: the pin-edge register that loads one edge early was caught, as it must be"

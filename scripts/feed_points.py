@@ -81,7 +81,7 @@ def points(grid):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--outline', required=True, choices=['base', 'column'])
+    parser.add_argument('--outline', required=True, choices=['base', 'column', 'deep'])
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
     try:
