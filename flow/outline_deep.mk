@@ -22,6 +22,14 @@ export ASPECT_RATIO := 1.6
 export ROUTED_SETUP_MARGIN := 0.15
 export ROUTED_CAP_MARGIN := 11
 
+# Each SRAM's clock climbs the tree towards SRAM_CLOCK_LEAD only while it
+# stays within this bound of the latest register at the slow corner, with
+# placement parasitics, as on the column (flow/outline_column.mk). Without a
+# bound (run 37) sample bank 2's clock led its read registers by 0.585 ns on
+# the routed layout, and the clock report read 0.621 ns of skew with the
+# macros at the slow corner, over the 0.6 ns target.
+export SRAM_SKEW_BOUND := 0.35
+
 # spare grid: columns and rows of fields over the core, the base's 8 by 7,
 # fields of 255 by 183 um
 export SPARE_GRID := 8 7

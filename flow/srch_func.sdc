@@ -37,6 +37,11 @@ if {![info exists ::env(OUTLINE)] || ![dict exists $droop_excess_mv_by_outline $
 }
 set droop_excess_mv [dict get $droop_excess_mv_by_outline $::env(OUTLINE)]
 set droop_registers {window {u_window.*/CLK} rotator {g_rotator*.u_rotator.*/CLK}}
+# The deep-bank derivative's rotator region also holds the shared banks'
+# registers and the drain delay, which run on the rotators' clock beside them.
+if {$::env(OUTLINE) eq "deep"} {
+  dict set droop_registers rotator {g_rotator*.u_rotator.*/CLK u_drain_delay.*/CLK u_coherent_bank*.*/CLK}
+}
 foreach {region excess_mv} $droop_excess_mv {
   set_clock_uncertainty -setup [expr {0.22 + $clk_period * 0.00196 * $excess_mv}] [get_pins [dict get $droop_registers $region]]
 }

@@ -25,6 +25,7 @@ UNITS = [
     (r'u_window', 'window'),
     (r'g_lane\[\d+\]', 'lanes'),
     (r'g_rotator\[\d+\]', 'rotator'),
+    (r'u_drain_delay', 'rotator'),
     (r'u_energy', 'energy'),
     (r'u_pathlist', 'path list'),
     (r'u_seq', 'sequencer'),

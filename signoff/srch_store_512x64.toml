@@ -13,11 +13,15 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 model = "model/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 
 # The read-latency model must fail the bench on a pin-edge register that
-# loads one edge early, and on an access in the cycle after an access.
+# loads one edge early, and on an access in the cycle after an access. The
+# build writes the ECO revision's sources again from the spoiled RTL, which
+# the ECO revision's configurations read.
 [[fault]]
 patch = "tests/cases/deep_early_load.patch"
+build = "eco/apply.sh build/eco/src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/deep_back_to_back.patch"
+build = "eco/apply.sh build/eco/src"
 fails = "bench"
