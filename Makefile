@@ -322,11 +322,22 @@ design-check: build/fast/design.json
 	signoff run signoff/srch.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/rtl-checks
 	signoff run signoff/srch_fast.toml --only lock,design,bench -j 6 --out build/signoff/rtl-checks-fast
 
-# the column outline's configurations against the lock
-column-lock: build/fast/design.json build/eco/design.json
-	for config in srch_column srch_column_fast srch_column_eco srch_column_fast_eco; do \
+# the column outline's and the deep-bank derivative's configurations against the lock
+column-lock: build/fast/design.json build/eco/design.json build/fast/design_deep.json build/eco/design_deep.json
+	for config in srch_column srch_column_fast srch_column_eco srch_column_fast_eco \
+	  srch_deep srch_deep_fast srch_deep_eco srch_deep_fast_eco; do \
 	  signoff run signoff/$$config.toml --only lock --out build/signoff/lock-$$config || exit 1; \
 	done
+
+# the deep-bank derivative's RTL and testbench: coverage and mutants in the
+# standard grade, the bench in both, the bench of its ECO revision, and its
+# slot table with its spoiled case
+.PHONY: deep-design-check
+deep-design-check: build/fast/design_deep.json build/eco/design_deep.json
+	signoff run signoff/srch_deep.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/deep-rtl-checks
+	signoff run signoff/srch_deep_fast.toml --only lock,design,bench -j 6 --out build/signoff/deep-rtl-checks-fast
+	signoff run signoff/srch_deep_eco.toml --only lock,design,bench -j 6 --out build/signoff/deep-eco-rtl-checks
+	$(MAKE) slot-table slot-table-bad
 
 # the ECO revision's RTL and testbench, from the patched copy, in both grades
 eco-design-check: build/eco/design.json
@@ -363,10 +374,12 @@ tool-versions:
 	$(TOOL_VERSIONS); openroad -version; signoff --version
 
 # the test command: RTL and bench first, then the flow through placement and its checks
-# of the base outline, then the column's flow through placement, its
-# floorplan, its equivalence and the early sign-off of its constraints
-ci: design-check eco-design-check column-lock tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad check-feed-points check-feed-points-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
+# of the base outline, then the column's and the deep-bank derivative's flows
+# through placement, their floorplans, their equivalence, their feed points
+# and the early sign-off of their constraints
+ci: design-check eco-design-check deep-design-check column-lock tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad check-feed-points check-feed-points-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
 	$(MAKE) OUTLINE=column synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
+	$(MAKE) OUTLINE=deep synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
 
 # layout pictures from the placed DEF; the small one is kept in doc/
 PLACED_PICTURE := doc/$(SIGNOFF_CONFIG)_placed.png
