@@ -411,3 +411,95 @@ chip's column, before the first column layout.
        constraints in both grades, and checks the lock of its four
        configurations.
      - ``make ci`` (``.ci/run``)
+
+Release 2.2: the deep-bank derivative
+-------------------------------------
+
+Release 2.2 adds the deep-bank derivative, whose coherent store is two
+512x64 macros each shared by two bins (``doc/plan.rst``, Deep-bank
+derivative). Its slot table, model and views were reviewed from the
+requirements, the kit's views of the 512x64 and the RTL before the first
+deep layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - A shared bank reads its second bin two edges after its first, and
+       each pin-edge register loads two edges after its read. The first
+       bin's pin register then reloads with the next delay's word at R + 10,
+       one edge before the slices take the fourth field at R + 11, so the
+       first bin would sum its fourth field onto the next delay's.
+     - high
+     - Each bank keeps the first bin's fourth field in a 16-bit hold
+       register, loaded from the pin register at R + 4, and the first
+       bin's slice takes that field from it. The slot table with this hold
+       register is in ``doc/plan.rst`` (Deep coherent store).
+     - every locked bench run on the RTL and both netlists (sign-off's bench
+       and gatesim); ``make slot-table``, which holds the fourth field's
+       edge and each pin register's loads to the table
+   * - R6-2
+     - The multicycle path from the macro to its pin registers is true only
+       if no register loads at the first edge after a read. The kit's model
+       gives the data at the read edge, cells simulate with no delay, and
+       the flat netlists drop the wrapper's assertions, so a register that
+       loads one edge early would pass every run.
+     - high
+     - The derivative's configurations name the read-latency model
+       ``model/RM_IHPSG13_1P_512x64_c2_bm_bist.v``: random data until just
+       before the second edge after a read, and an error on an access at the
+       edge after an access. It is the exception's proof.
+     - sign-off's faults check in all four deep configurations
+       (``deep_early_load.patch`` and ``deep_back_to_back.patch`` fail the
+       bench); ``make slot-table-bad``
+   * - R6-3
+     - The flow platform's Liberty copy of the 512x64 gives ``A_DOUT`` a
+       ``max_capacitance`` of 6.4e-14 pF, as its copies of the 256-word
+       macros do, so repair would buffer every read data pin and sign-off
+       would read each as over its limit.
+     - medium
+     - The derivative's flow (``flow/config.mk``, ``SRAM64``) and its
+       configurations (``signoff/srch_store_512x64.toml``) name the kit's own
+       LEF and Liberty of the 512x64, whose limit is 0.064 pF.
+     - sign-off's macros and electrical checks in the deep configurations
+       (run 37 and on)
+   * - R6-4
+     - The first bin writes in the cycle its fourth field is summed, so that
+       field reaches the macro's ``A_DIN`` from the saturating adder without a
+       register: a path that synthesis and repair must close into a macro
+       pin, and one that a register would move into the next write slot.
+     - medium
+     - The write data is the first bin's write register for fields 0 to 2
+       and the adder's output for field 3; the second bin's write, two
+       cycles later, takes its register. Timed like any path into the macro.
+     - sign-off's slack at the slow corner in both grades (run 38)
+   * - R6-5
+     - The shared RTL and scripts change for the derivative
+       (``rtl/srch.sv``, ``rtl/srch_rotator.sv``, ``flow/srch_func.sdc``,
+       ``tools/synth.tcl``, ``flow/floorplan.tcl``, ``flow/checks.tcl``),
+       which could move release 2.1's four layouts.
+     - high
+     - Every change for the derivative stands under the define
+       ``SRCH_DEEP`` or ``OUTLINE`` deep, and the base's and the column's
+       layouts of both revisions are rebuilt from the changed sources and
+       compared with release 2.1's.
+     - routed and placed DEFs and final netlists of all four byte-equal to
+       release 2.1's (runs 37 and 38); the clean-clone ``make signoff``
+   * - R6-6
+     - CI built the base and the column alone, so a change to a shared
+       script could break the derivative's floorplan, scan, equivalence or
+       constraints unseen until a release run.
+     - medium
+     - CI also checks the lock of the derivative's four configurations, its
+       design, bench, coverage and mutants, its slot table and spoiled case,
+       its flow through detailed placement at 6.5104 ns with the floorplan
+       check and its spoiled case, the equivalence of its placed netlist,
+       its feed points and the early sign-off of its constraints at both
+       grades.
+     - ``make ci`` (``.ci/run``)

@@ -396,3 +396,84 @@ The column keeps the base's decap settings. Its decap cells, their capacitance
 and their leakage are given in the run record of its routed layout. As in the
 base, they are part of the GDS and the chip top's fill must leave them as they
 are.
+
+Deep-bank derivative
+--------------------
+
+A chip that needs a smaller searcher takes the deep-bank derivative
+(Zevio-SRCH implementation plan, Deep-bank derivative): the same ports,
+function, constraints and port budgets as the base, in the base's 1.6:1 shape
+and pin edges, with the coherent store in two 512x64 macros for four 256x64.
+Its die is 2063.52 x 1292.76 um (2,667,636 um2), 4.5% smaller than the
+base's. ``make OUTLINE=deep final`` builds the views of its base revision
+under ``build/deep/srch/final``, and ``make OUTLINE=deep eco`` those of its ECO
+revision under ``build/deep/eco/srch/final``, with the same file names as the
+base's. ``make signoff`` signs it off after the base and the column, in these
+configurations:
+
+======================== ===================================== ================================
+configuration            file                                  layout
+======================== ===================================== ================================
+``srch_deep``            ``signoff/srch_deep.toml``            ``build/deep/srch/final``
+``srch_deep_fast``       ``signoff/srch_deep_fast.toml``       ``build/deep/srch/final``
+``srch_deep-eco``        ``signoff/srch_deep_eco.toml``        ``build/deep/eco/srch/final``
+``srch_deep_fast-eco``   ``signoff/srch_deep_fast_eco.toml``   ``build/deep/eco/srch/final``
+======================== ===================================== ================================
+
+Macros
+~~~~~~
+
+Eight IHP single-port macros, of which the chip's GDS merge and LVS need the
+kit's views of three kinds:
+
+=========================== ==== ====================================== ============================
+instance                    no.  macro                                  use
+=========================== ==== ====================================== ============================
+``u_sample_bank0..2``       3    ``RM_IHPSG13_1P_256x48_c2_bm_bist``    samples, as the base
+``u_code_buffer``           1    ``RM_IHPSG13_1P_256x16_c2_bm_bist``    code, as the base
+``u_coherent_bank0..1``     2    ``RM_IHPSG13_1P_512x64_c2_bm_bist``,   bins 2b and 2b + 1 at
+                                 784.48 x 191.34 um                     {bin bit 0, delay}
+``u_energy_bank0..1``       2    ``RM_IHPSG13_1P_256x48_c2_bm_bist``    energies, as the base
+=========================== ==== ====================================== ============================
+
+The 512x64's LEF and Liberty are the kit's own (``libs.ref/sg13g2_sram``):
+the flow platform's Liberty copy gives ``A_DOUT`` a ``max_capacitance`` of
+6.4e-14 pF. Its read data comes 6.42 to 6.56 ns after its clock at the slow
+corner, so inside the block each read is taken at the second edge after it,
+under a multicycle path of the derivative's constraints; nothing of that
+reaches the block's pins. A chip-level simulation of the block's RTL or
+netlist should use the project's read-latency model of the 512x64
+(``model/RM_IHPSG13_1P_512x64_c2_bm_bist.v``), which stops on a slot rule
+broken and hides nothing that the kit's model would.
+
+Pins
+~~~~
+
+The pins are the base's, on the base's edges (Pins and power, above), at
+places that follow the derivative's die. Places are in um of the die, from
+its south-west corner; the west pins are on Metal3, the north and south pins
+on Metal2.
+
+=================== =============================================== ==========================
+edge                pins                                            region
+=================== =============================================== ==========================
+west                ``smp_*``                                       y = 496.38 to 796.38
+north               ``dec_*``, ``path_*``                           x = 1,227.84 to 1,436.96
+south               ``clk``, ``rst_n``                              x = 1,122.56 to 1,182.56
+south               ``ring_*``, ``scan_*``, ``test_mode``           x = 868.16 to 1,436.96
+=================== =============================================== ==========================
+
+IR feed points
+~~~~~~~~~~~~~~
+
+The derivative has 27 VDD and 27 VSS TopMetal1 stripes, at the base's pitch
+of 75.6 um from the core's west edge, VSS at x = 23.68 um and VDD 7.2 um to
+its east in each pair, the last at 1,989.28 and 1,996.48 um. Its static IR
+drop is measured with the chip top's TopMetal2 straps taken as horizontal
+and 200 um apart for each net, as for the base: VDD at y = 100 to 1,100 um
+and VSS at y = 200 to 1,200 um. That gives 162 feed points of each net in
+``signoff/srch_feed_deep.toml``, which ``scripts/feed_points.py`` writes from
+the derivative's grid (``make OUTLINE=deep feed-points``). The chip top must
+provide straps and vias as for the base; with straps elsewhere, the feed
+points must be moved to the real crossings and the derivative signed off
+again.

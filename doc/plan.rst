@@ -1129,6 +1129,7 @@ outline  row                         reason
 ======== =========================== ===================================
 base     {window 12.0 rotator 16.0}  run 28 (Decoupling, above)
 column   {window 12.0 rotator 20.0}  run 34
+deep     {window 12.0 rotator 16.0}  runs 37 and 38 (Deep droop margins, below)
 ======== =========================== ===================================
 
 At the fast grade run 34 read 59.3 mV in the window, 1.7 mV over the budget
@@ -1136,3 +1137,284 @@ and within its 12.0 mV, and 73.1 mV in the rotators, 15.5 mV over. That left
 only 0.5 mV in hand under the base's 16.0 mV, where each placement moves the
 figures by up to 6 mV. So the column's rotators hold 20.0 mV, 4.5 mV in hand,
 which is 255 ps of extra setup uncertainty at 6.5104 ns and 284 ps at 7.2338 ns.
+
+Deep-bank derivative
+--------------------
+
+A third chip takes a smaller searcher: the same function, bench, constraints
+and targets, in the same two revisions and two grades, with the base outline's
+1.6:1 shape and pin edges, and one memory changed. The coherent store moves
+from four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (93,180.5 um2 each) to two
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, 150,102.4 um2
+each): the same 1,024 words in 72,517 um2 less macro area. The base and
+column outlines stay exactly as release 2.1 built them. ``OUTLINE=deep``
+selects the derivative in every make target; its builds go to
+``build/deep/srch`` and ``build/deep/eco/srch``, and its sign-off
+configurations are ``srch_deep``, ``srch_deep_fast``, ``srch_deep-eco`` and
+``srch_deep_fast-eco``.
+
+The derivative has a design description of its own, ``design_deep.json``. It
+adds ``rtl/srch_coherent_pair.sv``, names the 512x64 in its macro list, and
+sets the define ``SRCH_DEEP``, which selects the deep store in ``rtl/srch.sv``
+and ``rtl/srch_rotator.sv``. Its bench and runs are the locked ones. Without
+the define the RTL elaborates as release 2.1's: the base's synthesized
+netlist, and the base's and the ECO's placed and routed DEFs and final
+netlists, rebuilt from these sources, are byte-equal to release 2.1's.
+
+Deep coherent store
+~~~~~~~~~~~~~~~~~~~
+
+Bank b (``u_coherent_bank0`` and ``u_coherent_bank1``, each a
+``srch_coherent_pair``) holds bins 2b and 2b + 1, the first and the second bin
+of the bank, at address {bin bit 0, delay}. The 512-word macro gives its read
+data 6.42 to 6.56 ns after its clock at the slow corner, beyond the fast
+grade's 6.5104 ns period and with no room at 7.2338 ns once uncertainty and
+OCV are counted, and the kit's Liberty states no minimum cycle time. So each
+bank access is followed by one cycle without access, and each bin's pin-edge
+register (``pin_first``, ``pin_second``) takes the read data at the second edge
+after the read.
+
+The four rotator slices stay in step on one drain, eight cycles a delay,
+because the energy stage takes the final fields of all four bins on slice 0's
+valid and pairs two bins in each energy word. Both reads of a bank must be back
+before the slices take the first field, so the slices see the drain two cycles
+late (``srch_drain_delay``): the drain's valid, step, delay and last flag pass
+through two registers, and the upper half of the lane's holding register, which
+steps 6 and 7 multiply after the chain has shifted, is kept for those steps.
+The reads are issued from the drain itself.
+
+Slot table of one bank, in edges of its clock, with D the cycle of the
+drain's step 0 of a delay d and R = D + 2 the first bin's read edge of d:
+
+======= ================================================================
+edge    the bank and its slices
+======= ================================================================
+R - 1   the read of the first bin of d is presented (drain step 0 ended)
+R       read, first bin, address {0, d}
+R + 1   no access; the word settles before R + 2
+R + 2   read, second bin, address {1, d}; ``pin_first`` takes the first
+        bin's word
+R + 3   no access
+R + 4   write, first bin of d - 1; ``pin_second`` takes the second bin's
+        word; the first bin's fourth field goes to ``hold_first``
+R + 5   no access; the slices take field 0 of d
+R + 6   write, second bin of d - 1
+R + 7   no access; field 1
+R + 8   read, first bin of d + 1
+R + 9   no access; field 2
+R + 10  read, second bin of d + 1; ``pin_first`` takes d + 1's word
+R + 11  no access; the slices take field 3 of d, the first bin's from
+        ``hold_first``
+R + 12  write, first bin of d, whose fourth field comes straight from its
+        slice's saturating adder; ``pin_second`` takes d + 1's word
+R + 13  no access; field 0 of d + 1
+R + 14  write, second bin of d, from its slice's write register
+======= ================================================================
+
+The first bin's pin register reloads at R + 10, before the slices take the
+fourth field at R + 11, so each bank keeps that 16-bit field in its hold
+register from R + 4. The first bin writes in the cycle its fourth field is
+summed, one cycle before that field would reach its write register, so its
+write data is ``{field 3 from the adder, fields 2 to 0 from the register}``;
+the second bin's write waits two cycles in the bank and takes its slice's
+write register, whose field 0 changes only at R + 16. The first symbol of an
+interval writes without reading, the last reads without writing. Every access
+is followed by an edge without one, within a delay and from one delay to the
+next. Within a group the lanes drain back to back, which continues the table
+from delay to delay. A group takes 256 window steps of at least a cycle each
+(``rtl/srch_window.sv``) and its drain at most 12 x 8 = 96 cycles, so the next
+group's first read comes at least 160 cycles after the last write of the one
+before.
+
+``tools/slot_table.sh`` (``make slot-table``) runs the bench's workload and
+random runs with the monitor ``tests/cases/deep_slot_monitor.sv`` beside the
+RTL. It plans every event of the table from each drain step 0 and holds each
+bank's accesses, each pin-edge register's load (by its enable and by its
+value) and the slices' first and fourth fields to their planned edges. It
+passed with 73,728 events of 4,096 delays in the workload run and 40,960 of
+3,072 in the random run; ``make slot-table-bad``, with the first pin register
+loading one edge early (``tests/cases/deep_early_load.patch``), fails it.
+
+The derivative adds two window and update cycles: the bench reads
+``window_overhead_cycles`` 225 and ``update_overhead_cycles`` 230 (release
+2.1: 223 and 228), under the limit of 300.
+
+Multicycle path and its proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's one timing exception, in ``flow/srch_func.sdc`` under
+``OUTLINE`` deep: two cycles for setup and hold against the launching edge
+itself, from the 512x64 macros' clock pins (``u_coherent_bank*.u_macro/A_CLK``)
+to their pin-edge registers (``u_coherent_bank*.pin_first*/D``,
+``pin_second*/D``). Its proof is the read-latency model
+``model/RM_IHPSG13_1P_512x64_c2_bm_bist.v``, which the derivative's
+configurations name for the macro (``signoff/srch_store_512x64.toml``), so that
+sign-off's bench, coverage, mutants and gate-level runs of the synthesized and
+final netlists all use it. The kit's model gives the read data at the read
+edge itself, and cells simulate with no delay, so a register that loads one
+edge early would pass every run with it. The project's model drives random
+data on ``A_DOUT`` from the read edge until the falling edge before the second
+edge after it, and stops the run with an error on an access at the edge after
+an access. Sign-off's faults check plants two spoiled cases in every deep
+configuration: ``tests/cases/deep_early_load.patch`` (the first pin register
+loads at the first edge after the read) fails the bench with wrong path
+energies, and ``tests/cases/deep_back_to_back.patch`` (the second bin's write
+one cycle early) stops it on the model's error.
+
+The pin registers' enables are in ``srch_coherent_pair`` beside them, as
+pipelines of the read strobes that the gated rotator clock runs while the bank
+is busy (the bank's ``busy`` keeps the clock gate open). No assertion is kept
+in the wrapper: the model holds the rule in every simulation, flat netlists
+included, where a wrapper's assertion would be gone.
+
+Deep outline
+~~~~~~~~~~~~
+
+The derivative keeps the base's pin margins, 10.08 um east and west and
+7.56 um north and south, under its own limit of 2,700,000 um2 on
+``die_area_um2`` (``signoff/srch_deep.limits.toml``). Run 31's 1,454,322 um2
+of cells and macros by the outline check, less the 72,517 um2 that the deep
+banks save, is 1,381,805 um2. The core that holds it at 53% in 1.6:1 is 4,257
+sites of 0.48 um by 338 rows of 3.78 um (``flow/outline_deep.mk``):
+
+======================== ===================== =====================
+figure                   base (release 2.0)    deep
+======================== ===================== =====================
+core, sites by rows      4,370 by 345          4,257 by 338
+core (um)                2097.60 x 1304.10     2043.36 x 1277.64
+core area (um2)          2,735,480             2,610,699
+core, width to height    1.6085:1              1.5993:1
+die (um)                 2117.76 x 1319.22     2063.52 x 1292.76
+die area (um2)           2,793,791             2,667,636
+run 31 less 72,517 um2   --                    52.93%
+======================== ===================== =====================
+
+Area budget
+~~~~~~~~~~~
+
+What the derivative adds over release 2.1's RTL, by item, from the
+synthesized netlists of the base and the derivative (the typical Liberty's
+cell areas; ``make synth`` and ``make OUTLINE=deep synth``):
+
+================================================ ======== ==============
+item                                             flops    area (um2)
+================================================ ======== ==============
+rotator slices: pin registers and access         -301     -14,726
+registers go to the banks
+banks' sharing logic (``u_coherent_bank*``):     +336     +16,460
+pin-edge and hold registers, read and write
+strobes, the second bin's write address
+drain delay (``u_drain_delay``): two stages of   +58      +2,841
+the drain and the upper half of the hold
+register
+logic outside the registers: the banks' address  --       +9,555
+and write-data selects, the first bin's
+unregistered fourth field, sizing
+total at synthesis                               +93      +14,131
+================================================ ======== ==============
+
+The synthesized netlist grows from 533,688 to 547,819 um2 (+2.6%). The first
+routed layout (run 37) holds 1,387,189 um2 of cells and macros, 53.13% of
+the core, within the outline check's 53.0% +/- 0.5 point: 5,384 um2 over the
+budget's 1,381,805 um2, where routing added 20,448 um2 to the placed
+1,366,741 um2 (the base's routing added 29,634 um2 in run 31). The release
+layout (run 38) holds 1,385,230 um2, 53.06% by the outline check.
+
+Deep floorplan
+~~~~~~~~~~~~~~
+
+The north and south macro rows, the pins and their edges are the base's
+(``flow/floorplan_deep.tcl`` is ``flow/floorplan_base.tcl`` with its own
+spine): sample banks 1 and 2 and energy bank 1 on the north edge, sample bank
+0, the code buffer and energy bank 0 on the south edge, pins facing the
+logic. The two 512x64 banks form the spine, back to back about the core's
+middle line and centred, 4.2 um apart (``MACRO_GAP_Y``): bank 0 below, its
+pins south towards the rotator slices of bins 0 and 1, and bank 1 above
+(mirrored about the x axis), its pins north towards those of bins 2 and 3.
+The spine is 784.48 um wide against the base's two pairs and their 100 um
+gap (1,668.96 um), so the two logic bands join in channels of about 630 um at
+both ends of it, where the base's joined in three narrower places. The
+macros are placed by query from their wrapper instances, keep the 10 um halo
+and the base's gaps, and are never turned by 90 degrees; the floorplan check
+holds them to their rows and orientations (``scripts/check_floorplan.tcl``).
+
+Run 37 judged it at placement, at the fast grade's 6.5104 ns on the slow
+corner: +0.196 ns of setup slack, no global-route overflow (the two logic
+bands' gcells used 60.4% and 63.9% on average, 136 and 66 over 90%, none over
+100%), and 1,366,741 um2 placed. No region crowds: the placer spreads the
+logic at a density of 0.40, as on the base.
+
+Deep grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's script, ``flow/grid.tcl``, unchanged: TopMetal1
+stripes at a pitch of 75.6 um from the core's west edge, VSS at x = 23.68 um
+and VDD 7.2 um to its east in each pair, 27 of each on the derivative's core,
+the last VSS at 1,989.28 um and the last VDD at 1,996.48 um. The Metal5
+stripes cross every Metal4 strap of the eight macros (the floorplan check
+counts 1,216). The chip top's TopMetal2 straps are taken as horizontal and
+200 um apart for each net, as on the base: VDD at y = 100 to 1,100 um and VSS
+at y = 200 to 1,200 um, six of each over the die's 1,292.76 um. Each crossing
+with a stripe of the same net is a feed point: 162 for VDD and 162 for VSS,
+which ``scripts/feed_points.py`` writes into ``signoff/srch_feed_deep.toml``
+(``make OUTLINE=deep feed-points``); ``check-feed-points`` holds the committed
+file to the placed layout's grid.
+
+Decap rows follow the base's rule (Decoupling, above): every free gap of the
+rows less 5% for the repair on extracted routes. Run 37's routed layout holds
+83,218 decap cells, 2,816 pF by the Liberty, over the 1,650 pF target (the
+base's holds 2,891 pF).
+
+Deep spare grid
+~~~~~~~~~~~~~~~
+
+The spare groups of the path list's entries, the candidate and the ring node
+are the base's, by the 2.0 plan, the entry groups beside the path list's
+entries. The grid keeps the base's 8 by 7 fields, 255.4 by 182.5 um on the
+derivative's core: 73 groups, 54 of them on the grid, 9,513 um2 of spares,
+1.07% of the logic area (bound 1.1%), and 99% of the logic within 185 um of a
+spare (reach 222 um, bound 420 um).
+
+Deep routed repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks the derivative to give the flow's routed timing the
+slow corner's own scaling of the extraction rules, 1.12 times their
+capacitance, in place of the column's margins. The layout tool can't: it
+extracts one set of parasitics for both corners of a session, inside each
+round of the repair on extracted routes (``repair_routed_timing`` extracts
+again after each round's routing), and it has no command that scales
+extracted parasitics (``adjust_rc`` is OpenROAD's, which the layout tool does
+not implement). Rules scaled by 1.12 for the whole session would time hold at
+the fast corner on 1.12 times the capacitance where sign-off takes 0.88,
+which would hide hold misses that the hold margin now covers. So the
+derivative keeps the column's margins in ``flow/outline_deep.mk``: 0.15 ns of
+setup and 11% of each capacitance limit in the repair on extracted routes.
+
+Deep droop margins
+~~~~~~~~~~~~~~~~~~
+
+The derivative's row of the droop table is the base's, ``{window 12.0
+rotator 16.0}``. Its rotator region's registers, which take the margin, are
+the slices' and, in the derivative alone, the shared banks' and the drain
+delay's, which run on the rotators' clock beside the slices
+(``flow/srch_func.sdc``). The lumped estimate of the worst full-load cycle:
+
+====== ======================== ======================== ======================== ========================
+run    window, 138.24 MHz       rotators, 138.24 MHz     window, 153.60 MHz       rotators, 153.60 MHz
+====== ======================== ======================== ======================== ========================
+37     64.9 mV (7.3 over)       64.5 mV (6.9 over)       63.1 mV (5.5 over)       63.8 mV (6.2 over)
+38     66.0 mV (8.4 over)       64.4 mV (6.8 over)       64.4 mV (6.8 over)       63.6 mV (6.0 over)
+====== ======================== ======================== ======================== ========================
+
+Every other region is within the 57.6 mV budget. The row keeps at least
+3.6 mV in hand for the window and 9.1 mV for the rotators.
+
+Deep clock tree
+~~~~~~~~~~~~~~~
+
+The derivative bounds each SRAM's climb up the tree as the column does,
+``SRAM_SKEW_BOUND`` of 0.35 ns (``flow/outline_deep.mk``). Without it, in run
+37, sample bank 2's clock led its read registers by 0.585 ns and the clock
+report read 0.621 ns of skew with the macros at the slow corner; with it, in
+run 38, 0.460 ns, with 2.512 ns of insertion (``runs/r37-deep-derivative.rst``).

@@ -296,3 +296,95 @@ the other eleven runs, in the bench check of each whole sign-off run from run
 9 on, and in release 1.2's runs (``runs/``). An abort written over the ring
 can meet the same four cycles, but its timing follows the ring clock, so no
 run aims at it.
+
+Release 2.2: the deep-bank derivative
+-------------------------------------
+
+The deep-bank derivative (``doc/plan.rst``, Deep-bank derivative) runs the
+locked bench and its runs on its own design description,
+``design_deep.json``, with the define ``SRCH_DEEP``. Every run passes on the
+RTL, and sign-off's gatesim passes every run on its synthesized and final
+netlists (``srch_deep`` and ``srch_deep_fast``, run 37). The bench reads
+``window_overhead_cycles`` 225 and ``update_overhead_cycles`` 230 (release
+2.1: 223 and 228), under the limit of 300: the slices see the drain two
+cycles late.
+
+Read-latency model
+~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro's read data comes 6.42 to 6.56 ns after its clock at the
+slow corner, so the pin-edge registers load at the second edge after a read,
+under a multicycle path of two cycles. The kit's model gives the data at the
+read edge itself, and cells simulate with no delay, so a register that loads
+one edge early would pass every run with it; and the flat netlists that
+gate-level runs use keep no wrapper assertion. The derivative's
+configurations therefore name a model of their own for the 512x64,
+``model/RM_IHPSG13_1P_512x64_c2_bm_bist.v`` (``signoff/srch_store_512x64.toml``),
+kept outside the locked folders. It
+
+* drives random data on ``A_DOUT`` from the read edge until the falling edge
+  before the second edge after the read, and the word read from then on;
+* stops the run with an error on an access at the edge after an access;
+* writes under the bit mask, and stops on a BIST port that is not idle.
+
+Sign-off uses it in the bench, coverage, mutants and gatesim checks, and the
+project's own simulations (``tools/design_models.sh``) use it wherever the
+design description names the 512x64. Its random words toggle the macro's
+output pins while a read settles, which sign-off's power counts as the
+macro's switching power (9.6 uW for each bank at 138.24 MHz).
+
+Two spoiled cases, planted by sign-off's faults check in every deep
+configuration, show it failing:
+
+================================== ============================================ ==============================
+case                               spoils                                       result
+================================== ============================================ ==============================
+``tests/cases/deep_early_load``    the first bin's pin register loads at the    every run fails with wrong
+``.patch``                         first edge after its read, one edge early    path energies (BENCH FAIL)
+``tests/cases/deep_back_to_back``  the second bin's write goes one cycle        every run stops on the
+``.patch``                         early, right after the first bin's           model's error: access at the
+                                                                                edge after an access
+================================== ============================================ ==============================
+
+Slot table
+~~~~~~~~~~
+
+``make slot-table`` (``tools/slot_table.sh``) runs the bench's workload and
+random runs with ``tests/cases/deep_slot_monitor.sv`` beside the RTL. The
+monitor plans each event of the slot table of ``doc/plan.rst`` from every
+drain step 0: both reads and both writes of each bank with their addresses,
+each pin-edge register's load and the slices' first and fourth fields. It
+holds every access and every load to its planned edge, sees a load both by
+the register's enable and by its value changing, and reports a planned event
+that did not come. The workload run checked 73,728 events of 4,096 delays and
+the random run 40,960 of 3,072. ``make slot-table-bad`` runs it with
+``deep_early_load.patch``, and it fails on the first pin register's load at
+an unplanned edge.
+
+Coverage and mutants on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/srch_deep.toml --only coverage,mutants`` on the
+derivative's RTL passes both checks: coverage reaches 99.9% of lines (1,174 of
+1,175) and 98.8% of branches (397 of 402), and the benches catch 27 of 30
+mutants drawn over all modules (bar 26) and 20 of 20 in control logic (bar
+14). The uncovered line, ``rtl/srch_rotator.sv`` line 242, is the saturating
+arm of the coherent sum, which no bench run drives past 16 bits. The three
+survivors, and what would show each:
+
+* ``srch_clock_gate``: the lanes' hold gate's ``test_enable`` inverted at the
+  window gate's ``SCE`` pin. In functional mode the window's gate then stays
+  open whenever the window is idle. That changes no output in any cycle, so
+  no port sequence shows it; only the window's clock power in idle periods
+  does, which no bench run measures.
+* ``srch_pathlist``: ``cand_pair[0]`` stuck at 1 in ``|cand_pair``, and
+  ``previous_pair_exists`` stuck at 1 in ``lower_pair``: release 1.2's two
+  path-list survivors (Release 1.0's fault, above). They change the list only
+  for a candidate at delay 0 or 1 with a valid entry at delay 254 or 255,
+  which no job can present, since the first candidate of every scan is delay
+  0 and clears the list.
+
+The derivative's RTL adds no survivor of its own: the mutants drawn in
+``srch_coherent_pair`` and ``srch_drain_delay`` are caught, since a bank's
+wrong slot, address, select or hold field changes the path energies of every
+run, and the model stops a run on a slot that follows an access.

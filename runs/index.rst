@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Setup slack is
 at the slow corner and hold slack at the fast one, the worst of both modes.
 From run 17 on, setup is at the fast grade's 6.5104 ns. Runs 32 to 36
-are of the column outline.
+are of the column outline, runs 37 and 38 of the deep-bank derivative, whose
+area and cells count its eight macros' layout alike.
 Figures marked (s) are sign-off's slack group, the others the flow's own.
 Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
 8 threads, and their letters name the layouts that the records compare. Area
@@ -102,6 +103,13 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
 35    r36-column-release-2.1   sign-off       +0.043 (s)  0     +0.050 (s) 0         0     not counted  not
                                slack, power                                                             counted
 36    r36-column-release-2.1   four column    +0.131 (s)  0     +0.054 (s) 0         0     1,449,410    39,660
+                               configs signed
+                               off
+37    r37-deep-derivative      two deep       +0.215 (s)  0     +0.042 (s) 0         0     1,387,189    40,565
+                               configs signed
+                               off, clock
+                               skew 0.621 ns
+38    r37-deep-derivative      four deep      +0.184 (s)  0     +0.062 (s) 0         0     1,385,230    40,398
                                configs signed
                                off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

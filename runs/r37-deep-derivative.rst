@@ -1,0 +1,130 @@
+Runs 37 and 38: the deep-bank derivative, release 2.2
+=====================================================
+
+The deep-bank derivative (``doc/plan.rst``, Deep-bank derivative) moves the
+coherent store from four 256x64 macros to two 512x64, each shared by two
+bins, in the base's 1.6:1 shape and pin edges on a core of 4,257 sites by 338
+rows. Both runs were built by ``make OUTLINE=deep final eco THREADS=8`` from a
+clean build folder of the derivative; run 38 is the release layout.
+
+RTL before the layout
+---------------------
+
+On the derivative's RTL (``design_deep.json``) every locked bench run passes,
+with ``window_overhead_cycles`` 225 and ``update_overhead_cycles`` 230
+(release 2.1: 223 and 228). ``signoff run signoff/srch_deep.toml --only
+coverage,mutants`` passed: 99.9% of lines, 98.8% of branches, 27 of 30
+mutants over all modules and 20 of 20 in control logic
+(``doc/verification.rst``, Release 2.2). ``make slot-table`` held every access,
+pin-register load and field of the workload and random runs to the slot table
+before the first layout, and ``make slot-table-bad`` failed on the spoiled
+pin register. The derivative's synthesized netlist is 547,819 um2 against the
+base's 533,688 um2 (``doc/plan.rst``, Area budget).
+
+Run 37: the first layout
+------------------------
+
+The floorplan of ``flow/floorplan_deep.tcl`` (the base's macro rows and pins,
+a spine of the two banks back to back, centred) was judged at placement, at
+6.5104 ns on the slow corner:
+
+====================================== ======================= ======================
+figure                                 run 37                  run 38
+====================================== ======================= ======================
+placed setup slack (flow, 6.5104 ns)   +0.196 ns               +0.189 ns
+global-route overflow                  none                    none
+placed cells and macros (um2)          1,366,741               1,365,487
+setup after the tree (flow)            -0.261 ns               -0.305 ns
+setup, extracted routes (flow)         +0.278 ns               +0.228 ns
+hold, extracted routes, fast (flow)    +0.073 ns               +0.073 ns
+routed cells and macros (um2)          1,387,189 (53.13%)      1,385,230 (53.06%)
+decap                                  83,218 cells, 2,816 pF  83,411 cells, 2,820 pF
+router violations, antennas, opens     0, 0, 0                 0, 0, 0
+====================================== ======================= ======================
+
+The congestion map showed the two logic bands at 60.4% and 63.9% of their
+capacity on average, with 136 and 66 gcells over 90% and none over 100%; the
+placed picture is ``doc/srch_deep_placed.png``. The tree's setup misses were
+the window's code-word paths into lanes 9 and 11 (``u_window.window_word`` to
+``g_lane[11].u_lane.hold[3][14]``, -0.261 ns in run 37), launched 0.21 ns later
+than their capture through a ``sg13g2_xor2_1`` that drove 55 fF in 0.70 ns;
+the repair on extracted routes sized them up, and they met by +0.278 ns.
+
+Sign-off of run 37 (``signoff run --record``): SIGNOFF PASS in ``srch_deep``
+and ``srch_deep_fast``, setup +0.939 and +0.215 ns, hold +0.0422 ns, 20.45
+and 22.70 mW, IR drop 0.075% and 0.083%, 40,565 placed cells. A trial of the
+ECO on run 37's routed base, before it was final (``make OUTLINE=deep eco``):
+109 spare gates and the spare flop took the change, 32 of them NOR4, 282 nets
+changed, and the changed paths kept +0.50 ns at 6.5104 ns in the flow. Its
+sign-off passed frozen (8 of 8), equiv and timing in both grades, so the
+spare plan carries the change and the base was not rebuilt for it. The trial's
+faults check failed: the spoiled RTL was not carried into the ECO revision's
+sources, which its configurations read. Each fault now rebuilds those sources
+(``build = "eco/apply.sh build/eco/src"``, ``signoff/srch_store_512x64.toml``).
+
+Two of the project's own checks failed on run 37:
+
+* The clock report read 0.621 ns of skew with the macros at the slow corner,
+  over the 0.6 ns target: sample bank 2's clock climbed the tree to 1.697 ns,
+  0.585 ns ahead of its read registers, against the latest register at
+  2.318 ns (a lane's holding register).
+* The gate-activity and droop checks stopped: ``u_drain_delay`` was in no
+  unit of ``scripts/size_by_unit.py``.
+
+Run 38: the fixes
+-----------------
+
+Each at its cause:
+
+* ``SRAM_SKEW_BOUND`` of 0.35 ns in ``flow/outline_deep.mk``, as the column
+  has: each SRAM's clock climbs the tree only while it stays within 0.35 ns
+  of the latest register at the slow corner, with placement parasitics. The
+  tree took back coherent bank 1's step; sample bank 2 now leads its read
+  registers by 0.446 ns.
+* ``u_drain_delay`` belongs to the rotator unit, and the derivative's rotator
+  region of the droop table's margins takes the shared banks' registers and
+  the drain delay, which run on the rotators' clock beside the slices
+  (``flow/srch_func.sdc``, under ``OUTLINE`` deep).
+
+====================================== ========================== ==========================
+own clock report, clk with the macros  run 37                     run 38
+====================================== ========================== ==========================
+slow: insertion, skew                  2.318 ns, 0.621 ns         2.512 ns, 0.460 ns
+typical: insertion, skew               1.470 ns, 0.416 ns         1.583 ns, 0.306 ns
+fast: insertion, skew                  1.010 ns, 0.311 ns         1.086 ns, 0.233 ns
+earliest macro clock, slow             1.697 ns (sample bank 2)   2.052 ns (sample bank 2)
+====================================== ========================== ==========================
+
+The droop estimate of run 37 (lumped, the worst full-load cycle) put the
+window 7.3 mV and the rotators 6.9 mV over the 57.6 mV budget at 138.24 MHz,
+and 5.5 and 6.2 mV at 153.60 MHz, every other region within it. The
+derivative's row of the droop table is the base's, ``{window 12.0 rotator
+16.0}``, which keeps at least 3.6 mV in hand on both runs.
+
+Paths of run 38
+---------------
+
+Read from run 38's delivered netlist, constraints and slow SPEF at the fast
+grade with OpenSTA (a throwaway script, not a check of the project):
+
+================================================= ============ =====================================
+path                                              slack (ns)   note
+================================================= ============ =====================================
+first bin's unregistered fourth field to          +0.925       ``g_rotator[2].u_rotator.m3_coherent``
+``u_coherent_bank1.u_macro/A_DIN[51]``                         through the saturating adder and a
+                                                               hold delay cell
+macro to pin-edge registers, two cycles           +4.602       would be -1.91 ns in one cycle
+macro to pin-edge registers, hold                 +6.091       against the launching edge
+address into the banks                            +1.782       ``u_coherent_bank0.u_macro/A_ADDR[4]``
+================================================= ============ =====================================
+
+Release 2.1's layouts
+---------------------
+
+The shared sources changed for the derivative (``rtl/srch.sv``,
+``rtl/srch_rotator.sv``, ``flow/srch_func.sdc``, ``tools/synth.tcl``,
+``flow/floorplan.tcl``, ``flow/checks.tcl``). After run 38's changes the base
+and the column were rebuilt by ``make final eco`` and ``make OUTLINE=column
+final eco`` (4 threads): the synthesized netlist, the placed DEF, and the
+routed DEF and final netlist of both revisions equal release 2.1's byte for
+byte.

@@ -9,17 +9,29 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-Release 2.1 delivers the block in two outlines. The base outline, a 1.6:1
-block, is exactly release 2.0's layout (commit `b355ceb`; its routed DEF of
-both revisions is rebuilt byte for byte). The column outline holds the same
+Release 2.2 delivers the block as three products, each handed off in two
+revisions and two speed grades. The base outline, a 1.6:1 block, is exactly
+release 2.0's layout (commit `b355ceb`). The column outline holds the same
 RTL, constraints and targets in a 1:1.6 core that stands on its short side,
 for a chip that stacks its four searchers in one column and passes the ring
-from one searcher to the next by abutment (`doc/plan.rst`, Column outline).
-Release 2.1 is commit `54c7a31`, release 2.0 commit `b355ceb`. Release 1.2 is commit `bd12627`, release 1.1 commit `4e34e5c` and release
-1.0 commit `0d8d7a6`; a clone of the project's own repository may also carry
-the tags `v2.0`, `v1.2`, `v1.1` and `v1.0`, as a convenience only.
+from one searcher to the next by abutment (`doc/plan.rst`, Column outline);
+it is exactly release 2.1's. The deep-bank derivative, new in release 2.2, is
+a smaller searcher for a third chip: the same function, bench, constraints,
+targets and pin edges in the base's 1.6:1 shape, with the coherent store in
+two `RM_IHPSG13_1P_512x64_c2_bm_bist` for four 256x64, each shared by two
+Doppler bins, which saves 72,517 um2 of macro area; its die is 2,667,636 um2,
+4.5% smaller than the base's (`doc/plan.rst`, Deep-bank derivative). Its
+picture is `doc/srch_deep_layout.png`, the column's
+`doc/srch_column_layout.png`. The base's and the column's four layouts,
+rebuilt from release 2.2's sources, equal release 2.1's byte for byte (routed
+and placed DEF, netlist; `runs/r37-deep-derivative.rst`).
 
-Each outline has two revisions: the base, and the ECO revision, which adds the
+Release 2.1 is commit `54c7a31`, release 2.0 commit `b355ceb`. Release 1.2 is
+commit `bd12627`, release 1.1 commit `4e34e5c` and release 1.0 commit
+`0d8d7a6`; a clone of the project's own repository may also carry the tags
+`v2.0`, `v1.2`, `v1.1` and `v1.0`, as a convenience only.
+
+Each product has two revisions: the base, and the ECO revision, which adds the
 ring bit OPTIONS.WIDE to widen the path list's neighbour suppression to two
 half-chips (`doc/eco.rst`) and changes metal and vias alone. Each layout
 serves two speed grades: a chip whose baseband clock is 36 times the chip rate
@@ -28,15 +40,16 @@ closes every layout at the fast grade's period. The placement is spread to a
 density of 0.40, every free gap takes decap, and a lumped droop estimate runs
 on every routed layout (`doc/plan.rst`, Fast grade and Decoupling). Each SRAM
 is clocked ahead of its read registers, and the layout copies a clock gate
-whose registers lie in two groups far apart. The column's picture is
-`doc/srch_column_layout.png`.
+whose registers lie in two groups far apart.
 
-| outline | revision | 138.24 MHz | 153.60 MHz | build folder |
+| product | revision | 138.24 MHz | 153.60 MHz | build folder |
 |---|---|---|---|---|
 | base (1.6:1) | base | `srch` | `srch_fast` | `build/srch` |
 | base (1.6:1) | ECO | `srch-eco` | `srch_fast-eco` | `build/eco/srch` |
 | column (1:1.6) | base | `srch_column` | `srch_column_fast` | `build/column/srch` |
 | column (1:1.6) | ECO | `srch_column-eco` | `srch_column_fast-eco` | `build/column/eco/srch` |
+| deep-bank derivative (1.6:1) | base | `srch_deep` | `srch_deep_fast` | `build/deep/srch` |
+| deep-bank derivative (1.6:1) | ECO | `srch_deep-eco` | `srch_deep_fast-eco` | `build/deep/eco/srch` |
 
 ## Targets and results
 
@@ -65,6 +78,31 @@ layouts, unless the row names another source.
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.7%; 27 of 30, 20 of 20 | the same RTL and bench: 99.9% / 98.7%; 27 of 30, 20 of 20 | the same | met; one survivor listed below |
 | supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 55.6 / 54.2 mV, rotators 68.6 / 66.5 mV within their 16.0 mV margin | window 65.9 mV (8.3 mV over, within its 12.0 mV margin), rotators 72.4 mV (14.8 mV over, within their 20.0 mV margin), every other region within 57.6 mV | window 63.7 mV (6.1 over), rotators 69.4 mV (11.8 over) | met, by setup margin for the window and rotators |
 
+### Deep-bank derivative
+
+The derivative's figures come from `signoff run --record` on run 38 (`make
+OUTLINE=deep final eco THREADS=8`, `runs/r37-deep-derivative.rst`) and the
+project's own checks on the same layout. Release 2.1's base, the product that
+the derivative is measured against, is in brackets.
+
+| target | specification | 138.24 MHz (`srch_deep`) | 153.60 MHz (`srch_deep_fast`) | status |
+|---|---|---|---|---|
+| core clock, setup, slow corner | as the base | +0.908 ns (func), +1.940 ns (shift) [+0.882] | +0.184 ns (func), +1.217 ns (shift) [+0.159] | met |
+| hold, fast corner | at least +0.027 ns, both modes | +0.0624 ns [+0.0361] | +0.0624 ns | met |
+| multicycle path, bank to pin-edge registers | proved by the read-latency model | faults check: both spoiled cases fail the bench; `make slot-table` | the same | met |
+| skew, insertion delay (own report, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.460/0.306/0.233 ns, insertion 2.512/1.583/1.086 ns at slow/typical/fast | the same layout | met (run 37: 0.621 ns) |
+| full-load power | at most 22.0 / 23.5 mW | 20.50 mW [20.98], SRAMs 0.888 mW [0.854], clock 4.66 mW [4.99] | 22.76 mW [23.29], SRAMs 0.987 mW [0.949], clock 5.17 mW [5.54] | met |
+| coherent store's power | beside release 2.1's | two 512x64: 0.127 mW, of which 0.020 mW is the model's random read data on `A_DOUT` [four 256x64: 0.092 mW] | 0.141 mW [0.102 mW] | reported |
+| idle standard-cell power | at most 15% of full load | 10.6% (2.079 of 19.677 mW) | 10.5% (2.286 of 21.840 mW) | met |
+| placed cells, with and without spares and their ties | against run 31's 40,483 and 39,540 | 40,398; 39,428 without 970 spares and spare ties | the same layout | 85 fewer than run 31 |
+| static IR drop | 3% per rail, the derivative's feed points | 0.082% | 0.091% | met |
+| outline | 1.6:1 +/- 1%, 53% +/- 0.5, die at most 2,700,000 um2 | core 2043.36 x 1277.64 um (1.5993:1), 53.06%, die 2063.52 x 1292.76 um, 2,667,636 um2 | the same | met |
+| window, update overhead | at most 300 cycles each | 225, 230 [223, 228] | 225, 230 | met |
+| supply droop (own estimate) | 57.6 mV per region, or a setup margin that the constraints hold | window 66.0 mV (8.4 over), rotators 64.4 mV (6.8 over), within their 12.0 and 16.0 mV | window 64.4 mV (6.8 over), rotators 63.6 mV (6.0 over) | met, by setup margin |
+| DRC, LVS, antennas, routing | no violation | pass | pass | met |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.8%; 27 of 30, 20 of 20 | the same | met; three survivors listed in `doc/verification.rst` |
+| routed timing against sign-off | the slow corner's own scaling in the flow, else a margin | margin of 0.15 ns and 11% of each capacitance limit, as the column: the layout tool cannot scale extracted parasitics by corner (`doc/plan.rst`, Deep routed repair margins) | | open: margin, not scaling |
+
 ### ECO revision
 
 | target | specification | base (run 31), `srch-eco` / `srch_fast-eco` | column (run 36), `srch_column-eco` | column, `srch_column_fast-eco` | status |
@@ -77,94 +115,95 @@ layouts, unless the row names another source.
 
 ## What is closed and what is open
 
-Closed at release 2.1, on the column's run 36 (flow of 629d719): all four
-column configurations, `srch_column`, `srch_column_fast`, `srch_column-eco`
-and `srch_column_fast-eco`, give SIGNOFF PASS with `--record`, and the base's
-four give SIGNOFF PASS with `--record` on the base's layout, which is release
-2.0's byte for byte. The column meets every target of release 2.0: setup at
-both grades, hold at +0.0541 ns (ECO +0.0542 ns), power at 20.86 and
-23.14 mW, idle power at 10.2% and 10.1%, insertion delay 2.725 ns and skew
-0.546 ns with the SRAMs' clock pins at the slow corner, droop within the
-budget or the setup margin of the column's row of the droop table, IR drop
-0.065% and 0.072%, and 39,660 placed cells against run 31's 40,483. The ECO
-revision changes metal and vias alone (0 cells changed, frozen 8 of 8). The
-project's own checks on the column's base at both grades pass (four-state
-reset, scan shift through all nine chains, clock report, idle power, gate
-activity, droop, outline, views, delivered timing within 5 ps). The column's
-pins stand on the chip's edges, and each ring output and `scan_out[8]` stands
-over the ring input and `scan_in[8]` that it feeds in the next searcher
-(`doc/integration.rst`, Column outline). CI takes the column through detailed
-placement with its floorplan check, equivalence, feed points and early
-sign-off.
+Closed in release 2.2, on the derivative's run 38 (`runs/r37-deep-derivative.rst`):
+all four deep configurations, `srch_deep`, `srch_deep_fast`, `srch_deep-eco`
+and `srch_deep_fast-eco`, give SIGNOFF PASS with `--record`. The derivative
+meets every target of release 2.1: setup at both grades, hold at +0.0624 ns,
+power at 20.50 and 22.76 mW (0.48 and 0.53 mW under the base's: two fewer
+macro clocks and a tree 0.33 mW lighter pay for the deeper macros' 0.035 mW
+more), idle power at 10.6% and 10.5%, insertion delay 2.512 ns and skew
+0.460 ns with the SRAMs' clock pins at the slow corner, droop within the
+budget or the setup margin of its row of the droop table, IR drop 0.082% and
+0.091%, and 40,398 placed cells (39,428 without spares and spare ties)
+against run 31's 40,483 (39,540). Its ECO revision changes metal and vias
+alone (0 cells changed, frozen 8 of 8), and both ECOs are EQUIVALENT to the
+patched RTL. The project's own checks on the derivative's routed base pass at
+both grades (four-state reset, scan shift through all nine chains, gate
+assertions, clock report, idle power, gate activity, droop, outline, views).
 
-On a clean clone of the release commit 54c7a31, without a build folder,
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` exited 0 after 111 minutes,
-with SIGNOFF PASS under `--release` in all eight configurations and the
-figures above (setup +0.882, +0.159, +0.855 and +0.131 ns, hold +0.0361,
-+0.0366, +0.0541 and +0.0542 ns, 20.98, 23.29, 20.86 and 23.14 mW,
-40,483 and 39,660 placed cells, own clock report 2.876 and 2.725 ns of
-insertion and 0.442 and 0.546 ns of skew, both ECOs EQUIVALENT, delivered
-timing within 5 ps). Its routed DEFs and netlists of all four layouts equal
-the working build's byte for byte, so the base's equal release 2.0's, and its
-GDS differ only in the time stamps of their library and structure headers
-(`runs/r36-column-release-2.1.rst`, Release 2.1). CI (`.ci/run` with an
-empty HOME on a clean clone of 12eb83e, which changes only the README and run 36's record after the
-release commit) passed in 7.9 minutes.
+The deep store shares each 512x64 bank between two bins, at address
+{bin bit 0, delay}, with one cycle without access after each access and the
+read data taken at the second edge after the read (`doc/plan.rst`, Deep
+coherent store, with the slot table). The multicycle path of two cycles from
+the banks to their pin-edge registers is the derivative's one timing
+exception; its proof is the project's read-latency model of the 512x64,
+which the derivative's configurations name and which sign-off's faults check
+shows failing on a pin register that loads one edge early and on an access in
+the cycle after an access. `make slot-table` holds the RTL to the slot table.
 
-The kit's extra rules (`scripts/kit_drc.sh GDS FOLDER extra`) gave 0
-markers on the column's base GDS (3,930 s on one core) and on its ECO GDS
-(3,995 s). The base's closure of release 2.0 stands as recorded in
-`runs/r31-clock-gate-copies.rst`: clean-clone `make signoff --release`,
-clock report 2.876 ns, the kit's extra rules with 0 markers on both GDS.
+Release 2.1's base and column layouts of both revisions, rebuilt from release
+2.2's sources, equal release 2.1's byte for byte, and their eight
+configurations keep release 2.1's figures and sign-off (below).
 
-The column's floorplan was found in four plans (`runs/r32-column-floorplan.rst`):
-rows across the column could not route, and levels with the rotator slices at
-both ends of the column missed power (25.10 mW at 153.60 MHz). The stages now
-stand up the column in the pipeline's order, as along the base's long side,
-which keeps the pipeline's wide buses short. Three settings of the column
-close the rest at their cause (`runs/r36-column-release-2.1.rst`): the repair
-on extracted routes keeps 0.15 ns and 11% of each capacitance limit in hand,
-because the flow extracts with the nominal rules and the slow corner takes
-1.12 times their capacitance; each SRAM's clock climbs the tree only while it
-stays within 0.35 ns of the latest register, which took the skew with the
-macros from 0.624 to 0.546 ns; and the column's row of the droop table covers
-20.0 mV for the rotators.
+RELEASE_RUN_PLACEHOLDER
+
+The kit's extra rules on the derivative's two final GDS: KIT_DRC_PLACEHOLDER
 
 Open:
 
-- The kit's density rules were not run, and neither GDS has metal fill.
+- The derivative's routed repair keeps the column's margin of 0.15 ns and
+  11% of each capacitance limit in hand, in place of giving the flow's routed
+  timing the slow corner's own scaling: the layout tool extracts one set of
+  parasitics for both corners inside each round of its repair and cannot
+  scale it by corner (`doc/plan.rst`, Deep routed repair margins). Sign-off's
+  slack at 6.5104 ns is +0.184 ns where the flow read +0.228 ns.
+- The kit's density rules were not run, and no GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
   budget of 57.6 mV that the block sets itself. The rotators and the window
-  are held to it by extra setup uncertainty on their registers (base 16.0 and
-  12.0 mV, column 20.0 and 12.0 mV, `flow/srch_func.sdc`), not by decap alone.
-- The IR-drop feed points of both outlines assume the chip top's TopMetal2
-  straps run horizontally, 200 um apart for each net (`doc/integration.rst`).
-- Mutant survivor 12 inverts the test enable of the window's clock gate, which
-  then stays open in functional mode. Every register behind it has its own
-  load condition, so the change is one of power alone and no port sequence
-  can show it. The two path-list survivors of release 1.2 remain
-  (`doc/verification.rst`, Mutants).
+  are held to it by extra setup uncertainty on their registers (base and
+  derivative 16.0 and 12.0 mV, column 20.0 and 12.0 mV,
+  `flow/srch_func.sdc`), not by decap alone.
+- The IR-drop feed points of all three products assume the chip top's
+  TopMetal2 straps run horizontally, 200 um apart for each net
+  (`doc/integration.rst`).
+- Mutant survivors: the window clock gate's test enable inverted (survivor 14
+  of the derivative's draw, 12 of the base's), which changes power alone and
+  no output, and the two path-list survivors of release 1.2
+  (`doc/verification.rst`).
+- The read-latency model drives random data on the 512x64's outputs while a
+  read settles, which sign-off counts as 0.020 mW of the banks' switching
+  power at 138.24 MHz; the macros' outputs in silicon hold their last value
+  until the new one comes.
 - The fast grade's power comes from the bench's case data, which spaces
   samples 36 cycles apart, so capture and its sample-bank writes run 11% more
   often than in a chip at 40 times the chip rate.
-- The ECO uses all 32 NOR4 of the entry groups in both outlines, the ECO
-  bench swaps `ring_registers` for `wide`, and the ECO's net search is no
+- The ECO uses all 32 NOR4 of the entry groups in all three products, the
+  ECO bench swaps `ring_registers` for `wide`, and the ECO's net search is no
   proof (the equivalence of the final netlist is).
 - Synthesis infers no clock gates; the units', lanes' and prefill gates are
-  written in the RTL, and the layout's copies of the inner ones (11 on the
-  column: the holding gates of lanes 0 to 6 and 8 to 11) are proven equal by
-  the equivalence checks, not written in the RTL.
+  written in the RTL, and the layout's copies of the inner ones are proven
+  equal by the equivalence checks, not written in the RTL.
 - The tree builder's latency moves by 0.2 to 0.5 ns between neighbouring
-  settings of the copy distance (`runs/r31-clock-gate-copies.rst`), and one
-  step of an SRAM's clock up the tree by up to 0.3 ns, so a change upstream of
-  the tree can move insertion and skew again; the clock report measures them
-  on each routed layout. The column's skew keeps 0.054 ns to its target.
-- The column's `SRAM_SKEW_BOUND` is on the tree's estimate with placement
-  parasitics; routing added about 0.17 ns on runs 35 and 36.
+  settings, and one step of an SRAM's clock up the tree by up to 0.3 ns; the
+  clock report measures insertion and skew on each routed layout. The
+  column's skew keeps 0.054 ns to its target and the derivative's 0.140 ns.
+  The column's and the derivative's `SRAM_SKEW_BOUND` is on the tree's
+  estimate with placement parasitics.
 - The delivered DEF passes through `flow/def_joins.tcl` and `.py`, which
   rewrite in OpenROAD's order the wiring of any net that OpenROAD's reader
   takes as open.
+
+Release 2.1's closure stands as recorded: on a clean clone of 54c7a31,
+without a build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--release`
+exited 0 after 111 minutes with SIGNOFF PASS in all eight configurations
+(setup +0.882, +0.159, +0.855 and +0.131 ns, hold +0.0361, +0.0366, +0.0541
+and +0.0542 ns, 20.98, 23.29, 20.86 and 23.14 mW, 40,483 and 39,660 placed
+cells, own clock report 2.876 and 2.725 ns of insertion and 0.442 and
+0.546 ns of skew, delivered timing within 5 ps); the kit's extra rules gave 0
+markers on the column's two GDS and on the base's (`runs/r36-column-release-2.1.rst`,
+`runs/r31-clock-gate-copies.rst`). The column's floorplan and settings are
+described in `runs/r32-column-floorplan.rst` and `runs/r36-column-release-2.1.rst`.
 
 ## Use
 
@@ -174,34 +213,40 @@ The test command, which CI runs on a clean checkout:
 
 It runs the RTL checks of the sign-off (lock, design, bench, coverage,
 mutants) on the base in the standard grade, lock, design and bench in the
-fast grade, and design and bench of the ECO revision in both, the lock check
-of the column's four configurations, then the slow library's delay per mV,
+fast grade, and design and bench of the ECO revision in both; the same on the
+deep-bank derivative's RTL (`design_deep.json`) with its ECO revision's bench,
+and its slot-table check and spoiled case; the lock check of the column's and
+the derivative's eight configurations; then the slow library's delay per mV,
 the base outline's flow through detailed placement at the fast grade's
 period, its guards on spoiled inputs, equivalence of the placed netlist with
 the RTL, the early sign-off of both grades' constraints, the floorplan, tie,
 spare and scan check, the feed points, the four-state reset check, the clock
 gates' assertions and the scan shift through every chain, each with its
-spoiled case, and then the column's flow through detailed placement with its
-floorplan check (the ring abutment among its items) and spoiled case, the
+spoiled case; and then the column's and the derivative's flows through
+detailed placement, each with its floorplan check and spoiled case, the
 equivalence of its placed netlist, its feed points and the early sign-off of
 its constraints in both grades.
 
 Each revision and its views rebuild from a clean checkout. `OUTLINE=column`
-takes any target to the column outline (build folders `build/column/srch` and
-`build/column/eco/srch`):
+or `OUTLINE=deep` takes any target to the column outline (build folders
+`build/column/srch` and `build/column/eco/srch`) or to the deep-bank
+derivative (`build/deep/srch` and `build/deep/eco/srch`):
 
 | command | builds |
 |---|---|
 | `make final THREADS=8` | the base: synthesis, layout with spares and decap, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode, in `build/srch/final` |
 | `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the metal-only ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final` |
-| `make signoff THREADS=8` | both revisions of both outlines, then the whole sign-off of each in both grades (the eight configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECOs' equivalence proofs |
-| `make feed-points`, `make check-feed-points` | the outline's IR feed points from its grid (`signoff/srch_feed_base.toml`, `srch_feed_column.toml`), and the committed file held to the grid |
+| `make signoff THREADS=8` | both revisions of the three products, then the whole sign-off of each in both grades (the twelve configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECOs' equivalence proofs |
+| `make feed-points`, `make check-feed-points` | the outline's IR feed points from its grid (`signoff/srch_feed_base.toml`, `srch_feed_column.toml`, `srch_feed_deep.toml`), and the committed file held to the grid |
+| `make slot-table`, `make slot-table-bad` | the deep-bank derivative's slot table against its RTL, and the spoiled pin register that must fail it |
 | `make droop-estimate`, `make delay-per-mv`, `make clock-report` | the lumped droop by region, the slow library's delay per mV, and skew, insertion and each SRAM's clock lead at every corner; `GRADE=fast` takes the clock-dependent checks to 6.5104 ns |
-| `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the base GDS (`REVISION=eco` for the ECO) |
+| `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the outline's base GDS (`REVISION=eco` for the ECO) |
 | `make gate-activity`, `make repair-census`, `make size-table`, `make decap-capacitance` | activity and power by clock gate and unit, the layout's added cells by kind, cells by unit, and the decap cells' capacitance |
 
-Release 2.1 builds from `54c7a31` with `make signoff THREADS=8` (both
-outlines, about two hours on 15 cores). Release 2.0 builds from `b355ceb` with
+Release 2.2 builds and signs off all three products with `make signoff
+THREADS=8` (about three hours on 15 cores). Release 2.1 builds from
+`54c7a31` with `make signoff THREADS=8` (both outlines, about two hours); its
+base and column layouts are release 2.2's, byte for byte. Release 2.0 builds from `b355ceb` with
 `make signoff THREADS=8`, with the same base layout and figures. Release 1.2 stays buildable from its commit: `git checkout bd12627` and `make
 signoff THREADS=8` rebuild and sign off both of its revisions at 138.24 MHz,
 as `runs/r16-release-1.2.rst` records. Its sign-off configurations read
@@ -224,10 +269,10 @@ steps. Build outputs go to `build/`.
 | `doc/` | specification, interface, plan, integration notes, verification, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `eco/` | the ECO revision's patch and the script that applies it |
-| `model/` | the reference model in Python |
+| `model/` | the reference model in Python, and the read-latency model of the 512x64 for the derivative's simulations |
 | `tb/`, `tests/cases/` | the locked testbench, its generated cases, the list of open items (`tb/pending`) and the project's spoiled cases |
 | `flow/` | constraints by mode and the layout scripts, one per stage |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both outlines, grades and revisions, the feed points of each outline, and the locked limits |
+| `signoff/` | sign-off configurations of the three products, grades and revisions, the feed points of each outline, the coherent store's macro of each, and the locked limits |
 | `runs/` | records of the runs that decided something |
