@@ -236,3 +236,20 @@ candidate's group now stands in the middle of the entries' groups, and the
 base's repair keeps 0.35 ns more at the entries. On the release layout 108
 spare gates and ``u_ring.wide_spare`` take the change, on leaf
 ``clknet_leaf_4__00516_`` and chain 8 after ``u_ring.intervals_m1[4]``.
+
+Deep-bank derivative
+--------------------
+
+The patch applies unchanged to the derivative's sources, whose ``rtl/srch.sv``
+holds the deep store under ``SRCH_DEEP``: ``eco/apply.sh`` also writes
+``design_deep.json`` and ``design_deep_fast.json`` beside the patched
+sources, the derivative's description with the patched files and the patched
+bench runs, for ``srch_deep-eco`` and ``srch_deep_fast-eco``. The spare plan
+is the 2.0 plan's, with the entry groups beside the path list's entries. A
+trial on run 37's routed base, before it was final, took the change on 109
+spare gates and the spare flop with +0.50 ns on the changed paths in the flow
+at 6.5104 ns, and its sign-off passed frozen, equiv and timing, so the plan
+stood. On the release layout (run 38) 109 spare gates, 32 of them NOR4, and
+``u_ring.wide_spare`` take the change, on leaf ``clknet_leaf_7__00388_`` and
+chain 8 after ``u_ring.done``; 283 nets change, and no cell is added, removed,
+moved or resized (``runs/r37-deep-derivative.rst``).

@@ -101,6 +101,80 @@ and 5.5 and 6.2 mV at 153.60 MHz, every other region within it. The
 derivative's row of the droop table is the base's, ``{window 12.0 rotator
 16.0}``, which keeps at least 3.6 mV in hand on both runs.
 
+Sign-off of run 38
+------------------
+
+``signoff run --record`` on all four deep configurations: SIGNOFF PASS.
+
+======================== ========== ========== ========= =========== ========= ============
+configuration            setup (ns) hold (ns)  power     clock power IR drop   cells changed
+======================== ========== ========== ========= =========== ========= ============
+``srch_deep``            +0.908     +0.0624    20.50 mW  4.66 mW     0.082%    --
+``srch_deep_fast``       +0.184     +0.0624    22.76 mW  5.17 mW     0.091%    --
+``srch_deep-eco``        +0.893     +0.0623    20.51 mW  4.66 mW     0.082%    0
+``srch_deep_fast-eco``   +0.170     +0.0623    22.76 mW  5.17 mW     0.091%    0
+======================== ========== ========== ========= =========== ========= ============
+
+Excerpts of the sign-off logs, fast grade, ``signoff run --record
+signoff/srch_deep_fast.toml`` and ``signoff/srch_deep_fast_eco.toml``::
+
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  slack        42 of 42 items passed, 231 s
+   PASS  clocks       16 of 16 items passed, 410 s
+   PASS  power        4 of 4 items passed, 460 s
+   PASS  lvs          12 of 12 items passed, 865 s
+   PASS  ir           2 of 2 items passed, 990 s
+   PASS  drc          3 of 3 items passed, 1001 s
+   SIGNOFF PASS srch_deep_fast: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   PASS  frozen       8 of 8 items passed, 357 s
+   PASS  equiv        6 of 6 items passed, 429 s
+   PASS  drc          3 of 3 items passed, 1126 s
+   SIGNOFF PASS srch_deep_fast-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Size and power from the reports (``report.json``) of run 38, beside run 31's,
+the base of release 2.0 and 2.1 (``runs/r31-clock-gate-copies.rst``):
+
+========================== ================ ================ ================
+figure                     run 31           run 38, 7.2338   run 38, 6.5104
+========================== ================ ================ ================
+placed cells               40,483           40,398           40,398
+without spares and ties    39,540           39,428           39,428
+cell area (um2)            699,223          702,648          702,648
+macro area (um2)           755,100          682,581          682,581
+utilization                53.17%           53.06%           53.06%
+die (um2)                  2,793,791        2,667,636        2,667,636
+setup, slow (ns)           +0.882 / +0.159  +0.908           +0.184
+hold, fast (ns)            +0.0361          +0.0624          +0.0624
+skew, mean arrival (ns)    0.204, 2.78      0.182, 2.43      0.182, 2.43
+port skew (ns)             0.108            0.096            0.096
+power, full load (mW)      20.98 / 23.29    20.50            22.76
+clock tree (mW)            4.99 / 5.54      4.66             5.17
+registers (mW)             10.75 / 11.93    10.93            12.14
+SRAMs (mW)                 0.85 / 0.95      0.89             0.99
+coherent store (mW)        0.092 / 0.102    0.127            0.141
+leakage (mW)               0.075            0.073            0.073
+IR drop                    0.074% / 0.083%  0.082%           0.091%
+wire (m)                   2.585            2.469            2.469
+========================== ================ ================ ================
+
+The coherent store's figure is the sum of its macros' rows in
+``power/instances.tsv``; 0.020 mW of the two deep banks' 0.127 mW is
+switching on ``A_DOUT``, which the read-latency model's random words drive
+while a read settles.
+
+The project's own checks on run 38's base (``make -k OUTLINE=deep
+checks-routed delivered-timing``, at 7.2338 ns): four-state reset on RTL and
+netlist, gate assertions, the scan shift through all nine chains, the clock
+report (above), idle power 10.6% of full load (2.079 of 19.677 mW), gate
+activity, droop (window 66.0 mV, rotators 64.4 mV, within their margins),
+outline (53.06%, core 1.5993:1, die 1.5962:1), views and delivered timing
+(within 5 ps of sign-off) pass. At 6.5104 ns (``GRADE=fast checks-grade
+delivered-timing``): idle power 10.5% (2.286 of 21.840 mW), gate activity,
+droop (window 64.4 mV, rotators 63.6 mV) and delivered timing pass. The ECO
+revision (``REVISION=eco``) passes the same checks on its own routed inputs,
+with the same clock report and idle power 10.6% (2.080 of 19.678 mW).
+
 Paths of run 38
 ---------------
 

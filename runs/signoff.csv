@@ -137,6 +137,102 @@ srch_column_fast-eco,timed_endpoints,36514
 srch_column_fast-eco,update_overhead_cycles,227.667
 srch_column_fast-eco,window_overhead_cycles,222.667
 srch_column_fast-eco,wire_length_um,2.71736e+06
+srch_deep,bench_idle_end_ns,1.42326e+06
+srch_deep,bench_idle_start_ns,1.27858e+06
+srch_deep,bench_lanes,12
+srch_deep,bench_load_end_ns,1.27562e+06
+srch_deep,bench_load_start_ns,151064
+srch_deep,bench_update_latency_cycles,5691
+srch_deep,bench_window_cycles,5686
+srch_deep,cell_area_um2,702648
+srch_deep,core_area_um2,2.61068e+06
+srch_deep,die_area_um2,2.66764e+06
+srch_deep,excepted_endpoints,932
+srch_deep,exceptions,18
+srch_deep,hold_slack_ns,0.062389
+srch_deep,max_delays_ns,7.2338
+srch_deep,multicycles,3
+srch_deep,period_ns,7.2338
+srch_deep,power_mw,20.5044
+srch_deep,setup_slack_ns,0.907802
+srch_deep,synth_cells,33497
+srch_deep,timed_endpoints,36788
+srch_deep,update_overhead_cycles,229.667
+srch_deep,window_overhead_cycles,224.667
+srch_deep,wire_length_um,2.46915e+06
+srch_deep-eco,bench_idle_end_ns,1.42326e+06
+srch_deep-eco,bench_idle_start_ns,1.27858e+06
+srch_deep-eco,bench_lanes,12
+srch_deep-eco,bench_load_end_ns,1.27562e+06
+srch_deep-eco,bench_load_start_ns,151064
+srch_deep-eco,bench_update_latency_cycles,5691
+srch_deep-eco,bench_window_cycles,5686
+srch_deep-eco,cell_area_um2,702648
+srch_deep-eco,core_area_um2,2.61068e+06
+srch_deep-eco,die_area_um2,2.66764e+06
+srch_deep-eco,eco_cells_added_or_moved,0
+srch_deep-eco,eco_cells_changed,0
+srch_deep-eco,excepted_endpoints,3172
+srch_deep-eco,exceptions,18
+srch_deep-eco,hold_slack_ns,0.062302
+srch_deep-eco,max_delays_ns,7.2338
+srch_deep-eco,multicycles,3
+srch_deep-eco,period_ns,7.2338
+srch_deep-eco,power_mw,20.5058
+srch_deep-eco,setup_slack_ns,0.893349
+srch_deep-eco,synth_cells,33659
+srch_deep-eco,timed_endpoints,36790
+srch_deep-eco,update_overhead_cycles,229.667
+srch_deep-eco,window_overhead_cycles,224.667
+srch_deep-eco,wire_length_um,2.47741e+06
+srch_deep_fast,bench_idle_end_ns,1.28103e+06
+srch_deep_fast,bench_idle_start_ns,1.15083e+06
+srch_deep_fast,bench_lanes,12
+srch_deep_fast,bench_load_end_ns,1.14807e+06
+srch_deep_fast,bench_load_start_ns,136062
+srch_deep_fast,bench_update_latency_cycles,5691
+srch_deep_fast,bench_window_cycles,5686
+srch_deep_fast,cell_area_um2,702648
+srch_deep_fast,core_area_um2,2.61068e+06
+srch_deep_fast,die_area_um2,2.66764e+06
+srch_deep_fast,excepted_endpoints,932
+srch_deep_fast,exceptions,18
+srch_deep_fast,hold_slack_ns,0.062389
+srch_deep_fast,max_delays_ns,6.5104
+srch_deep_fast,multicycles,3
+srch_deep_fast,period_ns,6.5104
+srch_deep_fast,power_mw,22.7593
+srch_deep_fast,setup_slack_ns,0.184402
+srch_deep_fast,synth_cells,33497
+srch_deep_fast,timed_endpoints,36788
+srch_deep_fast,update_overhead_cycles,229.667
+srch_deep_fast,window_overhead_cycles,224.667
+srch_deep_fast,wire_length_um,2.46915e+06
+srch_deep_fast-eco,bench_idle_end_ns,1.28103e+06
+srch_deep_fast-eco,bench_idle_start_ns,1.15083e+06
+srch_deep_fast-eco,bench_lanes,12
+srch_deep_fast-eco,bench_load_end_ns,1.14807e+06
+srch_deep_fast-eco,bench_load_start_ns,136062
+srch_deep_fast-eco,bench_update_latency_cycles,5691
+srch_deep_fast-eco,bench_window_cycles,5686
+srch_deep_fast-eco,cell_area_um2,702648
+srch_deep_fast-eco,core_area_um2,2.61068e+06
+srch_deep_fast-eco,die_area_um2,2.66764e+06
+srch_deep_fast-eco,eco_cells_added_or_moved,0
+srch_deep_fast-eco,eco_cells_changed,0
+srch_deep_fast-eco,excepted_endpoints,3172
+srch_deep_fast-eco,exceptions,18
+srch_deep_fast-eco,hold_slack_ns,0.062302
+srch_deep_fast-eco,max_delays_ns,6.5104
+srch_deep_fast-eco,multicycles,3
+srch_deep_fast-eco,period_ns,6.5104
+srch_deep_fast-eco,power_mw,22.7608
+srch_deep_fast-eco,setup_slack_ns,0.169948
+srch_deep_fast-eco,synth_cells,33659
+srch_deep_fast-eco,timed_endpoints,36790
+srch_deep_fast-eco,update_overhead_cycles,229.667
+srch_deep_fast-eco,window_overhead_cycles,224.667
+srch_deep_fast-eco,wire_length_um,2.47741e+06
 srch_fast,bench_idle_end_ns,1.28103e+06
 srch_fast,bench_idle_start_ns,1.15083e+06
 srch_fast,bench_lanes,12

@@ -113,6 +113,15 @@ the derivative is measured against, is in brackets.
 | new flop | on an existing leaf of the configuration clock and on chain 8 | `u_ring.wide_spare` on `clknet_leaf_5__00516_` | `u_ring.wide_spare` on `clknet_leaf_3__00516_`, on chain 8 | the same | met |
 | setup, hold | as the base | +0.882 / +0.159 ns, +0.0366 ns | +0.855 ns, +0.0542 ns; 20.86 mW | +0.131 ns, +0.0542 ns; 23.14 mW | met |
 
+On the deep-bank derivative (run 38, `srch_deep-eco` and `srch_deep_fast-eco`):
+109 spare gates, 32 of them NOR4, and `u_ring.wide_spare` on
+`clknet_leaf_7__00388_` and chain 8 take the change; 283 nets change and 0
+cells are added, removed, moved or resized (frozen 8 of 8); setup +0.893 and
++0.170 ns, hold +0.0623 ns, 20.51 and 22.76 mW; the bench run `wide` passes
+at both periods and the final netlist is EQUIVALENT to the patched RTL. A
+trial of the ECO on run 37's routed base, before it was final, carried the
+change on the 2.0 spare plan, so the base was not rebuilt for it.
+
 ## What is closed and what is open
 
 Closed in release 2.2, on the derivative's run 38 (`runs/r37-deep-derivative.rst`):
@@ -145,9 +154,15 @@ Release 2.1's base and column layouts of both revisions, rebuilt from release
 2.2's sources, equal release 2.1's byte for byte, and their eight
 configurations keep release 2.1's figures and sign-off (below).
 
-RELEASE_RUN_PLACEHOLDER
+Release 2.2 is the commit that adds run 38's sign-off records; its
+clean-clone `make signoff` under `--release` is recorded in
+`runs/r37-deep-derivative.rst` (Release 2.2), and this README gives its result
+once it has run.
 
-The kit's extra rules on the derivative's two final GDS: KIT_DRC_PLACEHOLDER
+The kit's extra rules (`make OUTLINE=deep kit-drc-extra`, and with
+`REVISION=eco`) run on the derivative's two final GDS of run 38, one core
+each; their markers and run time are recorded in `runs/r37-deep-derivative.rst`
+once they have run.
 
 Open:
 
