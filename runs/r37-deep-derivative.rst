@@ -175,6 +175,23 @@ droop (window 64.4 mV, rotators 63.6 mV) and delivered timing pass. The ECO
 revision (``REVISION=eco``) passes the same checks on its own routed inputs,
 with the same clock report and idle power 10.6% (2.080 of 19.678 mW).
 
+Routed timing against sign-off
+------------------------------
+
+The specification asks the derivative's flow to time its routes with the
+slow corner's own scaling of the extraction rules (1.12 times their
+capacitance), in place of the column's margin. It could not be done: the
+layout tool extracts one set of parasitics for both corners of a session,
+again inside each round of its repair on extracted routes, and has no
+command that scales extracted parasitics (OpenROAD's ``adjust_rc``, which
+``flow/spef.tcl`` uses for the delivered SPEF, is not implemented in it).
+Rules scaled by 1.12 for the whole session would time hold at the fast
+corner on 1.12 times the capacitance where sign-off takes 0.88. So both runs
+keep the column's margin, 0.15 ns of setup and 11% of each capacitance limit
+(``flow/outline_deep.mk``). With it the flow's routed setup at 6.5104 ns was
++0.278 ns (run 37) and +0.228 ns (run 38) where sign-off read +0.215 and
++0.184 ns: the flow stays 0.04 to 0.06 ns optimistic, within the margin.
+
 Paths of run 38
 ---------------
 
