@@ -219,3 +219,12 @@ and the column were rebuilt by ``make final eco`` and ``make OUTLINE=column
 final eco`` (4 threads): the synthesized netlist, the placed DEF, and the
 routed DEF and final netlist of both revisions equal release 2.1's byte for
 byte.
+
+The kit's extra rules
+---------------------
+
+``make OUTLINE=deep kit-drc-extra`` and ``make OUTLINE=deep REVISION=eco
+kit-drc-extra`` (``scripts/kit_drc.sh GDS FOLDER extra``, the kit's deck of
+extra rules on one core each, run side by side in the background from the
+moment run 38's GDS were fixed): 0 markers on the base's GDS (klayout 5,590
+s) and 0 on the ECO's (5,595 s).

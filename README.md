@@ -55,11 +55,15 @@ whose registers lie in two groups far apart.
 
 The base outline's figures are release 2.0's, from `signoff run --record` on
 run 31 (flow of a692523, `runs/r31-clock-gate-copies.rst`); its layout is
-unchanged in release 2.1, and the base's sign-off of release 2.1 gives the
-same figures. The column's figures come from `signoff run --record` on run 36
-(flow of 629d719, `make OUTLINE=column final eco THREADS=8`,
-`runs/r36-column-release-2.1.rst`), and the project's own checks on the same
-layouts, unless the row names another source.
+unchanged in releases 2.1 and 2.2, and the base's sign-off of release 2.1
+gives the same figures. The column's figures come from `signoff run
+--record` on run 36 (flow of 629d719, `make OUTLINE=column final eco
+THREADS=8`, `runs/r36-column-release-2.1.rst`), and the project's own checks
+on the same layouts, unless the row names another source. Release 2.2 did not
+run the base's and the column's eight configurations with `--record` again:
+their layouts rebuild byte for byte, their rows in `runs/signoff.csv` are
+release 2.1's, and the release run's record check holds each run's figures to
+them.
 
 | target | specification | base, 138.24 / 153.60 MHz (`srch`, `srch_fast`) | column, 138.24 MHz (`srch_column`) | column, 153.60 MHz (`srch_column_fast`) | status |
 |---|---|---|---|---|---|
@@ -160,9 +164,8 @@ clean-clone `make signoff` under `--release` is recorded in
 once it has run.
 
 The kit's extra rules (`make OUTLINE=deep kit-drc-extra`, and with
-`REVISION=eco`) run on the derivative's two final GDS of run 38, one core
-each; their markers and run time are recorded in `runs/r37-deep-derivative.rst`
-once they have run.
+`REVISION=eco`) gave 0 markers on the derivative's two final GDS of run 38,
+in 5,590 and 5,595 s on one core each (`runs/r37-deep-derivative.rst`).
 
 Open:
 
