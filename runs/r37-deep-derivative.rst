@@ -228,3 +228,19 @@ kit-drc-extra`` (``scripts/kit_drc.sh GDS FOLDER extra``, the kit's deck of
 extra rules on one core each, run side by side in the background from the
 moment run 38's GDS were fixed): 0 markers on the base's GDS (klayout 5,590
 s) and 0 on the ECO's (5,595 s).
+
+Release 2.2
+-----------
+
+Release 2.2 is commit ``bf8dce5``. On a clean clone of it, without a build
+folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` exited 0 after
+177 minutes: SIGNOFF PASS under ``--release`` in all twelve
+configurations, with the figures of ``runs/signoff.csv`` (base run 31, column
+run 36, derivative run 38) and the project's own checks of all six layouts
+passing at both grades. Its synthesized netlists, placed DEFs, routed DEFs
+and final netlists equal the working build's byte for byte for the base, the
+column and the derivative, both revisions each; the base's and the column's
+are release 2.1's. ``--release`` and ``--record`` are not taken together
+(a release compares figures with the record), and the base's and the
+column's eight configurations were not run with ``--record`` again in release
+2.2.

@@ -158,10 +158,22 @@ Release 2.1's base and column layouts of both revisions, rebuilt from release
 2.2's sources, equal release 2.1's byte for byte, and their eight
 configurations keep release 2.1's figures and sign-off (below).
 
-Release 2.2 is the commit that adds run 38's sign-off records; its
-clean-clone `make signoff` under `--release` is recorded in
-`runs/r37-deep-derivative.rst` (Release 2.2), and this README gives its result
-once it has run.
+**Release 2.2 is commit `bf8dce5`.** On a clean clone of it, without a build
+folder, `make signoff THREADS=8 SIGNOFF_ARGS=--release` exited 0 after
+177 minutes, with SIGNOFF PASS under `--release` in all twelve
+configurations and the figures above: base +0.882 / +0.159 ns setup, hold
++0.0361 ns (ECO +0.0366 ns), 20.98 / 23.29 mW; column +0.855 / +0.131 ns,
++0.0541 ns (ECO +0.0542 ns), 20.86 / 23.14 mW; deep-bank derivative +0.908 /
++0.184 ns, +0.0624 ns (ECO +0.893 / +0.170 ns, +0.0623 ns), 20.50 / 22.76 mW.
+Each run's record check held its figures to `runs/signoff.csv`, and the
+project's own checks of all six layouts passed at both grades, delivered
+timing within 5 ps of sign-off among them. The clean clone's synthesized
+netlists, placed DEFs, routed DEFs and final netlists equal the working
+build's byte for byte for all six layouts, so the base's and the column's
+equal release 2.1's (`runs/r37-deep-derivative.rst`, Release 2.2). CI
+(`.ci/run` with an empty HOME) passed in 22.8 minutes on a clean clone of
+1bb3d82; the commits after it change only documents, run records,
+`runs/signoff.csv` and `tools/README.rst`.
 
 The kit's extra rules (`make OUTLINE=deep kit-drc-extra`, and with
 `REVISION=eco`) gave 0 markers on the derivative's two final GDS of run 38,
