@@ -100,11 +100,14 @@ module srch #(
     .gated_clk   (pathlist_clk)
   );
 
-  // ring node
+  // ring node, and the job's copies of its configuration in u_seq, which the core
+  // reads in its place
   logic [23:0] code_number;
   logic [9:0]  window_base;
   logic [3:0]  coherent_m1;
   logic [5:0]  intervals_m1;
+  logic [23:0] job_code_number;
+  logic [9:0]  job_window_base;
   logic        job_req;
   logic        abort_req;
   logic        fresh_ack;
@@ -237,7 +240,7 @@ module srch #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .run           (code_run),
-    .code_number   (code_number),
+    .code_number   (job_code_number),
     .chip_written  (chip_written),
     .chip_frame    (chip_frame),
     .chip_position (chip_position),
@@ -260,6 +263,7 @@ module srch #(
 
   // sample window
   logic                window_start;
+  logic                window_cancel;
   logic [1:0]          window_bank;
   logic [7:0]          window_address;
   logic [10:0]         window_code_start;
@@ -279,12 +283,13 @@ module srch #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .start         (window_start),
+    .cancel        (window_cancel),
     .start_bank    (window_bank),
     .start_address (window_address),
     .code_start    (window_code_start),
     .decision      (window_decision),
     .captured      (window_captured),
-    .window_base   (window_base),
+    .window_base   (job_window_base),
     .busy          (window_busy),
     .read_enable   (window_read),
     .read_bank     (window_read_bank),
@@ -599,9 +604,12 @@ module srch #(
     .job_late          (job_late),
     .core_active       (core_active),
     .core_fresh        (core_fresh),
+    .code_number       (code_number),
     .window_base       (window_base),
     .coherent_m1       (coherent_m1),
     .intervals_m1      (intervals_m1),
+    .job_code_number   (job_code_number),
+    .job_window_base   (job_window_base),
     .dec_valid         (dec_valid),
     .dec_symbol        (dec_symbol),
     .dec_bit           (dec_bit),
@@ -616,6 +624,7 @@ module srch #(
     .previous_address  (previous_address),
     .code_run          (code_run),
     .window_start      (window_start),
+    .window_cancel     (window_cancel),
     .window_bank       (window_bank),
     .window_address    (window_address),
     .window_code_start (window_code_start),

@@ -9,6 +9,12 @@
 // three cycles after a dropped decision. Only the handshake, the job state and
 // the decision flags run on the free clock. The rest stops at idle, and the
 // classification registers run only while a decision passes through.
+//
+// The core takes the job's configuration from the ring node's registers into
+// registers of its own as it takes the start request, and reads only those: a
+// ring reset clears the node's registers at any time. The window of a
+// cancelled job reads on without waiting for capture, so that an abort never
+// waits for samples.
 module srch_seq #(
   parameter int LANES = 16
 ) (
@@ -24,9 +30,12 @@ module srch_seq #(
   output logic        job_late,
   output logic        core_active,
   output logic        core_fresh,
+  input  logic [23:0] code_number,
   input  logic [9:0]  window_base,
   input  logic [3:0]  coherent_m1,
   input  logic [5:0]  intervals_m1,
+  output logic [23:0] job_code_number,
+  output logic [9:0]  job_window_base,
 
   input  logic        dec_valid,
   input  logic [7:0]  dec_symbol,
@@ -45,6 +54,7 @@ module srch_seq #(
   output logic        code_run,
 
   output logic        window_start,
+  output logic        window_cancel,
   output logic [1:0]  window_bank,
   output logic [7:0]  window_address,
   output logic [10:0] window_code_start,
@@ -141,6 +151,7 @@ module srch_seq #(
   job_state_t state;
 
   logic processing;
+  logic take;
   logic cancel;
   logic units_idle;
   logic symbol_active;
@@ -151,6 +162,7 @@ module srch_seq #(
   logic [2:0] report_wait;
 
   assign processing = state == RUN;
+  assign take       = state == IDLE && job_req_s && !job_ack && !core_fresh && !fresh_ack_s;
   assign cancel     = !job_req_s || abort_req_s;
   assign units_idle = !symbol_active && !window_busy && !drain_valid && !rotator_busy && !energy_busy;
   assign symbol_done = symbol_active && (last_symbol ? energy_done : coherent_done);
@@ -174,7 +186,7 @@ module srch_seq #(
 
       case (state)
         IDLE: begin
-          if (job_req_s && !job_ack && !core_fresh && !fresh_ack_s) begin
+          if (take) begin
             state       <= WAIT_FRAME;
             core_active <= 1'b1;
             job_aborted <= 1'b0;
@@ -268,6 +280,38 @@ module srch_seq #(
     .gated_clk   (classify_clk)
   );
 
+  // job configuration
+  // Loaded at the edge that takes the start request, on a clock of their own
+  // that runs at that edge alone. The node refuses configuration writes from
+  // the START write until the core is idle again, so the registers are static
+  // when they are taken, unless a ring reset clears them; that reset also drops
+  // the request, which cancels the job within two cycles, while the state waits
+  // for a frame and follows none of these registers.
+  logic [3:0] job_coherent_m1;
+  logic [5:0] job_intervals_m1;
+  logic       config_clk;
+
+  srch_clock_gate u_gate_seq_config (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_code_number  <= '0;
+      job_window_base  <= '0;
+      job_coherent_m1  <= '0;
+      job_intervals_m1 <= '0;
+    end else if (take) begin
+      job_code_number  <= code_number;
+      job_window_base  <= window_base;
+      job_coherent_m1  <= coherent_m1;
+      job_intervals_m1 <= intervals_m1;
+    end
+  end
+
   // decision port
   // dec_valid reaches only dec_ready and taken, each through one gate. The
   // decision stays busy from taken until its symbol finishes.
@@ -310,7 +354,7 @@ module srch_seq #(
   logic [1:0] base_bank;
   logic [19:0] base_third;
 
-  assign base_wrapped = window_base >= 10'd768 ? window_base - 10'd768 : window_base;
+  assign base_wrapped = job_window_base >= 10'd768 ? job_window_base - 10'd768 : job_window_base;
   assign base_third   = base_wrapped_q * 10'd683;
 
   always_ff @(posedge job_clk or negedge rst_n) begin
@@ -381,8 +425,8 @@ module srch_seq #(
       c1_bit              <= 1'b0;
       c1_has_previous     <= 1'b0;
     end else begin
-      c1_r_frame          <= 19'(since_frame) - 19'({symbol_q, 8'd0}) - 19'(window_base);
-      c1_base             <= {1'b0, symbol_q, 8'd0} + 17'(window_base);
+      c1_r_frame          <= 19'(since_frame) - 19'({symbol_q, 8'd0}) - 19'(job_window_base);
+      c1_base             <= {1'b0, symbol_q, 8'd0} + 17'(job_window_base);
       c1_frame_count      <= frame_count;
       c1_previous_count   <= previous_count;
       c1_frame_length     <= frame_count - previous_count;
@@ -472,6 +516,7 @@ module srch_seq #(
   logic signed [18:0] r_class;
   logic [16:0]        count_class;
   logic signed [18:0] r_now;
+  logic [16:0]        since_class;
   logic signed [18:0] r_running;
 
   assign r_selected   = c2_r;
@@ -486,7 +531,8 @@ module srch_seq #(
 
   assign finish_now = (decide && drop) || symbol_done;
   assign start_now  = processing && ((decide && !drop && !early) || (held && r_now >= R_EARLY));
-  assign r_running  = r_class + 19'(count - count_class);
+  assign since_class = count - count_class;
+  assign r_running   = r_class + 19'(since_class);
 
   function automatic logic [9:0] clamp_captured(input logic signed [18:0] value);
     if (value < 19'sd0) begin
@@ -503,7 +549,7 @@ module srch_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_late <= 1'b0;
-    end else if (state == IDLE && job_req_s && !job_ack && !core_fresh && !fresh_ack_s) begin
+    end else if (take) begin
       job_late <= 1'b0;
     end else if (decide && late && !before_job) begin
       job_late <= 1'b1;
@@ -563,7 +609,7 @@ module srch_seq #(
   logic [13:0] a_first;
   logic [13:0] a_distance;
 
-  assign last_interval = interval_index == intervals_m1;
+  assign last_interval = interval_index == job_intervals_m1;
   assign a_distance    = a_last[13:0] - a_first;
 
   always_ff @(posedge job_clk or negedge rst_n) begin
@@ -589,7 +635,7 @@ module srch_seq #(
       if (window_start) begin
         symbol_active  <= 1'b1;
         first_symbol   <= symbol_index == 4'd0;
-        last_symbol    <= symbol_index == coherent_m1;
+        last_symbol    <= symbol_index == job_coherent_m1;
         first_interval <= interval_index == 6'd0;
         if (symbol_index == 4'd0) begin
           a_first         <= a_last[13:0];
@@ -669,6 +715,7 @@ module srch_seq #(
   end
 
   assign code_run        = state == WAIT_FRAME || state == RUN || state == ABORTING;
+  assign window_cancel   = state == ABORTING;
   assign enable_window   = window_start || window_busy;
   assign enable_lanes    = step_valid || hold_shift;
   assign enable_rotator  = drain_valid || rotator_busy;

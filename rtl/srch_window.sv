@@ -6,6 +6,8 @@
 // next group's first H - 1 words, so groups follow each other with no reload.
 // Every read waits until capture has written its chip, and a code word is read
 // only at a word boundary, which leaves the code buffer free for the generator.
+// Once the job is cancelled the window reads on without waiting, since the
+// chips that it waits for may never come, and ends as usual.
 module srch_window #(
   parameter int LANES = 16
 ) (
@@ -14,6 +16,7 @@ module srch_window #(
   input  logic                  scan_en,
 
   input  logic                  start,
+  input  logic                  cancel,
   input  logic [1:0]            start_bank,
   input  logic [7:0]            start_address,
   input  logic [10:0]           code_start,
@@ -72,7 +75,7 @@ module srch_window #(
   logic [7:0]  next_group_address;
 
   assign code_needed  = !preloading && (chip_step == 8'd0 || code_position[2:0] == 3'd0);
-  assign go           = active && sample_ready && code_ready;
+  assign go           = active && (cancel || (sample_ready && code_ready));
   assign offset_next  = offset + 9'd1;
   assign group_end    = !preloading && chip_step == 8'd255;
   assign window_end   = group_end && group == 5'(GROUPS - 1);
