@@ -31,11 +31,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=decisions",
+      "+test=decisions,count_wrap",
       "+test=frame_boundary",
       "+test=saturation",
       "+test=code_change",
-      "+test=abort",
+      "+test=abort,stalled_abort",
       "+test=core_reset",
       "+test=short_reset",
       "+test=ring_reset",

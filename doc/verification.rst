@@ -2,7 +2,7 @@ Zevio-SRCH verification
 =======================
 
 The top-level testbench ``tb/srch_tb.sv`` drives ``srch`` at its ports only. It
-plays a program and a sample stream for each run, both written by
+plays a program and a sample stream for each case, both written by
 ``tests/cases/make_cases.py`` from the reference model ``model/srch_model.py``
 for 12 lanes. The program offers decisions, sets the pace of ``path_ready``,
 reads and writes the ring registers and asserts resets, and it carries the path
@@ -13,7 +13,7 @@ positions pass through the searcher as well.
 Checks
 ------
 
-The bench checks these in every run:
+The bench checks these in every case:
 
 * Every path entry against the model's list, in order, with ``path_last`` on
   the final entry only, and ``path_delay``, ``path_bin``, ``path_energy`` and
@@ -28,16 +28,27 @@ The bench checks these in every run:
   after it entered, with HOP decremented and read data replaced.
 * STATUS and register reads where the program asks for them.
 
-A run passes when it ends with ``BENCH PASS``. A watchdog stops a run at three
-million cycles.
+A watchdog stops a run when a case reaches three million cycles.
 
 Runs
 ----
 
-A run is named by its plusargs. Cycles are the length of the sample stream as
-the generator writes it. Seconds are the wall time of the run in the bench check
-of ``signoff run signoff/srch.toml --only lock,design,bench,mutants``, 11.5 s
-for all twelve.
+A run plays one case (``+test=abort``) or a comma-separated list of cases in
+turn (``+test=abort,stalled_abort``). Each case starts from reset as in a run of
+its own. The bench stops both clocks, asserts both resets, clears its own state
+and loads the next case's files, and then starts the clocks and the power-up
+sequence again from time 0. Times and cycles in its messages count from the
+start of the case. A failure in any case fails the run, which ends with
+``BENCH PASS`` only when every case has passed. The figures and the power
+window come from the workload's run, which plays one case, and a run of several
+cases fails if it reaches the step that prints them.
+
+The bench holds twelve runs, so the cases ``count_wrap`` and ``stalled_abort``
+play after the decision and abort cases. A run is named by its plusargs. Cycles
+are the length of each case's sample stream as the generator writes it.
+Seconds are the wall time of the run in the bench check of ``signoff run
+signoff/srch.toml --only lock,design,bench -j 12``, 25.3 s for all twelve,
+taken while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -49,67 +60,72 @@ for all twelve.
      - covers
    * - ``test=workload``
      - 223,954
-     - 1.01
+     - 0.94
      - A job of 8 x 2 symbols at the nominal rate, decisions from R_E to R_L,
        two wrong decisions and a catch-up burst. It prints ``window_cycles``,
        ``update_latency_cycles`` and the load and idle windows for power.
-   * - ``test=decisions``
-     - 142,782
-     - 0.36
+   * - ``test=decisions,count_wrap``
+     - 142,782 + 2,127,894
+     - 10.78
      - Every decision rule: no job, previous frame before the job, early and
        held, repeated, R_E, R_L, late, back to back, and decisions taken and
-       dropped during the scan and the report.
+       dropped during the scan and the report. Then ``count_wrap``: a window
+       during which the 17-bit chip count wraps, and a decision held just
+       before the next wrap whose window starts after it, described below.
    * - ``test=frame_boundary``
      - 94,746
-     - 0.44
+     - 0.71
      - Window base 1,023 and the last symbols of a frame that is not a multiple
        of 2,048 chips, with random ``path_ready``.
    * - ``test=saturation``
      - 1,101,156
-     - 5.06
+     - 6.05
      - Full-scale samples over 16 x 11 symbols, so the coherent and energy
        fields saturate.
    * - ``test=code_change``
      - 137,588
-     - 0.54
+     - 0.90
      - A second job with another code started in mid-frame, writes refused
        while busy, and r = -257 and -256.
-   * - ``test=abort``
-     - 154,756
-     - 0.58
+   * - ``test=abort,stalled_abort``
+     - 154,756 + 82,716
+     - 1.35
      - Abort after the report has begun, while waiting for the frame, with
-       decisions stopped, while idle, and with both bits.
+       decisions stopped, while idle, and with both bits. Then
+       ``stalled_abort``: an abort and a ring reset of a job whose window
+       waits for samples that have stopped, and a job that reports in full,
+       described below.
    * - ``test=core_reset``
      - 153,492
-     - 0.71
+     - 0.80
      - Core reset in mid-job with a decision waiting, in mid-report, released
        between the two samples of a chip, and between the end of the scan and
        the report, each followed by a job.
    * - ``test=short_reset``
      - 158,436
-     - 0.40
+     - 0.32
      - A 15 ns core reset in mid-job and a 50 ns one while the start request
        crosses.
    * - ``test=ring_reset``
      - 203,948
-     - 0.78
+     - 0.91
      - Words in flight and an access in the first ring cycles after the
        release, and ring resets in mid-window (the node stays busy and refuses
        a start), during the report, during the scan and between the end of the
        scan and the report.
    * - ``test=ring_registers``
      - 23,988
-     - 0.02
+     - 0.05
      - Defaults, masks, unused addresses, the other nodes, the framing rules
        and writes refused while busy.
    * - ``test=random``
      - 324,683
-     - 1.21
+     - 1.74
      - Three jobs of random code, base, N_c and N_i with wrong, repeated and
        late decisions, the last one at a sample every 5 cycles.
    * - ``test=short_list``
      - 108,030
-     - 0.52
+     - 0.73
      - A list of six entries, described below.
 
 Short list
@@ -137,6 +153,40 @@ earlier report of the same run (266 cycles at 12 lanes), and in the step it
 asserts the reset a set number of cycles before the first entry would come: 6
 for the core reset and 7 for the ring reset, which reaches the core through two
 synchronizer stages. The job after it must report in full.
+
+Chip-count wraps and stopped samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hardware counts chips in 17 bits, so the count wraps every 131,072 chips,
+while the model counts on. To reach a wrap the stream must carry about 262,000
+samples, more than the bench's sample memory holds. A sample word with bit 26
+set therefore stands for a run of silence: bits 23:0 give the number of zero
+samples, played one every bits 31:27 cycles. The generator writes the stretches
+where no window runs as such runs, at one sample every 4 cycles, and starts a
+new word at every frame sample. It captures each silent sample in its model as
+the bench plays it, so frame starts and windows fall on the same chips in both.
+A word with bit 25 set stops the stream after its sample, and the program's
+``SAMPLES_START`` resumes it with the next word.
+
+The case ``count_wrap`` runs two jobs on 38,400-chip frames. The first (N_c =
+N_i = 1, B = 29) has its frame start at chip 130,554. Its decision for symbol 0
+is taken at r = 420, and with a sample every 18 cycles the count wraps 69 chips
+into the window. The second (N_c = 2, B = 218) takes symbol 63, whose first
+chip is 262,100. Its decision is held at r = 20, 24 chips before the count
+reaches 2^18, and its window starts at R_E, 212 chips after it. Symbol 64
+follows as a normal window. The case checks the window time bound, the held
+window's start and both reports against the model.
+
+The case ``stalled_abort`` has N_c = 2, B = 280 and frames of 2,048 chips. The
+first job is started before the stream, so its frame starts at chip 0. Its
+decision for symbol 0 starts a window at r = 296, and the samples stop with
+chip 586 next, short of the window's last chip (A + 382 = 662). ABORT is
+written 2,500 cycles later, and STATUS must read ABORTED within 100 reads
+while no sample comes. The stream resumes 15,000 cycles after the stop. The
+second job repeats this in the next frame with a ring reset pulse alone in
+place of the ABORT. STATUS reads BUSY right after the reset and then 0 within
+100 reads, with neither DONE nor ABORTED, and the configuration registers read
+their defaults. A third job of two symbols follows and must report in full.
 
 Mutants
 -------

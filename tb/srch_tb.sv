@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Top-level testbench, playing tests/cases/NAME.prog and NAME.smp for +test=NAME
+// Top-level testbench, playing tests/cases/NAME.prog and NAME.smp for +test=NAME, one case after another for a list
 module srch_tb;
 
   // program words hold op[63:56], a[55:32] and b[31:0]
@@ -54,15 +54,33 @@ module srch_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
 
+  // Between two cases of a run both clocks stop low and start again as at time 0, so that every case
+  // meets clk and ring_clk in the phases of a run of its own.
+  bit clocks_on = 1'b1;
+  bit clk_running = 1'b0;
+  bit ring_clk_running = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clock_period))
       clock_period = 7.2338;
-    forever #(clock_period / 2.0) clk = !clk;
+    forever begin
+      wait (clocks_on);
+      clk_running = 1'b1;
+      while (clocks_on || clk)
+        #(clock_period / 2.0) clk = !clk;
+      clk_running = 1'b0;
+    end
   end
 
   initial begin
-    #3.1;
-    forever #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+    forever begin
+      wait (clocks_on);
+      ring_clk_running = 1'b1;
+      #3.1;
+      while (clocks_on || ring_clk)
+        #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+      ring_clk_running = 1'b0;
+    end
   end
 
   // device under test
@@ -146,8 +164,10 @@ module srch_tb;
     .out_valid(return_valid), .out_data(return_data)
   );
 
-  // errors
+  // errors, counted for each case
   int errors = 0;
+  string case_names[$];
+  realtime case_zero = 0.0;
   string test_name = "";
   string case_folder = "tests/cases";
 
@@ -159,7 +179,7 @@ module srch_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= MAX_ERRORS)
-      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime - case_zero, cycle, text);
   endfunction
 
   // Processes read cycle as the index of the current clk edge, because it counts with a nonblocking update.
@@ -180,26 +200,42 @@ module srch_tb;
   longint sample_cycle [SAMPLE_WORDS];
 
   // samples, driven between edges
+  // Sample words hold the cycles to the next sample in [31:27], stop in [25], frame in [24] and the
+  // four values in [23:0]. A word with bit 26 set is a run of silence instead: [23:0] samples of
+  // value 0, one every [31:27] cycles, so that a long stretch with no job takes one word. The stream
+  // stops after a word with bit 25, and SAMPLES_START resumes it with the next word.
   bit samples_on = 1'b0;
   bit samples_done = 1'b0;
   int sample_index = 0;
   longint sample_due = 0;
+  logic [31:0] run_word;
+  int run_left = 0;
 
   always @(negedge clk) begin
-    logic [31:0] word;
     smp_valid = 1'b0;
     smp_frame = 1'($urandom);
     {smp_ant0_i, smp_ant0_q, smp_ant1_i, smp_ant1_q} = 24'($urandom);
     if (samples_on && !samples_done && cycle == sample_due) begin
-      word = sample_memory[sample_index];
+      if (run_left == 0) begin
+        run_word = sample_memory[sample_index];
+        sample_cycle[sample_index] = cycle;
+        sample_index++;
+        run_left = 1;
+        if (run_word[26]) begin
+          run_left = int'(run_word[23:0]);
+          if (run_left == 0)
+            fail($sformatf("empty run of silence in sample word %0d", sample_index - 1));
+          run_word[24:0] = '0;
+        end
+      end
       smp_valid = 1'b1;
-      smp_frame = word[24];
-      {smp_ant0_i, smp_ant0_q, smp_ant1_i, smp_ant1_q} = word[23:0];
-      sample_cycle[sample_index] = cycle;
-      sample_due = cycle + longint'(word[31:27]);
-      if (word[25])
+      smp_frame = run_word[24];
+      {smp_ant0_i, smp_ant0_q, smp_ant1_i, smp_ant1_q} = run_word[23:0];
+      sample_due = cycle + longint'(run_word[31:27]);
+      if (run_left > 0)
+        run_left--;
+      if (run_left == 0 && run_word[25])
         samples_done = 1'b1;
-      sample_index++;
     end
   end
 
@@ -658,8 +694,117 @@ module srch_tb;
     receive_cycle.delete();
   endtask
 
+  // cases of a run, given as NAME or NAME,NAME; an empty name fails the list
+  function automatic bit list_cases(string list);
+    int first;
+    bit named;
+    first = 0;
+    named = 1'b1;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        case_names.push_back(list.substr(first, index - 1));
+        named &= index > first;
+        first = index + 1;
+      end
+    end
+    return named;
+  endfunction
+
+  // The checks stop before the resets are asserted at the end of a case, since the next case makes its own
+  // power-up checks.
+  task automatic stop_case();
+    checks_on = 1'b0;
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    nodes_rst_n = 1'b0;
+    clocks_on = 1'b0;
+    wait (!clk_running && !ring_clk_running);
+  endtask
+
+  // bench state of time 0 for the next case
+  task automatic restart_bench();
+    errors = 0;
+    lanes = 16;
+    window_groups = 16;
+    window_bound = 65536 / 16 + 300;
+
+    // The counters take nonblocking updates only, and with both clocks stopped nothing else writes them.
+    cycle <= 0;
+    ring_cycle <= 0;
+
+    // samples and decisions
+    samples_on = 1'b0;
+    samples_done = 1'b0;
+    sample_index = 0;
+    sample_due = 0;
+    run_left = 0;
+    decision_queue.delete();
+    tracking = 1'b0;
+    accept_cycle = 0;
+    release_edge = -100;
+    reference_window = 0;
+    window_sum = 0;
+    window_count = 0;
+    latency_max = 0;
+    latency_count = 0;
+    transfers = 0;
+
+    // path report
+    expected.delete();
+    path_waiting = 1'b0;
+    ready_mode = 0;
+    ready_count = 0;
+    entries_taken = 0;
+    unexpected_seen = 1'b0;
+    ready_rise = 0;
+    report_delay = 0;
+    ready_seen = 1'b0;
+    valid_seen = 1'b0;
+    report_armed = 1'b0;
+
+    // ring
+    send_queue.delete();
+    receive_queue.delete();
+    receive_cycle.delete();
+    gap_now = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      in_history[index] = 16'h0000;
+      in_valid_history[index] = 1'b0;
+    end
+    monitor_on = 1'b0;
+    monitor_expect_data = 1'b0;
+    monitor_read = 1'b0;
+    ring_quiet = 0;
+    ring_reset_edges = 0;
+    arm_core_reset = 1'b0;
+    armed_reset_ns = 0.0;
+
+    // inputs of the design
+    smp_valid = 1'b0;
+    smp_frame = 1'b0;
+    {smp_ant0_i, smp_ant0_q, smp_ant1_i, smp_ant1_q} = 24'd0;
+    dec_valid = 1'b0;
+    dec_symbol = 8'd0;
+    dec_bit = 1'b0;
+    path_ready = 1'b0;
+    control_valid = 1'b0;
+    control_data = 16'h0000;
+
+    // The next case's files fill the memories only as far as they go.
+    for (int index = 0; index < PROGRAM_WORDS; index++)
+      program_memory[index] = 'x;
+    for (int index = 0; index < SAMPLE_WORDS; index++) begin
+      sample_memory[index] = 'x;
+      sample_cycle[index] = 0;
+    end
+
+    case_zero = $realtime;
+    clocks_on = 1'b1;
+  endtask
+
   // program interpreter
-  initial begin
+  task automatic play_case();
     logic [63:0] instruction;
     logic [7:0]  op;
     logic [23:0] a;
@@ -675,12 +820,6 @@ module srch_tb;
 
     for (int index = 0; index < 4; index++)
       mark_ns[index] = 0.0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL: no +test=NAME");
-      $finish;
-    end
-    if ($value$plusargs("cases=%s", case_folder))
-      $display("note: cases from %s", case_folder);
     $readmemh({case_folder, "/", test_name, ".prog"}, program_memory);
     $readmemh({case_folder, "/", test_name, ".smp"}, sample_memory);
     $display("note: run %s, clk period %0.4f ns", test_name, clock_period);
@@ -724,6 +863,7 @@ module srch_tb;
         OP_SAMPLES_START: begin
           sample_due = cycle + 1;
           samples_on = 1'b1;
+          samples_done = 1'b0;
         end
         OP_DECISION: begin
           decision.symbol = int'(a[7:0]);
@@ -852,6 +992,11 @@ module srch_tb;
         OP_EXPECT_CLEAR: expected.delete();
         OP_MARK: mark_ns[a[1:0]] = $realtime;
         OP_FIGURES: begin
+          // Sign-off takes the figures and the power window from the workload's run alone, which plays one case.
+          if (case_names.size() > 1) begin
+            fail("figures are printed only in a run of one case");
+            continue;
+          end
           $display("FIGURE lanes %0d", lanes);
           if (window_count > 0)
             $display("FIGURE window_cycles %0d", (window_sum + window_count / 2) / window_count);
@@ -880,17 +1025,59 @@ module srch_tb;
     if (expected.size() != 0)
       fail($sformatf("%0d path entries never reported", expected.size()));
     $display("note: %0d decisions and %0d path entries transferred in %0d cycles", transfers, entries_taken, cycle);
-    if (errors == 0)
+  endtask
+
+  // Every case plays as a run of its own, from time 0 with both clocks and resets.
+  task automatic play_cases();
+    int cases_failed;
+    cases_failed = 0;
+    foreach (case_names[number]) begin
+      test_name = case_names[number];
+      if (number > 0) begin
+        restart_bench();
+        $display("note: case %s starts at %0.1f ns, and its times and cycles count from there", test_name,
+                 case_zero);
+      end
+      play_case();
+      if (number < case_names.size() - 1)
+        stop_case();
+      if (errors != 0)
+        cases_failed++;
+      if (case_names.size() > 1 && errors == 0)
+        $display("note: case %s passed", test_name);
+      else if (case_names.size() > 1)
+        $display("BENCH FAIL: %0d errors in case %s", errors, test_name);
+    end
+
+    if (cases_failed == 0)
       $display("BENCH PASS");
-    else
+    else if (case_names.size() == 1)
       $display("BENCH FAIL: %0d errors", errors);
+    else
+      $display("BENCH FAIL: %0d of %0d cases failed", cases_failed, case_names.size());
+  endtask
+
+  initial begin
+    string list;
+    if (!$value$plusargs("test=%s", list)) begin
+      $display("BENCH FAIL: no +test=NAME");
+    end else if (!list_cases(list)) begin
+      $display("BENCH FAIL: empty case name in +test=%s", list);
+    end else begin
+      if ($value$plusargs("cases=%s", case_folder))
+        $display("note: cases from %s", case_folder);
+      play_cases();
+    end
     $finish;
   end
 
-  // watchdog
+  // watchdog, for each case
   always @(posedge clk) begin
     if (cycle > CYCLE_LIMIT) begin
-      $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+      if (case_names.size() > 1)
+        $display("BENCH FAIL: watchdog at cycle %0d of case %s", cycle, test_name);
+      else
+        $display("BENCH FAIL: watchdog at cycle %0d", cycle);
       $finish;
     end
   end

@@ -142,9 +142,10 @@ class Air:
             frame += 1
         return chips
 
-    def samples(self, count):
-        q = np.arange(count)
-        value = np.zeros((count, 2), dtype=complex)
+    def samples(self, count, first=0):
+        """Samples first to count - 1 of the stream."""
+        q = np.arange(first, count)
+        value = np.zeros((count - first, 2), dtype=complex)
         for path in self.paths:
             index = (q - self.first_frame - 2 * self.base - path['delay']) // 2
             low, high = int(index.min()), int(index.max()) + 1
@@ -154,8 +155,9 @@ class Air:
                 value[:, antenna] += path['gain'][antenna] * phase * chips
         if self.quantize is not None:
             return self.quantize(value)
-        value += self.rng.normal(0, self.noise, (count, 2)) + 1j * self.rng.normal(0, self.noise, (count, 2))
-        out = np.zeros((count, 2, 2), dtype=np.int64)
+        size = count - first
+        value += self.rng.normal(0, self.noise, (size, 2)) + 1j * self.rng.normal(0, self.noise, (size, 2))
+        out = np.zeros((size, 2, 2), dtype=np.int64)
         out[:, :, 0] = np.clip(np.round(value.real), -32, 31)
         out[:, :, 1] = np.clip(np.round(value.imag), -32, 31)
         return out
@@ -248,6 +250,19 @@ class Levels:
         return self.values[:count]
 
 
+class Stretches:
+    """Silence, with the air of each (first sample, end sample, air) stretch."""
+
+    def __init__(self, stretches):
+        self.stretches = stretches
+
+    def samples(self, count):
+        values = np.zeros((count, 2, 2), dtype=np.int64)
+        for first, end, air in self.stretches:
+            values[first:end] = air.samples(end, first)
+        return values
+
+
 class Job:
     def __init__(self, number, base, coherent, intervals):
         self.config = (number, base, coherent, intervals)
@@ -266,7 +281,7 @@ class Job:
 
 
 class Scenario:
-    def __init__(self, name, seed, frame_length, first_frame, count, gap):
+    def __init__(self, name, seed, frame_length, first_frame, count, gap, silence=(), stops=None):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.frame_length = frame_length
@@ -274,6 +289,13 @@ class Scenario:
         self.count = count
         self.gaps = np.array([gap(q) for q in range(count)], dtype=np.int64)
         assert self.gaps.min() >= 4 and self.gaps.max() <= 31
+
+        # The stream stops after each sample q of stops and resumes stops[q] cycles after it.
+        self.stops = dict(stops or {})
+        for q, cycles in self.stops.items():
+            assert 0 <= q < count - 1 and cycles > 31
+            self.gaps[q] = cycles
+        self.resumed = 0
         self.times = np.concatenate([[0], np.cumsum(self.gaps[:-1])])
         self.frames = np.zeros(count, dtype=bool)
         self.frames[first_frame::2 * frame_length] = True
@@ -282,6 +304,9 @@ class Scenario:
             self.frames[earlier] = True
             earlier -= 2 * frame_length
         self.values = None
+
+        # The sample ranges of silence are written as runs, one word each.
+        self.silence = list(silence)
         self.program = []
         self.entries = []
         self.jobs = []
@@ -299,7 +324,32 @@ class Scenario:
     def set_air(self, air):
         self.values = air.samples(self.count)
         self.air = air
+        self._pack()
         self._capture()
+
+    def _pack(self):
+        """Words of the .smp file: a run of silence shares one word, split at frames, stops and range starts."""
+        self.runs = np.zeros(self.count, dtype=bool)
+        head = np.zeros(self.count, dtype=bool)
+        for first, end in self.silence:
+            assert not self.values[first:end].any(), f'{self.name}: samples in silence'
+            self.runs[first:end] = True
+            head[first] = True
+        self.runs &= ~self.frames
+        self.runs[list(self.stops)] = False
+        self.runs[-1] = False
+        join = np.zeros(self.count, dtype=bool)
+        join[1:] = self.runs[1:] & self.runs[:-1] & ~head[1:] & (self.gaps[1:] == self.gaps[:-1])
+        self.word_starts = np.nonzero(~join)[0]
+        lengths = np.diff(np.append(self.word_starts, self.count))
+        assert lengths.max() < 1 << 24
+        self.word_lengths = lengths
+
+    def word_of(self, q):
+        """Sample word that starts with sample q, as the bench counts them."""
+        word = int(np.searchsorted(self.word_starts, q, side='right')) - 1
+        assert self.word_starts[word] == q, f'{self.name}: sample {q} inside a run of silence'
+        return word
 
     def frame_sample(self, frame):
         return self.first_frame + 2 * self.frame_length * frame
@@ -371,8 +421,15 @@ class Scenario:
     def at(self, q, offset=0):
         time = int(self.times[q]) + offset
         assert time >= self.now[1], f'{self.name}: anchor at sample {q} + {offset} is {self.now[1] - time} cycles late'
-        self.emit(WAIT_SAMPLE, offset, q)
+        self.emit(WAIT_SAMPLE, offset, self.word_of(q))
         self.now = (time, time)
+
+    def resume(self):
+        """Resume the stream after its next stop, exactly when the stop's length has passed."""
+        q = sorted(self.stops)[self.resumed]
+        self.resumed += 1
+        self.at(q, int(self.gaps[q]) - 1)
+        self.emit(SAMPLES_START)
 
     def at_chip(self, frame, chip, offset=9):
         """Anchor a few cycles after the word of an air frame's chip completes."""
@@ -442,6 +499,26 @@ class Scenario:
         job.state = 'waiting'
         job.frame_sample = q
         job.begin = int(self.times[q]) + 3
+
+    def start_first(self, number, base, coherent, intervals):
+        """Power-up with a job started before the stream, so that it begins at chip 0."""
+        assert self.now is None and self.frames[0]
+
+        # times count from the program's start until the stream begins
+        self.now = (0, 0)
+        self.poll_status(CORE_RESET_FLAG, attempts=3)
+        self.configure(number, base, coherent, intervals)
+        self.ring_read(STATUS, 0, BUSY)
+        self.ring_write(CONTROL, 1)
+        self.wait(100)
+        job = Job(number, base, coherent, intervals)
+        self.job = job
+        self.jobs.append(job)
+        job.state = 'waiting'
+        job.frame_sample = 0
+        job.begin = 3
+        self.start_samples()
+        return job
 
     def _phase(self, job, time):
         """Job state at a cycle: 'idle', 'waiting' or 'processing'."""
@@ -634,11 +711,16 @@ class Scenario:
                 handle.write(f'{word:016x}\n')
         with open(os.path.join(directory, f'{self.name}.smp'), 'w') as handle:
             handle.write(f'// generated by {generator} from model/srch_model.py, do not edit\n')
-            for q in range(self.count):
+            for q, length in zip(self.word_starts, self.word_lengths):
+                if self.runs[q]:
+                    word = (int(self.gaps[q]) << 27) | (1 << 26) | int(length)
+                    handle.write(f'{word:08x}\n')
+                    continue
                 value = self.values[q] & 0x3F
                 data = (int(value[0, 0]) << 18) | (int(value[0, 1]) << 12) | (int(value[1, 0]) << 6) | int(value[1, 1])
-                last = int(q == self.count - 1)
-                word = (int(self.gaps[q]) << 27) | (last << 25) | (int(self.frames[q]) << 24) | data
+                last = int(q == self.count - 1 or q in self.stops)
+                gap = 0 if q in self.stops else int(self.gaps[q])
+                word = (gap << 27) | (last << 25) | (int(self.frames[q]) << 24) | data
                 handle.write(f'{word:08x}\n')
         cycles = int(self.times[-1])
         print(f'{self.name} at {LANES} lanes: {self.count} samples, {cycles} cycles, {len(words)} program words, '
@@ -1330,8 +1412,117 @@ def random_jobs():
     return sc
 
 
+def count_wrap():
+    """Windows across the wraps of the 17-bit chip count at 2^17 and 2^18 chips."""
+    wrap = 1 << 17
+    frame_length = 38400
+    first_code, second_code = 0x2C4E6A, 0x71B3D5
+    base_one, base_two = 29, 218
+    held_symbol = 63
+
+    # chip c is samples 2c and 2c + 1, since every frame sample is even
+    chip = lambda c: 2 * c
+    first_start = 130554
+    first = chip(first_start)
+    frame = lambda k: first + 2 * frame_length * k
+    second_start = frame(3) // 2
+    held_first = second_start + SYMBOL * held_symbol + base_two
+    count = chip(held_first + SYMBOL + SAFE + 260)
+
+    # Silence at the fastest rate brings the count to each wrap, and the windows run at the nominal rate.
+    gaps = piecewise([(0, 4), (chip(first_start + 400), 18), (chip(first_start + 700), 4),
+                      (chip(held_first + 220), 18)])
+    silence = [(0, chip(first_start - 300)), (chip(first_start + 700), chip(second_start - 300)),
+               (chip(second_start - 300), chip(held_first - 200))]
+    sc = Scenario('count_wrap', 24, frame_length, first, count, gaps, silence=silence)
+    air_one = Air(sc.rng, frame_length, first, base_one, random_paths(sc.rng, 5), 4.0, lambda k: first_code)
+    air_two = Air(sc.rng, frame_length, frame(3), base_two, random_paths(sc.rng, 5), 4.0, lambda k: second_code)
+    sc.set_air(Stretches([(chip(first_start - 300), chip(first_start + 700), air_one),
+                          (chip(held_first - 200), count, air_two)]))
+    power_up(sc)
+
+    # the count wraps 69 chips into a window that starts at r = 420
+    sc.at(chip(first_start - 300))
+    job = sc.start(first_code, base_one, 1, 1)
+    sc.decide_r(0, 0, 420, air_one.bit(0, 0), expect='start')
+    assert sc.now[1] < sc.time_of_chip(0, wrap) < sc.busy[0]
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
+
+    # a decision held at r = 20 just before the next wrap, whose window starts at R_E after it
+    sc.at(chip(second_start - 300))
+    job = sc.start(second_code, base_two, 2, 1)
+    sc.decide_r(3, held_symbol, 20, air_two.bit(0, held_symbol), expect='early')
+    _, captured, _ = sc.state_at(sc.now[1])
+    assert captured < 2 * wrap < held_first + EARLIEST
+    sc.decide_r(3, held_symbol + 1, SAFE, air_two.bit(0, held_symbol + 1), expect='start')
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
+    return sc
+
+
+def stalled_abort():
+    """Abort and ring reset of a job whose window waits for samples that have stopped."""
+    frame_length = 2048
+    base = 280
+    number = 0x6B2D1F
+    offset = 296
+    frame = lambda k: 2 * frame_length * k
+    chip = lambda k, c: frame(k) + 2 * c
+
+    # The samples stop with chip 586 next, short of the window's last chip A + 382, and stay away
+    # for longer than the polls below take.
+    stall = 586
+    assert base + offset < stall <= base + 382
+    pause = 15000
+    stops = {chip(k, stall) - 1: pause for k in (0, 1)}
+    count = frame(2) + 2 * (SYMBOL + base + SAFE + 300)
+    gaps = piecewise([(0, 4), (chip(0, 540), PACE), (chip(0, stall), 4), (chip(1, 540), PACE), (chip(1, stall), 4),
+                      (chip(2, base + SAFE - 40), PACE)])
+    sc = Scenario('stalled_abort', 25, frame_length, 0, count, gaps, stops=stops)
+    sc.set_air(Air(sc.rng, frame_length, 0, base, random_paths(sc.rng, 5), 4.0, lambda k: number))
+
+    # abort while the window waits
+    job = sc.start_first(number, base, 2, 1)
+    sc.decide_r(0, 0, offset, expect='start')
+    sc.wait(2500)
+    sc.abort_job(job)
+    sc.ring_write(CONTROL, 2)
+    sc.poll_status(ABORTED, attempts=100)
+    sc.resume()
+
+    # ring reset alone: the node stays busy until the core is idle, and then shows no job's end
+    sc.at(frame(1) - 600)
+    job = sc.start(number, base, 2, 1)
+    sc.decide_r(1, 0, offset, expect='start')
+    sc.wait(2500)
+    sc.abort_job(job)
+    sc.ring_reset(100)
+    sc.ring_read(STATUS, BUSY)
+    assert sc.now[1] < sc.busy[0], 'stalled_abort: the window ended before the node was read'
+    sc.poll_status(0, attempts=100)
+    for register in (CODE_LO, CODE_HI, WINDOW_BASE, COHERENT, INTERVALS, OPTIONS):
+        sc.ring_read(register, 0)
+    sc.resume()
+
+    # a job after the samples resume
+    sc.at(frame(2) - 600)
+    job = sc.start(number, base, 2, 1)
+    sc.decide_r(2, 0, SAFE, expect='start')
+    sc.decide_r(2, 1, SAFE, expect='start')
+    sc.expect_report(job)
+    sc.wait_decisions()
+    sc.wait_report(job)
+    sc.job_done(job, DONE)
+    return sc
+
+
 RUNS = [workload, decisions, frame_boundary, saturation, code_change, abort, core_reset, short_reset,
-        ring_reset, ring_registers, random_jobs, short_list]
+        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort]
 
 
 def main():
