@@ -26,8 +26,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_seq.u_fresh_ac
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring.u_core_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ring.u_core_sync.first_stage*/D}]
 
-# Job configuration registers of the ring node, read by the core where they
-# stand. The ring refuses writes to them from the start request until the job
-# has ended, so they are static whenever the core reads them.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_clocks clk]
-set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_clocks clk]
+# Job configuration registers of the ring node into the core's copies, which
+# load at the edge that takes the start request. The ring refuses writes to
+# them from the start request until the core is idle again, so they are static
+# when the copies load. A ring reset that clears them also drops the request,
+# and the job is cancelled before anything but data follows the copies.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1*}]
+set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1*}]

@@ -33,7 +33,8 @@ reason = "job end, its status, the core's activity and its reset flag, levels in
 [[crossing]]
 scheme = "static"
 from = ["u_ring.code_number", "u_ring.window_base", "u_ring.coherent_m1", "u_ring.intervals_m1"]
-reason = "configuration registers, which the ring node refuses to write from the START write until the core is idle again"
+to = ["u_seq.job_code_number", "u_seq.job_window_base", "u_seq.job_coherent_m1", "u_seq.job_intervals_m1"]
+reason = "configuration registers, copied by the core at the edge that takes the start request and read nowhere else. The ring node refuses to write them from the START write until the core is idle again. A ring reset that clears them drops the request too, and the core cancels the job within two cycles, while it waits for a frame and its state follows none of the copies"
 
 [[crossing]]
 scheme = "reset"

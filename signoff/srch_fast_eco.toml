@@ -25,12 +25,14 @@ vars = { CLK_PERIOD = "6.5104", OUTLINE = "base" }
 [[crossing]]
 scheme = "static"
 from = ["u_ring.wide"]
-reason = "OPTIONS.WIDE, a configuration register that the ring node refuses to write from the START write until the core is idle again"
+to = ["u_seq.job_wide"]
+reason = "OPTIONS.WIDE, a configuration register copied by the core with the others at the edge that takes the start request and read nowhere else, as the common entry gives"
 
 # The ECO starts from the base revision's routed layout and changes only its
 # signal wires and vias. Every cell keeps its master and place, fill and decap
-# too, and the spare flop u_ring.wide_spare, already on a leaf of the
-# configuration clock and on chain 8, takes the register. The grid's TopVia1
+# too. The spare flop u_ring.wide_spare, already on a leaf of the
+# configuration clock and on chain 8, takes the register, and the spare flop
+# u_seq.job_wide_spare, on a leaf of the job copies' clock, its copy. The grid's TopVia1
 # and TopMetal1 stay exactly as they were.
 [frozen]
 start = "build/srch/final/srch.def"
