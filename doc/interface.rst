@@ -111,7 +111,9 @@ data word with the register's value. A word whose H bit is 0 where a header is
 expected, and a header whose next cycle has ``ring_in_valid`` low, pass on
 unchanged and have no effect. A header that follows another header directly is
 the first one's data word. While the ring is in reset, ``ring_out_valid`` is low
-and ring words are not taken.
+and ring words are not taken. The node takes words from the third ``ring_clk``
+edge after ``ring_rst_n`` rises, or the fourth if the rise comes too close to the
+first edge to be seen there, and the controller sends none before.
 
 Ring registers
 --------------
@@ -136,26 +138,34 @@ address name            type  reset    fields
 
 Writing START while BUSY is low sets BUSY in the same ring cycle and sends the
 start request to the core. It also clears DONE, ABORTED, CORE_RESET and LATE.
-Writing ABORT while BUSY is high sends the abort request. A write of both bits
-together has no effect. While BUSY is high, writes to CODE_LO to OPTIONS and
-START are refused: they have no effect, and a read returns the old value.
-
-After a core reset, including power-up, the core's reset handshake sets
-CORE_RESET, so STATUS reads 0x0008 once both resets have ended.
+Writing ABORT while the node has a job pending, from its START until its end
+comes back, sends the abort request. A write of both bits together has no
+effect. While BUSY is high, writes to CODE_LO to OPTIONS and START are refused:
+they have no effect, and a read returns the old value.
 
 BUSY stays high from the START write until the job's end has come back from the
 core and the core is idle again. The job's end sets DONE for a job that reported
-its list, or ABORTED for one that was aborted. LATE is set when the job dropped a
-decision as late.
+its list, or ABORTED for one that was aborted. LATE is set with the job's end,
+for a job that dropped a decision as late.
+
+BUSY is also high during a core reset and the reset handshake that follows it,
+and a START is refused meanwhile. BUSY rises by the third ``ring_clk`` edge
+after ``rst_n`` falls, and the handshake ends by the seventh edge after
+``rst_n`` rises, or by the ninth after the later of the two resets ends at
+power-up. These counts hold with ``clk`` at 138.24 MHz or faster. The handshake
+sets CORE_RESET, so after power-up STATUS reads 0x0008 once it has ended (0x0001
+or 0x0009 before).
 
 Crossings
 ---------
 
 The start and abort requests, the job's end and the core's reset flag cross
 between the domains as levels through two-flop synchronizers, each as a
-four-phase handshake. The configuration fields are read by the core where they
-stand: they cannot change while BUSY is high, and BUSY is set before the request
-leaves the ring node.
+four-phase handshake. The configuration fields cross as static signals. The node
+refuses configuration writes from the START write until the core is idle again,
+and the core copies the fields at the ``clk`` edge that takes the start request,
+so they are static when it copies them. A ring reset can clear them at any time,
+but it also drops the request, which cancels the job.
 
 Where requests meet
 -------------------
@@ -168,6 +178,8 @@ capture write and window read on one sample bank the window read goes first, the
 code write and window read on the code buffer    the window read goes first, the code word waits
 configuration write while BUSY                   refused, the register keeps its value
 START while BUSY                                 refused
+START during a core reset or its handshake       refused, and a START that the node took
+                                                 before BUSY rose is cancelled with ABORTED
 ABORT while idle                                 no effect
 ABORT after the report has begun                 no effect, the job ends as DONE
 decision while a window runs                     waits at the port (``dec_ready`` low)
@@ -181,8 +193,9 @@ core reset during a job                          job aborted, ring sees CORE_RES
 ring reset during a job before its report        job aborted, registers to defaults
 ring reset during a report                       report finishes, BUSY high until the core is idle
 ring reset during a ring frame                   the frame is lost, words in flight are dropped
+ring reset during the core's reset handshake     CORE_RESET is free afterwards (0 or 1)
 smp_frame with an unpaired first half waiting    the waiting half is discarded
 ================================================ ====================================================
 
-The order of a sample and a decision in the same cycle is free: a decision
-refers to chips already captured, and its window waits for any it needs.
+A chip counts for a decision transferred two or more cycles after the chip's
+second sample, and not for one transferred in the same or the next cycle.

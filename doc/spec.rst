@@ -23,7 +23,8 @@ Clocks and rates
 ``clk`` runs at 138.24 MHz, 36 times the chip rate of 3.84 Mchip/s, so one chip
 lasts 36 cycles and a half-chip sample arrives every 18 cycles on average. A
 DPCCH symbol has 256 chips (9,216 cycles) and a radio frame 150 symbols. The
-ring runs on ``ring_clk`` at 25 MHz, asynchronous to ``clk``.
+fast grade runs ``clk`` at 153.60 MHz, 40 times the chip rate, with the same
+function. The ring runs on ``ring_clk`` at 25 MHz, asynchronous to ``clk``.
 
 Samples and the chip count
 --------------------------
@@ -37,15 +38,20 @@ stream is chip c = n / 2, half h = n mod 2.
 The chip count c is free-running from core reset. It counts words written to the
 sample buffer and is never restarted. Chip c is stored in sample bank c mod 3 at
 address (c mod 768) / 3, and its code chip in code-buffer word (c mod 2048) / 8,
-bit pair c mod 8.
+bit pair c mod 8. The block holds c in 17 bits, so it keeps c mod 2^17 and
+takes every difference of chip counts modulo 2^17.
 
 ``smp_frame`` marks the first half-chip sample of a radio frame. That sample
 always starts a new word: an unpaired first half that is still waiting is
 discarded, and the count does not advance for it. The chip that the frame sample
 starts is recorded as the frame start F. The block keeps the start of the
-current frame and of the one before it. A frame may have any length that is a
-multiple of 256 chips (the system's is 38,400). The testbench uses shorter
-frames to keep its runs short.
+current frame and of the one before it. A frame start counts for a decision
+transferred two or more cycles after the second sample of the frame's first
+chip, and a decision transferred earlier is related to the frame before. A job
+that waits for its first frame processes decisions transferred four or more
+cycles after that sample, and takes and drops any transferred before. A frame
+may have any length that is a multiple of 256 chips (the system's is 38,400).
+The testbench uses shorter frames to keep its runs short.
 
 After a core reset capture is empty, and the first sample becomes a first half.
 If the reset ended between the two samples of a chip, the pairing is one sample
@@ -53,8 +59,11 @@ off until the next ``smp_frame`` puts it right. No job uses samples from before
 its first frame start, so no result depends on that pairing.
 
 Samples may come at most once every 4 cycles. The bounds on decision arrival
-below assume the nominal rate, one sample every 18 cycles on average while a
-window runs.
+below assume that while a window runs, capture is never more than 8 chips
+ahead of the nominal rate of one sample every 18 cycles (20 at 153.60 MHz),
+counted from the window's start. A larger lead lets capture overwrite chips that
+the window has still to read, first in a window started near R_L. Samples that
+come later than the nominal rate only lengthen the window.
 
 Scrambling code
 ---------------
@@ -96,9 +105,11 @@ coherent length N_c       1-16    symbols added coherently, register holds N_c -
 intervals N_i             1-64    coherent intervals added as energy, register holds N_i - 1
 ========================= ======= =================================================
 
-A job begins at the first frame start after its start request. The code
-generator loads n there, and the job processes N_c x N_i symbols, then scans its
-energies and reports the path list.
+A job begins at the first frame start after its start request. The core copies
+the fields into registers of its own as it takes the start request, and the job
+reads only that copy. The code generator loads n at the frame start, and the
+job processes N_c x N_i symbols, then scans its energies and reports the path
+list.
 
 Correlation
 -----------
@@ -192,7 +203,12 @@ tentative decision. At acceptance the block relates the decision to the captured
 stream. With P the chip count of the next chip to be captured and F the start of
 the current frame, r = P - (F + 256s + B) is the number of the symbol's window
 chips that have been captured. If r < -256 the decision belongs to the previous
-frame, and r is taken from that frame's start.
+frame, and r is taken from that frame's start. This relates a decision to its
+own frame if its r, counted from that frame, is at least -256, that frame is
+longer than r + 256 chips and the next one longer than B + r - 256 chips.
+Frames of 38,400 chips meet this for every r from -256 to 37,632. With shorter
+frames a late decision can be related to the frame after its own, and the
+block follows the rule as stated.
 
 One window runs at a time, and a window for a decision starts when r reaches the
 earliest safe start R_E. It must start before r passes the latest start R_L,
@@ -212,8 +228,7 @@ L    R_E    R_L    window (ceil(256 / L) x 256)
 ==== ====== ====== ================================
 
 Every read of the window also checks that its chip has been captured and waits
-if it has not, so a start at R_E is safe at any sample rate, and the bound only
-sets how long the window runs.
+if it has not, so a start at R_E is safe however late the samples come.
 
 While a job processes symbols, each accepted decision is taken in this order:
 
@@ -236,7 +251,7 @@ first frame, scanning or reporting), decisions are accepted and dropped.
 low from a decision's acceptance until that symbol's last update has been
 written: the last coherent write, or for the last symbol of an interval the last
 energy write. A dropped decision holds it low for 3 cycles. At no other time is
-it low, except in core reset.
+it low, except in core reset and the two cycles after it.
 
 Window timing
 -------------
@@ -249,7 +264,12 @@ next group at once. The rotator drains them during the next group, so the window
 time is ceil(256 / L) x 256 cycles plus a tail (the last group's drain and the
 read-modify-write pipeline). The tail must keep the window time within
 65,536 / L + 300 cycles. Throughput and the update bound are measured at the
-ports as the bench's ``window_cycles`` and ``update_latency_cycles``.
+ports as the bench's ``window_cycles`` and ``update_latency_cycles``. Both count
+the cycles from a decision's transfer to the last cycle in which ``dec_ready``
+is low, so ``dec_ready`` is high again in the cycle after the count. They cover
+the workload's decisions whose window starts at once: ``window_cycles`` is the
+mean of their counts, and ``update_latency_cycles`` the largest count among
+those taken in the first cycle they were offered.
 
 Jobs, aborts and resets
 -----------------------
@@ -258,24 +278,32 @@ A start request from the ring begins a job at the next frame start. The job
 processes N_c x N_i symbols, scans the 256 delays into the path list and reports
 it. The ring node then sees the job done.
 
-An abort request ends a job that has not begun reporting: it returns the core to
-idle with no report, and the ring sees the job done with the aborted status. A
-job that has begun reporting always finishes its report through ``path_last``,
-since the report needs no configuration. An abort then has no effect, and the
-job ends as done.
+An abort request ends a job that has not begun reporting, with no report, and
+the ring sees its end with the aborted status. The cancelled job's window reads
+its remaining chips without waiting for capture and ends as usual, and the
+lanes, drain, rotators and energy stage empty behind it, so an abort never
+waits for samples. A job that still waits for its first frame ends at once, and
+one that is scanning ends when the scan's pipeline has emptied. Even when a
+window starts as the job is cancelled, the job ends within 5,700 ``clk``
+cycles of the ABORT write, and BUSY falls within 1,050 ``ring_clk`` cycles of
+it, at either grade. A job that has begun reporting always finishes its report through
+``path_last``, since the report needs no configuration. An abort then has no
+effect, and the job ends as done.
 
 A core reset alone aborts any job, empties capture, holds ``dec_ready`` and
 ``path_valid`` low and restarts the chip count. The ring registers keep their
 values, and the ring node sees the core reset however short it is: the core
 holds a reset flag after reset until the ring node has acknowledged it. The node
-then clears its busy state, cancels a start that the core has not taken, and
-shows the aborted and core-reset status. The core takes no start request until
-that handshake is complete.
+then sets CORE_RESET and cancels any job or start that it has pending. It sets
+ABORTED only when the reset cancels a job or a start, and DONE and LATE keep
+their values. BUSY stays high and the core takes no start request until the
+handshake is complete.
 
-A ring reset alone returns the ring registers to their defaults and aborts a job
-that has not begun reporting, since the job reads its configuration from them. A
-report in progress finishes, and the node stays busy, refusing a new start,
-until the core is idle.
+A ring reset alone returns the ring registers to their defaults and drops the
+start request. The core takes that as an abort, so a job that has not begun
+reporting ends as above, within 5,700 cycles of ``ring_rst_n`` falling, while a
+report in progress finishes. The node stays busy, refusing a new start, until
+the core is idle, and it sets neither DONE nor ABORTED for that job.
 
 Both ends of every handshake between the domains return to idle on either reset,
 so neither side sees a request or an answer that the other did not send. No port
