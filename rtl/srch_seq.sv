@@ -164,7 +164,9 @@ module srch_seq #(
   assign processing = state == RUN;
   assign take       = state == IDLE && job_req_s && !job_ack && !core_fresh && !fresh_ack_s;
   assign cancel     = !job_req_s || abort_req_s;
-  assign units_idle = !symbol_active && !window_busy && !drain_valid && !rotator_busy && !energy_busy;
+  // A window start still on its way counts as busy, so that a job cancelled as
+  // its window starts waits for that window too.
+  assign units_idle = !window_start && !symbol_active && !window_busy && !drain_valid && !rotator_busy && !energy_busy;
   assign symbol_done = symbol_active && (last_symbol ? energy_done : coherent_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -721,5 +723,11 @@ module srch_seq #(
   assign enable_rotator  = drain_valid || rotator_busy;
   assign enable_energy   = final_valid || energy_busy || scan_start;
   assign enable_pathlist = state == SCAN || state == REPORT || pathlist_linger != 4'd0;
+
+`ifndef SYNTHESIS
+  // No window outlives its job.
+  idle_window : assert property (@(posedge clk) disable iff (!rst_n)
+    state == IDLE |-> !window_start && !window_busy && !symbol_active);
+`endif
 
 endmodule
