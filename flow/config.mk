@@ -82,8 +82,9 @@ export SCAN_CHAINS_RING := 1
 # spare cells for metal-only changes (doc/plan.rst)
 # Each neighbour term of the path list gets the OPTIONS.WIDE change's cells of
 # one entry, and half again. The candidate's group drives the new comparisons,
-# the ring node's groups decode, hold and read an OPTIONS bit, and the grid's
-# groups serve ordinary fixes anywhere in the logic.
+# the ring node's groups decode, hold and read an OPTIONS bit, the job group
+# copies it into the core, and the grid's groups serve ordinary fixes anywhere
+# in the logic.
 export SPARE_FLOP := sg13g2_sdfrbpq_1
 export SPARE_ENTRY_CELLS := sg13g2_nor4_1 sg13g2_nor4_1 sg13g2_and4_1 sg13g2_xor2_1 sg13g2_xor2_1 \
                             sg13g2_xnor2_1 sg13g2_or2_2 sg13g2_nor2b_2 sg13g2_inv_1 sg13g2_buf_2
@@ -91,6 +92,7 @@ export SPARE_CANDIDATE_CELLS := sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_an
                                 sg13g2_nor2b_2 sg13g2_nor2b_2 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 export SPARE_RING_CELLS := sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_nand2_1 \
                            sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_antennanp
+export SPARE_JOB_CELLS := sg13g2_buf_4 sg13g2_dlygate4sd3_1
 export SPARE_READ_CELLS := sg13g2_and4_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1
 export SPARE_GRID_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
                            sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1
@@ -146,6 +148,17 @@ export RECOVER_WIRE := 300
 # Each SRAM's clock climbs the tree until it leads its read registers by this
 # much at the slow corner (doc/plan.rst, Fast grade).
 export SRAM_CLOCK_LEAD := 0.2
+
+# A step up the tree is taken back when it gives the macro's clock pin a slew
+# over the macros' limit of 0.59 ns (slow corner, placement parasitics), or
+# costs another macro over 0.05 ns of its lead. On run 39 of the deep-bank
+# derivative, sample bank 0, about 1,000 um from the buffers of its branch,
+# stepped onto a net of a 1x buffer: its clock pin's slew rose to 1.05 ns
+# (0.716 ns in sign-off, over the limit) and the code buffer's clock, further
+# down the same branch, came 0.42 ns late for its read registers. On run 41 of
+# the column, sample bank 1 ended 0.34 ns behind its read registers in
+# sign-off, after the other sample banks' steps on its branch.
+export SRAM_CLIMB_SLEW := 0.59
 
 # Setup kept in hand at the path list's entries in the flow's repair, for the
 # ECO's gates in the loop (flow/cts.tcl). With 0.35 ns, run 29's ECO missed

@@ -382,6 +382,31 @@ proc stage_up {net} {
 # leaves the macro's clock more than that ahead of the latest register is
 # taken back, since one stage can move it by 0.2 ns.
 set skew_bound [expr {[info exists ::env(SRAM_SKEW_BOUND)] && $::env(SRAM_SKEW_BOUND) ne "" ? $::env(SRAM_SKEW_BOUND) : ""}]
+# A step is also taken back when it gives the macro's clock pin a slew over
+# SRAM_CLIMB_SLEW or costs another macro more than 0.05 ns of its lead: a
+# macro far from the driver of the net above loads it with a long wire, which
+# slows every branch below that driver.
+set slew_bound [expr {[info exists ::env(SRAM_CLIMB_SLEW)] && $::env(SRAM_CLIMB_SLEW) ne "" ? $::env(SRAM_CLIMB_SLEW) : ""}]
+proc macro_leads {} {
+  set leads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set leads [$inst getName] [sram_lead [$inst getName]]
+    }
+  }
+  return $leads
+}
+proc lead_cost {before after name} {
+  set worst 0.0
+  set loser ""
+  dict for {other lead} $before {
+    if {$other ne $name && $lead - [dict get $after $other] > $worst} {
+      set worst [expr {$lead - [dict get $after $other]}]
+      set loser $other
+    }
+  }
+  list $worst $loser
+}
 if {$skew_bound ne ""} {
   set latest_register 0.0
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -406,6 +431,9 @@ foreach inst [$block getInsts] {
       break
     }
     set below [$clock_pin getNet]
+    if {$slew_bound ne ""} {
+      set leads_before [macro_leads]
+    }
     $clock_pin disconnect
     $clock_pin connect $trunk
     estimate_parasitics -placement
@@ -417,6 +445,19 @@ foreach inst [$block getInsts] {
       puts [format "cts: %s stays below %s, which would clock it over %s ns ahead of the latest register" \
         $name [$trunk getName] $skew_bound]
       break
+    }
+    if {$slew_bound ne ""} {
+      set slew [get_property [get_pins $name/A_CLK] slew_max]
+      lassign [lead_cost $leads_before [macro_leads] $name] cost loser
+      if {$slew > $slew_bound || $cost > 0.05} {
+        $clock_pin disconnect
+        $clock_pin connect $below
+        estimate_parasitics -placement
+        set lead [sram_lead $name]
+        puts [format "cts: %s stays below %s, which would give its clock pin a slew of %.3f ns and take %.3f ns from the lead of %s" \
+          $name [$trunk getName] $slew $cost $loser]
+        break
+      }
     }
     set lead [sram_lead $name]
   }

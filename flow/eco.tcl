@@ -77,7 +77,7 @@ proc find_flop {name} {
 
 # spare gates by master
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(entry\d+|candidate|ring|read|grid\d+_\d+)_\d+$} [$inst getName]]} {
+  if {[regexp {^spare_(entry\d+|candidate|ring|read|job|grid\d+_\d+)_\d+$} [$inst getName]]} {
     lappend spares([[$inst getMaster] getName]) $inst
   }
 }
@@ -174,8 +174,46 @@ proc spare {net} {
   return $copy
 }
 
-proc register_net {name} {
-  spare [[[find_flop $name] findITerm Q] getNet]
+# A register's output goes first on the nearest buffer, not a delay cell, that
+# the register already drives with a load to spare, and only then on the
+# register's own net, since a 1x flop drives the long wires to the entries too
+# slowly (1.0 ns for 157 fF on run 39's column).
+proc register_net {name {near ""}} {
+  global fanout_limit
+  set net [[[find_flop $name] findITerm Q] getNet]
+  if {$near ne ""} {
+    lassign [middle $near] x y
+    set best ""
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets from]
+      foreach iterm [$from getITerms] {
+        set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+        if {![$iterm isInputSignal] || $cell eq "" || ![$cell is_buffer] ||
+            [string match *dlygate* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set copy [[lindex [lmap pin [[$iterm getInst] getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0] getNet]
+        if {$copy eq "NULL"} {
+          continue
+        }
+        lappend nets $copy
+        if {[fanout $copy] >= $fanout_limit} {
+          continue
+        }
+        lassign [middle [$iterm getInst]] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set chosen $copy
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $chosen
+    }
+  }
+  spare $net
 }
 
 proc driver_of {net} {
@@ -247,6 +285,20 @@ detach [$output_flop findITerm D]
 attach [$output_flop findITerm D] $merged
 touch $slot $access_read $options $data
 
+# the core's copy, taken with the job's configuration
+# The base holds it as the spare flop u_seq.job_wide_spare, on a leaf of the
+# copies' gated clock. It takes the register's output directly.
+set job_flop [$block findInst u_seq.job_wide_spare]
+if {$job_flop eq "NULL"} {
+  error "eco: the base has no spare flop u_seq.job_wide_spare"
+}
+set job_wide [[$job_flop findITerm Q] getNet]
+$job_wide rename u_seq.job_wide
+detach [$job_flop findITerm D]
+attach [$job_flop findITerm D] $wide
+touch $wide $job_wide
+puts "eco: [$job_flop getName] holds the job's copy on the clock net [[[$job_flop findITerm CLK] getNet] getName]"
+
 # path list: an entry exactly two half-chips below the candidate is a neighbour too when wide
 proc cut_net {key} {
   global eco_cut fanout_limit
@@ -264,13 +316,13 @@ proc cut_net {key} {
   list [spare [find_net $name]] $polarity
 }
 
-# The register drives the long wire to the path list through a buffer of
-# its own, and candidate bit 0 reaches the new comparisons through two more,
+# The copy drives the long wire to the path list through a buffer of its
+# own, and candidate bit 0 reaches the new comparisons through two more,
 # since its flop already starts the list's critical loop. Each has two
 # drivers, one for entries 0 to 7 and one for 8 to 15.
 set cand_flop [find_flop u_pathlist.cand_delay_q[0]]
-set group ring
-set wide_far [use_spare sg13g2_buf_4 $wide_flop [list A $wide]]
+set group job
+set wide_far [use_spare sg13g2_buf_4 $job_flop [list A $job_wide]]
 set group candidate
 set cand_q [register_net u_pathlist.cand_delay_q[0]]
 touch $cand_q
@@ -301,7 +353,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
     if {$found eq ""} {
       set pair_bit [expr {$bit + 1}]
       set entry_bit [register_net u_pathlist.entry_delay[$entry][$pair_bit]]
-      set cand_bit [register_net u_pathlist.cand_delay_q[$pair_bit]]
+      set cand_bit [register_net u_pathlist.cand_delay_q[$pair_bit] $at]
       set same [use_spare sg13g2_xor2_1 $at [list A $entry_bit B $cand_bit]]
       lassign [cut_net borrow,$bit] borrow polarity
       set master [expr {$polarity eq "true" ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
@@ -333,7 +385,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
   move_loads $near $widened [list [[driver_of $widened] getName]]
   touch $near $widened
 }
-puts "eco: [llength $used] spare gates and the spare flop u_ring.wide_spare take the change"
+puts "eco: [llength $used] spare gates and the spare flops u_ring.wide_spare and u_seq.job_wide_spare take the change"
 
 # the spares used, by kind, and their distance from the cell that they serve
 set report [open $::env(REPORTS)/eco_spares.txt w]
@@ -349,8 +401,9 @@ dict for {master count} $kinds {
 }
 close $report
 
-# The base constraints were read before the register had its name. Its
-# crossing joins the other configuration registers' now, in both modes.
+# The base constraints were read before the register and its copy had their
+# names. Their crossing joins the other configuration registers' now, in both
+# modes.
 foreach mode {func shift} {
   set_mode $mode
   read_constraints $::env(ECO_CROSSINGS)
@@ -419,7 +472,7 @@ time_extracted $::env(RCX_RULES)
 report_scenes eco
 
 # setup and hold of the paths through the change's own nets
-set change_nets [get_nets {eco_wide_net_* u_ring.wide}]
+set change_nets [get_nets {eco_wide_net_* u_ring.wide u_seq.job_wide}]
 report_checks -path_delay max -scenes slow -through $change_nets -group_path_count 5 -format end > $::env(REPORTS)/eco_setup_change.txt
 report_checks -path_delay min -scenes fast -through $change_nets -group_path_count 5 -format end > $::env(REPORTS)/eco_hold_change.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco_limits.txt

@@ -138,10 +138,34 @@ proc add_group {group place masters flops} {
   }
 }
 
-# path list: one group beside the driver of each entry's neighbour term, and
-# the candidate's group in the middle of those drivers, since its outputs go
-# to every entry. Candidate bit 0 may be placed far from the list at the
-# spread density (run 24), and its flop lends the group's flop its clock.
+# path list: one group at the comparator cells that drive each entry's
+# neighbour term, which the change joins, and the candidate's group in the
+# middle of those groups, since its outputs go to every entry. The term's own
+# driver can stand beside the entry's registers after global placement and
+# move to the comparators in repair (run 39, entries 5 and 9 of the column,
+# 185 um). Candidate bit 0 may be placed far from the list at the spread
+# density (run 24), and its flop lends the group's flop its clock.
+proc comparator_middle {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [[driver_of $net] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        lassign [middle_of [$source getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return [middle_of [driver_of $net]]
+  }
+  list [expr {[tcl::mathfunc::round [expr ([join $xs +]) / double([llength $xs])]]}] \
+    [expr {[tcl::mathfunc::round [expr ([join $ys +]) / double([llength $ys])]]}]
+}
 set list_flop [register u_pathlist.cand_delay_q\[0\]]
 set entry_xs {}
 set entry_ys {}
@@ -150,7 +174,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
   if {$near eq "NULL"} {
     error "spares: no neighbour term of entry $entry"
   }
-  set place [middle_of [driver_of $near]]
+  set place [comparator_middle $near]
   add_group entry$entry $place $::env(SPARE_ENTRY_CELLS) {}
   lappend entry_xs [lindex $place 0]
   lappend entry_ys [lindex $place 1]
@@ -166,6 +190,11 @@ set configuration [register u_ring.intervals_m1\[0\]]
 set output [register u_ring.ring_out_data\[0\]]
 add_group ring [middle_of $configuration] $::env(SPARE_RING_CELLS) [list u_ring.wide_spare $configuration]
 add_group read [middle_of $output] $::env(SPARE_READ_CELLS) [list spare_read_flop $output]
+
+# job configuration: the flop that would hold the core's copy of an OPTIONS
+# bit, on the copies' gated clock, and a driver for its wire to the path list
+set copies [register u_seq.job_intervals_m1\[0\]]
+add_group job [middle_of $copies] $::env(SPARE_JOB_CELLS) [list u_seq.job_wide_spare $copies]
 
 # Groups over the logic on a grid of the core. Each grid cell that holds at
 # least SPARE_GRID_MIN_CELLS logic cells gets a group, at the logic cell
@@ -212,4 +241,4 @@ foreach key [lsort -dictionary [dict keys $buckets]] {
   add_group grid${column}_$row $chosen $::env(SPARE_GRID_CELLS) $flops
   incr grid_groups
 }
-puts "spares: $spare_count spare cells in [expr {$grid_groups + 19}] groups, $grid_groups of them on the grid, with $tie_count ties"
+puts "spares: $spare_count spare cells in [expr {$grid_groups + 20}] groups, $grid_groups of them on the grid, with $tie_count ties"

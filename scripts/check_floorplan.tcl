@@ -495,8 +495,8 @@ foreach inst [$block getInsts] {
   set spare_tie [string match spare_tie_* [$inst getName]]
   if {[llength $loads] == 0 || [llength $loads] > $::env(TIE_MAX_LOADS)} {
     lappend faults "[$inst getName] has [llength $loads] loads"
-  } elseif {$spare_tie && [llength [lsearch -all -inline -not -regexp $owners {^spare_|^u_ring\.wide_spare$}]]} {
-    lappend faults "spare tie [$inst getName] ties pins of [lindex [lsearch -all -inline -not -regexp $owners {^spare_|^u_ring\.wide_spare$}] 0], which is no spare"
+  } elseif {$spare_tie && [llength [lsearch -all -inline -not -regexp $owners {^spare_|^u_ring\.wide_spare$|^u_seq\.job_wide_spare$}]]} {
+    lappend faults "spare tie [$inst getName] ties pins of [lindex [lsearch -all -inline -not -regexp $owners {^spare_|^u_ring\.wide_spare$|^u_seq\.job_wide_spare$}] 0], which is no spare"
   } elseif {!$spare_tie && [llength $owners] > 1} {
     lappend faults "[$inst getName] ties pins of [llength $owners] cells"
   } elseif {$wire > $::env(TIE_MAX_WIRE) * $dbu} {
@@ -509,7 +509,7 @@ verdict ties $faults "$tied constant pins on $ties ties of at most $::env(TIE_MA
 # spares: the plan's groups and kinds, gates tied low with open outputs,
 # flops clocked, reset and on a chain, and the reach from the logic
 proc spare_name {name} {
-  regexp {^spare_|^u_ring\.wide_spare$} $name
+  regexp {^spare_|^u_ring\.wide_spare$|^u_seq\.job_wide_spare$} $name
 }
 set faults {}
 set groups [dict create]
@@ -525,7 +525,9 @@ foreach inst [$block getInsts] {
   set spare_area [expr {$spare_area + $area}]
   if {$name eq "u_ring.wide_spare"} {
     set group ring
-  } elseif {![regexp {^spare_(entry\d+|candidate|ring|read|grid\d+_\d+)_} $name -> group]} {
+  } elseif {$name eq "u_seq.job_wide_spare"} {
+    set group job
+  } elseif {![regexp {^spare_(entry\d+|candidate|ring|read|job|grid\d+_\d+)_} $name -> group]} {
     lappend faults "$name belongs to no group of the plan"
     continue
   }
@@ -579,7 +581,8 @@ proc kinds {masters} {
   lsort [lmap master $masters { regsub {^sg13g2_sdfrbpq_\d+$} $master sg13g2_sdfrbpq }]
 }
 set planned [dict create candidate [kinds [concat $::env(SPARE_CANDIDATE_CELLS) $::env(SPARE_FLOP)]] \
-  ring [kinds [concat $::env(SPARE_RING_CELLS) $::env(SPARE_FLOP)]] read [kinds [concat $::env(SPARE_READ_CELLS) $::env(SPARE_FLOP)]]]
+  ring [kinds [concat $::env(SPARE_RING_CELLS) $::env(SPARE_FLOP)]] read [kinds [concat $::env(SPARE_READ_CELLS) $::env(SPARE_FLOP)]] \
+  job [kinds [concat $::env(SPARE_JOB_CELLS) $::env(SPARE_FLOP)]]]
 for {set entry 0} {$entry < 16} {incr entry} {
   dict set planned entry$entry [kinds $::env(SPARE_ENTRY_CELLS)]
 }
@@ -609,6 +612,16 @@ foreach inst [$block getInsts] {
 }
 if {$wide ne "NULL" && $configuration ne "" && [[$wide findITerm CLK] getNet] ne [[$configuration findITerm CLK] getNet]} {
   lappend faults "u_ring.wide_spare is not on the configuration registers' clock"
+}
+set job_wide [$block findInst u_seq.job_wide_spare]
+set copies ""
+foreach inst [$block getInsts] {
+  if {[string match {u_seq.job_intervals_m1\[0\]*} [string map {\\ {}} [$inst getName]]]} {
+    set copies $inst
+  }
+}
+if {$job_wide ne "NULL" && $copies ne "" && [[$job_wide findITerm CLK] getNet] ne [[$copies findITerm CLK] getNet]} {
+  lappend faults "u_seq.job_wide_spare is not on the job configuration's clock"
 }
 
 # reach: the largest distance from a logic cell to the middle of its nearest group

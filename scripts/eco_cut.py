@@ -116,7 +116,9 @@ def main():
     for i in range(ENTRIES):
         value[f'u_pathlist.entry_valid[{i}]'] = pack(valid[i])
     if options.verify:
-        value['u_ring.wide'] = ones * options.wide
+        if 'u_seq.job_wide' not in state:
+            sys.exit('eco_cut: FAIL the netlist has no register u_seq.job_wide')
+        value['u_seq.job_wide'] = ones * options.wide
     for net in state:
         if net not in value:
             value[net] = rng.getrandbits(width)

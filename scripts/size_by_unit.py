@@ -47,7 +47,7 @@ FILL = re.compile(r'sg13g2_(fill|decap)_')
 TIE = re.compile(r'sg13g2_tie(hi|lo)$')
 ANTENNA = 'sg13g2_antennanp'
 # spare cells of the base, and the ties of their inputs
-SPARE = re.compile(r'\\?(spare_|u_ring\.wide_spare\b)')
+SPARE = re.compile(r'\\?(spare_|u_ring\.wide_spare\b|u_seq\.job_wide_spare\b)')
 
 
 # Liberty
