@@ -48,7 +48,9 @@ play after the decision and abort cases. A run is named by its plusargs. Cycles
 are the length of each case's sample stream as the generator writes it.
 Seconds are the wall time of the run in the bench check of ``signoff run
 signoff/srch.toml --only lock,design,bench -j 12``, 25.3 s for all twelve,
-taken while other jobs loaded the machine.
+taken while other jobs loaded the machine. The row of
+``test=abort,stalled_abort`` comes from a later run of the same command,
+after ``stalled_abort`` gained its sweeps, whose bench check took 18 s.
 
 .. list-table::
    :header-rows: 1
@@ -88,13 +90,14 @@ taken while other jobs loaded the machine.
      - A second job with another code started in mid-frame, writes refused
        while busy, and r = -257 and -256.
    * - ``test=abort,stalled_abort``
-     - 154,756 + 82,716
-     - 1.35
+     - 154,756 + 410,396
+     - 2.69
      - Abort after the report has begun, while waiting for the frame, with
        decisions stopped, while idle, and with both bits. Then
        ``stalled_abort``: an abort and a ring reset of a job whose window
-       waits for samples that have stopped, and a job that reports in full,
-       described below.
+       waits for samples that have stopped, 24 short jobs whose ABORT or ring
+       reset reaches the core around their window's start, and a job that
+       reports in full, described below.
    * - ``test=core_reset``
      - 153,492
      - 0.80
@@ -186,7 +189,36 @@ while no sample comes. The stream resumes 15,000 cycles after the stop. The
 second job repeats this in the next frame with a ring reset pulse alone in
 place of the ABORT. STATUS reads BUSY right after the reset and then 0 within
 100 reads, with neither DONE nor ABORTED, and the configuration registers read
-their defaults. A third job of two symbols follows and must report in full.
+their defaults.
+
+Two sweeps follow, each of twelve short jobs on the default registers (N_c =
+N_i = 1, B = 0) with a frame of their own. In each job a decision for symbol 0
+at r = 286 to about 560 transfers a set number of cycles after a STATUS read,
+while the cancel reaches the core at the same cycle of every job. The first
+sweep sends an ABORT right after the read and offers the decision 21 to 32
+cycles after it. The second starts a ring reset 23 cycles after the read and
+offers the decision 11 to 22 cycles after it. The reads are 13,149 cycles
+apart, which keeps the phase of ``ring_clk`` within 0.14 ns from one job to the
+next at both grades, so each step of the delay moves the decision by exactly
+one cycle against the cancel. One job of each sweep has its window start
+registered in the cycle that the cancel arrives, as a monitor of ``srch_seq``
+bound into the bench showed: the delays 25 (ABORT) and 15 (ring reset) at
+7.2338 ns, and 28 and 18 at 6.5104 ns. The bench leaves the outcomes of the
+swept decisions unchecked. Every job must end within 150 reads of STATUS, with
+ABORTED after the ABORT and 0 after the ring reset, and the assertion
+``idle_window`` in ``srch_seq`` must hold: no window start, busy window or
+active symbol while the sequencer is idle. A last job of two symbols must
+report in full.
+
+When ``units_idle`` leaves out ``window_start``, the job whose window starts
+as the cancel arrives ends at once and leaves the window stalled, and the run
+at 7.2338 ns stops in the ABORT job of delay 25::
+
+    [1703610000] %Error: srch_seq.sv:727: Assertion failed in srch_tb.dut.u_seq.idle_window: 'assert' failed.
+
+The checks at the ports do not see that fault. With the simulator's assertions
+switched off the run passes on that RTL, and gate-level runs, which carry no
+assertion, do not check it.
 
 Mutants
 -------

@@ -76,6 +76,7 @@ FIGURES = 0x51
 
 # decision outcomes as the bench checks them
 OUTCOME_CODE = {'start': 0, 'early': 1, 'before': 2, 'older': 2, 'late': 3, 'idle': 4}
+OUTCOME_CUT = 5
 
 READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_STOP_AFTER = range(4)
 
@@ -281,7 +282,7 @@ class Job:
 
 
 class Scenario:
-    def __init__(self, name, seed, frame_length, first_frame, count, gap, silence=(), stops=None):
+    def __init__(self, name, seed, frame_length, first_frame, count, gap, silence=(), stops=None, frame_starts=None):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.frame_length = frame_length
@@ -303,6 +304,11 @@ class Scenario:
         while earlier >= 0:
             self.frames[earlier] = True
             earlier -= 2 * frame_length
+
+        # frame samples of their own in place of the grid
+        if frame_starts is not None:
+            self.frames[:] = False
+            self.frames[list(frame_starts)] = True
         self.values = None
 
         # The sample ranges of silence are written as runs, one word each.
@@ -540,8 +546,11 @@ class Scenario:
             return 'processing'
         return 'idle'
 
-    def decide(self, symbol, bit, expect=None):
-        """Offer one decision now; its outcome follows the rules at its acceptance."""
+    def decide(self, symbol, bit, expect=None, cut=False):
+        """Offer one decision now; its outcome follows the rules at its acceptance.
+
+        With cut, the job may be cancelled around the acceptance, and the bench leaves the outcome unchecked.
+        """
         offer = (self.now[0] + 1, self.now[1] + 2)
         accept = (max(offer[0], self.busy[0]), max(offer[1], self.busy[1]))
         job = self.job
@@ -587,6 +596,8 @@ class Scenario:
         if expect is not None:
             assert outcome == expect, f'{self.name}: decision {symbol} is {outcome}, expected {expect}'
         code = OUTCOME_CODE[outcome]
+        if cut:
+            code, flags, field = OUTCOME_CUT, 0, 0
         self.emit(DECISION, flags | (code << 12) | (bit << 8) | symbol, field)
         return outcome
 
@@ -1465,8 +1476,55 @@ def count_wrap():
     return sc
 
 
+# The sweeps of stalled_abort. Cycles of an attempt count from the end of a ring read, which comes 1 ns
+# to one clk cycle after a rising edge of ring_clk. The ABORT's words leave at the next falling edge, and
+# the ring reset starts RESET_START cycles after the read and waits for a falling edge at least 5 ns away
+# at either clock period. Either cancel thus reaches the core at a set cycle, and only the decision moves,
+# by the delays below.
+#
+# The reads of the attempts come ATTEMPT_CYCLES apart. The bench's clk runs at 7.234 or 6.510 ns, as it
+# rounds each half period to the picosecond, and 13,149 of these cycles lie within 0.14 ns of a whole
+# number of ring_clk cycles at both, so every attempt meets ring_clk in about the same phase. With the
+# phase moving from one attempt to the next, the cancel would come a cycle earlier or later against the
+# read, and the sweep could step over the cycle of the window's start.
+ABORT_DELAYS = range(21, 33)
+RESET_DELAYS = range(11, 23)
+RESET_START = 23
+ATTEMPT_CYCLES = 13149
+
+
+def cancel_at_window_start(sc, flag, read, cancel, delay):
+    """A job of default registers whose decision transfers at a set cycle against an ABORT or a ring reset."""
+    job = sc.start(0, 0, 1, 1, configure=False)
+    assert job.frame_sample == flag, 'stalled_abort: an attempt waits for a later frame'
+    sc.at(flag, read - int(sc.times[flag]))
+    sc.ring_read(STATUS, BUSY)
+    if cancel == 'abort':
+        # A ring write holds the program until its words come back, after the ABORT has reached the core,
+        # so the words go out on their own.
+        sc.ring_send(header(1, DUT_HOP, CONTROL))
+        sc.ring_send(2, gap_after=True)
+        sc.wait(delay)
+        sc.decide(0, 0, expect='start', cut=True)
+        sc.ring_expect(header(1, DUT_HOP, CONTROL))
+        sc.ring_expect(2)
+        status = ABORTED
+    else:
+        # The reset holds the program from its start, so the decision is queued before it, behind two
+        # decisions of a later symbol that are dropped as before the job and hold the port 4 cycles each.
+        sc.wait(delay)
+        for _ in range(2):
+            sc.decide(4, 0, expect='before', cut=True)
+        sc.decide(0, 0, expect='start', cut=True)
+        sc.wait(RESET_START - delay)
+        sc.ring_reset(100)
+        status = 0
+    job.state = 'ended'
+    sc.poll_status(status, attempts=150, estimate=sc.busy[1] - sc.now[1] + 3 * RING_HIGH)
+
+
 def stalled_abort():
-    """Abort and ring reset of a job whose window waits for samples that have stopped."""
+    """Aborts and ring resets of a job whose window waits for samples that have stopped or starts as it ends."""
     frame_length = 2048
     base = 280
     number = 0x6B2D1F
@@ -1480,15 +1538,25 @@ def stalled_abort():
     assert base + offset < stall <= base + 382
     pause = 15000
     stops = {chip(k, stall) - 1: pause for k in (0, 1)}
-    count = frame(2) + 2 * (SYMBOL + base + SAFE + 300)
+
+    # Each attempt of the sweeps has a frame of its own, of silence at a sample every 4 cycles. The frame
+    # starts on a grid of 256 chips from frame 2, at the last point at least 286 chips before the attempt's
+    # read, so the decision comes at r = 286 to about 560. The last job has a frame of the grid after them.
+    attempts = [('abort', delay) for delay in ABORT_DELAYS] + [('ring', delay) for delay in RESET_DELAYS]
+    unit = 4 * 2 * 256
+    flags = [frame(2) + 2 * 256 * (ATTEMPT_CYCLES * k // unit) for k in range(len(attempts))]
+    final = -(-(flags[-1] + 2 * 2048) // frame(1))
+    count = frame(final) + 2 * (SYMBOL + base + SAFE + 300)
     gaps = piecewise([(0, 4), (chip(0, 540), PACE), (chip(0, stall), 4), (chip(1, 540), PACE), (chip(1, stall), 4),
-                      (chip(2, base + SAFE - 40), PACE)])
-    sc = Scenario('stalled_abort', 25, frame_length, 0, count, gaps, stops=stops)
-    sc.set_air(Air(sc.rng, frame_length, 0, base, random_paths(sc.rng, 5), 4.0, lambda k: number))
+                      (chip(final, base + SAFE - 40), PACE)])
+    sc = Scenario('stalled_abort', 25, frame_length, 0, count, gaps, silence=[(frame(2), frame(final) - 600)],
+                  stops=stops, frame_starts=[frame(0), frame(1)] + flags + [frame(final)])
+    air = Air(sc.rng, frame_length, 0, base, random_paths(sc.rng, 5), 4.0, lambda k: number)
+    sc.set_air(Stretches([(0, frame(2), air), (frame(final) - 600, count, air)]))
 
     # abort while the window waits
     job = sc.start_first(number, base, 2, 1)
-    sc.decide_r(0, 0, offset, expect='start')
+    sc.decide_r(0, 0, offset, air.bit(0, 0), expect='start')
     sc.wait(2500)
     sc.abort_job(job)
     sc.ring_write(CONTROL, 2)
@@ -1498,7 +1566,7 @@ def stalled_abort():
     # ring reset alone: the node stays busy until the core is idle, and then shows no job's end
     sc.at(frame(1) - 600)
     job = sc.start(number, base, 2, 1)
-    sc.decide_r(1, 0, offset, expect='start')
+    sc.decide_r(1, 0, offset, air.bit(1, 0), expect='start')
     sc.wait(2500)
     sc.abort_job(job)
     sc.ring_reset(100)
@@ -1509,11 +1577,16 @@ def stalled_abort():
         sc.ring_read(register, 0)
     sc.resume()
 
-    # a job after the samples resume
-    sc.at(frame(2) - 600)
+    # an ABORT, then a ring reset, reaching the core in the cycles around a window's start
+    first_read = int(sc.times[frame(2) + 2 * SAFE])
+    for k, (flag, (cancel, delay)) in enumerate(zip(flags, attempts)):
+        cancel_at_window_start(sc, flag, first_read + ATTEMPT_CYCLES * k, cancel, delay)
+
+    # a job that reports in full
+    sc.at(frame(final) - 600)
     job = sc.start(number, base, 2, 1)
-    sc.decide_r(2, 0, SAFE, expect='start')
-    sc.decide_r(2, 1, SAFE, expect='start')
+    sc.decide_r(final, 0, SAFE, air.bit(final, 0), expect='start')
+    sc.decide_r(final, 1, SAFE, air.bit(final, 1), expect='start')
     sc.expect_report(job)
     sc.wait_decisions()
     sc.wait_report(job)
