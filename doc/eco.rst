@@ -18,12 +18,15 @@ Function
 
 OPTIONS (ring register 0x7) bit 0 WIDE reads back what was written and resets
 to 0 with the ring reset. Like the other configuration registers it is written
-only while BUSY is low, so a job runs with the value that WIDE had at its
-START. The path list rules of ``doc/spec.rst`` then apply with W = 2.
+only while BUSY is low, and the core copies it with them as it takes the start
+request, so a job runs with the value that WIDE had at its START. The path
+list rules of ``doc/spec.rst`` then apply with W = 2.
 
 The path list already computes the wide case behind its ``wide`` input, which
 the base revision ties low. The RTL change is therefore small: the ring node
-gets the register and its read path, and the top connects it to the path list.
+gets the register and its read path, the sequencer copies it into
+``job_wide`` with the job's configuration, and the top connects the copy to
+the path list.
 
 Sources
 -------
@@ -37,9 +40,13 @@ file                            change
 =============================== ====================================================
 ``rtl/srch_ring.sv``            register ``wide``, its write on the configuration
                                 clock and its read as OPTIONS bit 0
-``rtl/srch.sv``                 ``u_ring.wide`` drives ``u_pathlist.wide``
-``flow/srch_crossings.sdc``     ``u_ring.wide`` joins the static configuration
-                                registers (7.2338 ns, no hold check)
+``rtl/srch_seq.sv``             the copy ``job_wide``, loaded with the job's
+                                configuration
+``rtl/srch.sv``                 ``u_ring.wide`` drives ``u_seq.wide``, and
+                                ``u_seq.job_wide`` drives ``u_pathlist.wide``
+``flow/srch_crossings.sdc``     ``u_ring.wide`` to ``u_seq.job_wide`` joins the
+                                static configuration crossing (one period, no
+                                hold check)
 ``model/srch_model.py``         W = 2 for a job started with WIDE set
 ``tests/cases/make_cases.py``   OPTIONS read and write, run ``wide``
 ``tb/srch_tb.sv``               cases read from beside the testbench file
@@ -84,8 +91,8 @@ nowhere, an XOR2 and an XOR2 or XNOR2 next to the entry form it from the
 entry's bit, the candidate's bit and the borrow, the borrow last because it
 arrives last. In the ring node a NAND3 and a NOR2 decode register 7, a MUX2
 holds the register's value between writes, and an AND4 and an OR2 put it into
-bit 0 of the output register's data. The register drives the long wire to the
-path list through a BUF4. Candidate bit 0 reaches the 16 new comparisons
+bit 0 of the output register's data. The copy in the sequencer drives the long
+wire to the path list through a BUF4 of its own group. Candidate bit 0 reaches the 16 new comparisons
 through two BUF2 of its own, because its flop already starts the list's
 critical loop, and two AND2 give the WIDE term, each to 8 entries.
 
@@ -99,6 +106,10 @@ that the cell stays in the netlist. The register is the spare flop
 configuration clock behind ``u_ring.u_gate_ring_config``, resets it with the
 ring node and stitches it into chain 8, so the change only moves its D pin
 from the tie to the MUX2 and gives its output net the name ``u_ring.wide``.
+The copy is the spare flop ``u_seq.job_wide_spare``, which the base clocks
+on a leaf of the copies' clock behind ``u_seq.u_gate_seq_config`` and
+stitches into a chain of ``clk``. Its D pin moves from the tie to
+``u_ring.wide``, and its output net takes the name ``u_seq.job_wide``.
 
 Liberty limits every cell output to a fanout of 8. Each new load therefore
 goes on a copy of its signal with a load to spare: one of the copies that the

@@ -1,15 +1,18 @@
 diff -ru a/rtl/srch.sv b/rtl/srch.sv
 --- a/rtl/srch.sv
 +++ b/rtl/srch.sv
-@@ -105,6 +105,7 @@
+@@ -106,8 +106,10 @@
    logic [9:0]  window_base;
    logic [3:0]  coherent_m1;
    logic [5:0]  intervals_m1;
 +  logic        wide;
+   logic [23:0] job_code_number;
+   logic [9:0]  job_window_base;
++  logic        job_wide;
    logic        job_req;
    logic        abort_req;
    logic        fresh_ack;
-@@ -126,6 +127,7 @@
+@@ -129,6 +131,7 @@
      .window_base    (window_base),
      .coherent_m1    (coherent_m1),
      .intervals_m1   (intervals_m1),
@@ -17,15 +20,26 @@ diff -ru a/rtl/srch.sv b/rtl/srch.sv
      .job_req        (job_req),
      .abort_req      (abort_req),
      .fresh_ack      (fresh_ack),
-@@ -492,7 +494,7 @@
+@@ -574,7 +577,7 @@
    srch_pathlist u_pathlist (
      .clk          (pathlist_clk),
      .rst_n        (core_rst_n),
 -    .wide         (1'b0),
-+    .wide         (wide),
++    .wide         (job_wide),
      .cand_valid   (cand_valid),
      .cand_first   (cand_first),
      .cand_delay   (cand_delay),
+@@ -608,8 +611,10 @@
+     .window_base       (window_base),
+     .coherent_m1       (coherent_m1),
+     .intervals_m1      (intervals_m1),
++    .wide              (wide),
+     .job_code_number   (job_code_number),
+     .job_window_base   (job_window_base),
++    .job_wide          (job_wide),
+     .dec_valid         (dec_valid),
+     .dec_symbol        (dec_symbol),
+     .dec_bit           (dec_bit),
 diff -ru a/rtl/srch_ring.sv b/rtl/srch_ring.sv
 --- a/rtl/srch_ring.sv
 +++ b/rtl/srch_ring.sv
@@ -69,6 +83,34 @@ diff -ru a/rtl/srch_ring.sv b/rtl/srch_ring.sv
        default: read_value = '0;
      endcase
    end
+diff -ru a/rtl/srch_seq.sv b/rtl/srch_seq.sv
+--- a/rtl/srch_seq.sv
++++ b/rtl/srch_seq.sv
+@@ -34,8 +34,10 @@
+   input  logic [9:0]  window_base,
+   input  logic [3:0]  coherent_m1,
+   input  logic [5:0]  intervals_m1,
++  input  logic        wide,
+   output logic [23:0] job_code_number,
+   output logic [9:0]  job_window_base,
++  output logic        job_wide,
+ 
+   input  logic        dec_valid,
+   input  logic [7:0]  dec_symbol,
+@@ -306,11 +308,13 @@
+       job_window_base  <= '0;
+       job_coherent_m1  <= '0;
+       job_intervals_m1 <= '0;
++      job_wide         <= 1'b0;
+     end else if (take) begin
+       job_code_number  <= code_number;
+       job_window_base  <= window_base;
+       job_coherent_m1  <= coherent_m1;
+       job_intervals_m1 <= intervals_m1;
++      job_wide         <= wide;
+     end
+   end
+ 
 diff -u a/model/srch_model.py b/model/srch_model.py
 --- a/model/srch_model.py
 +++ b/model/srch_model.py
@@ -133,7 +175,7 @@ diff -u a/model/srch_model.py b/model/srch_model.py
 diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
 --- a/tests/cases/make_cases.py
 +++ b/tests/cases/make_cases.py
-@@ -226,7 +226,7 @@
+@@ -229,7 +229,7 @@
  class Levels:
      """Silence, with designed windows for given symbols of the first frame."""
  
@@ -142,7 +184,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
          rng = np.random.default_rng(seed)
          a, b = model.code_bits(number, SYMBOL * (max(symbols) + 1))
          code = (1 - 2 * a.astype(np.int64)) + 1j * (1 - 2 * b.astype(np.int64))
-@@ -241,6 +241,11 @@
+@@ -244,6 +244,11 @@
                      self.values[start + half:start + 766:2, antenna, 0] = x.real.astype(np.int64)
                      self.values[start + half:start + 766:2, antenna, 1] = x.imag.astype(np.int64)
  
@@ -154,7 +196,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
      def bit(self, frame, symbol):
          return 0
  
-@@ -292,6 +297,8 @@
+@@ -323,6 +328,8 @@
          self.dropped = np.zeros(count, dtype=bool)
          self.captures = None
          self.decisions = []
@@ -163,7 +205,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
          self.emit(SET_LANES, LANES)
  
      # stream
-@@ -358,6 +365,10 @@
+@@ -414,6 +421,10 @@
      def emit(self, op, a=0, b=0):
          assert 0 <= a < 1 << 24 and 0 <= b < 1 << 32, (op, a, b)
          self.program.append((op << 56) | (a << 32) | b)
@@ -174,7 +216,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
          return len(self.program) - 1
  
      def advance(self, low, high=None):
-@@ -386,13 +397,27 @@
+@@ -449,13 +460,27 @@
          self.emit(RING_WRITE, (register << 4) | hop, value)
          self.advance(RING_LOW, RING_HIGH)
  
@@ -202,7 +244,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
  
      def ring_send(self, word, gap_after=False):
          self.emit(RING_SEND, int(gap_after), word)
-@@ -412,16 +437,18 @@
+@@ -475,16 +500,18 @@
  
      # jobs
  
@@ -224,15 +266,23 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
          self.ring_read(STATUS, 0, BUSY)
          begin = self.now[0]
          self.ring_write(CONTROL, 1)
-@@ -442,6 +469,7 @@
+@@ -505,6 +532,7 @@
          job.state = 'waiting'
          job.frame_sample = q
          job.begin = int(self.times[q]) + 3
 +        job.model.wide = self.wide
  
-     def _phase(self, job, time):
-         """Job state at a cycle: 'idle', 'waiting' or 'processing'."""
-@@ -1157,11 +1185,16 @@
+     def start_first(self, number, base, coherent, intervals):
+         """Power-up with a job started before the stream, so that it begins at chip 0."""
+@@ -523,6 +551,7 @@
+         job.state = 'waiting'
+         job.frame_sample = 0
+         job.begin = 3
++        job.model.wide = self.wide
+         self.start_samples()
+         return job
+ 
+@@ -1250,11 +1279,16 @@
      sc = Scenario('ring_registers', 20, frame_length, first, count, piecewise([(0, PACE)]))
      sc.set_air(Air(sc.rng, frame_length, first, 0, random_paths(sc.rng, 2), 4.0, lambda k: 1))
      power_up(sc)
@@ -250,7 +300,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
      for register in range(1, 16):
          sc.ring_write(register, 0xFFFF)
      for register in range(16):
-@@ -1221,13 +1254,12 @@
+@@ -1314,13 +1348,12 @@
      sc.ring_write(CONTROL, 1)
      sc.ring_read(STATUS, BUSY)
      for register, value in ((CODE_LO, header(0, 2, STATUS)), (CODE_HI, 0x42), (WINDOW_BASE, 0x2B7), (COHERENT, 6),
@@ -265,7 +315,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
  
  
  def short_list():
-@@ -1330,8 +1362,66 @@
+@@ -1594,8 +1627,66 @@
      return sc
  
  
@@ -328,15 +378,15 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
 +
 +
  RUNS = [workload, decisions, frame_boundary, saturation, code_change, abort, core_reset, short_reset,
--        ring_reset, ring_registers, random_jobs, short_list]
-+        ring_reset, ring_registers, random_jobs, short_list, wide]
+-        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort]
++        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort, wide]
  
  
  def main():
 diff -u a/tb/srch_tb.sv b/tb/srch_tb.sv
 --- a/tb/srch_tb.sv
 +++ b/tb/srch_tb.sv
-@@ -151,6 +151,18 @@
+@@ -171,6 +171,18 @@
    string test_name = "";
    string case_folder = "tests/cases";
  
@@ -355,18 +405,18 @@ diff -u a/tb/srch_tb.sv b/tb/srch_tb.sv
    // The cases are written for one lane count, and every window is held to it.
    int lanes = 16;
    int window_groups = 16;
-@@ -679,8 +691,9 @@
-       $display("BENCH FAIL: no +test=NAME");
-       $finish;
+@@ -1064,8 +1076,9 @@
+     end else if (!list_cases(list)) begin
+       $display("BENCH FAIL: empty case name in +test=%s", list);
+     end else begin
+-      if ($value$plusargs("cases=%s", case_folder))
+-        $display("note: cases from %s", case_folder);
++      if (!$value$plusargs("cases=%s", case_folder))
++        case_folder = cases_beside(`__FILE__);
++      $display("note: cases from %s", case_folder);
+       play_cases();
      end
--    if ($value$plusargs("cases=%s", case_folder))
--      $display("note: cases from %s", case_folder);
-+    if (!$value$plusargs("cases=%s", case_folder))
-+      case_folder = cases_beside(`__FILE__);
-+    $display("note: cases from %s", case_folder);
-     $readmemh({case_folder, "/", test_name, ".prog"}, program_memory);
-     $readmemh({case_folder, "/", test_name, ".smp"}, sample_memory);
-     $display("note: run %s, clk period %0.4f ns", test_name, clock_period);
+     $finish;
 diff -u a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -385,14 +435,12 @@ diff -u a/design.json b/design.json
 diff -u a/flow/srch_crossings.sdc b/flow/srch_crossings.sdc
 --- a/flow/srch_crossings.sdc
 +++ b/flow/srch_crossings.sdc
-@@ -28,6 +28,7 @@
- 
- # Job configuration registers of the ring node, read by the core where they
- # stand. The ring refuses writes to them from the start request until the job
--# has ended, so they are static whenever the core reads them.
--set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_clocks clk]
--set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_clocks clk]
-+# has ended, so they are static whenever the core reads them. OPTIONS.WIDE is
-+# one of them.
-+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1* u_ring.wide*}] -to [get_clocks clk]
-+set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1* u_ring.wide*}] -to [get_clocks clk]
+@@ -31,5 +31,6 @@
+ # them from the start request until the core is idle again, so they are static
+ # when the copies load. A ring reset that clears them also drops the request,
+ # and the job is cancelled before anything but data follows the copies.
+-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1*}]
+-set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1*}]
++# OPTIONS.WIDE is one of them.
++set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1* u_ring.wide*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1* u_seq.job_wide*}]
++set_false_path -hold -from [get_cells {u_ring.code_number* u_ring.window_base* u_ring.coherent_m1* u_ring.intervals_m1* u_ring.wide*}] -to [get_cells {u_seq.job_code_number* u_seq.job_window_base* u_seq.job_coherent_m1* u_seq.job_intervals_m1* u_seq.job_wide*}]
