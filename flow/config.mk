@@ -135,7 +135,8 @@ export CLOCK_GATE_SPLIT := 400
 # took larger buffers and 1.3 mW more of the tree's power (doc/plan.rst).
 export CTS_MAX_SLEW := 0.12
 export CTS_CLUSTER_SIZE := 8
-export CTS_BUF_DISTANCE := 160
+# The buffers stand at most this far apart, unless the outline sets its own.
+export CTS_BUF_DISTANCE ?= 160
 
 # Recovery of setup buffers after the tree. Timing-driven placement buffers
 # every long or heavy net, and run 11 ended with 0.74 ns of slack through every

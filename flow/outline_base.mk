@@ -13,6 +13,14 @@ export SPINE_GAP := 100
 # the outline check's aspect ratio, width to height
 export ASPECT_RATIO := 1.6
 
+# The tree builder spaces its buffers at most this far apart. On run 43 the
+# base's 160 um could not be kept (the builder's warning gave cells up to
+# 311 um apart), and the tree took 1,735 buffers, 199 of them 8x and 16x, and
+# 7.03 mW at 6.5104 ns, over the grade's 23.5 mW in all. At 320 um the same
+# placement took 1,324 buffers and 2.1 to 2.3 ns of latency in place of 2.5
+# to 2.7 ns.
+export CTS_BUF_DISTANCE := 320
+
 # spare grid: columns and rows of fields over the core
 export SPARE_GRID := 8 7
 # The floorplan check's bound on the spares' reach. The farthest logic cells
