@@ -114,7 +114,10 @@ stitches into a chain of ``clk``. Its D pin moves from the tie to
 Liberty limits every cell output to a fanout of 8. Each new load therefore
 goes on a copy of its signal with a load to spare: one of the copies that the
 script found, a buffer that the net already drives, or else a spare buffer
-that takes one of the net's loads over.
+that takes one of the net's loads over. A candidate bit that the change forms
+beside an entry goes on the nearest buffer that the candidate register already
+drives, before the register's own net, because a 1x flop drives the long wires
+to several entries too slowly (1.0 ns for 157 fF on run 39's column).
 
 Every cell is locked while the layout tool's ``follow_edits`` routes the
 changed nets in detail and extracts, and the stage then compares every cell's
@@ -264,3 +267,17 @@ stood. On the release layout (run 38) 109 spare gates, 32 of them NOR4, and
 ``u_ring.wide_spare`` take the change, on leaf ``clknet_leaf_7__00388_`` and
 chain 8 after ``u_ring.done``; 283 nets change, and no cell is added, removed,
 moved or resized (``runs/r37-deep-derivative.rst``).
+
+Release 2.3
+-----------
+
+The base the patch applies to copies the job's configuration into the core,
+so the patch adds the copy of WIDE beside the others and the base holds a
+second spare flop for it, ``u_seq.job_wide_spare``, in a group of its own
+with a BUF4 for the wire to the list (``doc/plan.rst``, Spare cells). Each
+entry's group now stands at the comparators of its neighbour term. On the
+release layouts (base run 44, column and derivative run 43) 106, 111 and 110
+spare gates and both spare flops take the change, 281, 287 and 284 nets
+change, no cell is added, removed, moved or resized, and the changed paths
+keep +1.02, +0.84 and +0.62 ns at 6.5104 ns in the flow
+(``runs/r39-rtl-mends.rst``).

@@ -71,6 +71,18 @@ the rotator, its read-modify-write pipeline and, for the last symbol of an
 interval, the energy update. Every even lane count leaves at least 100 cycles for
 the tail.
 
+The chip count is 17 bits wide and wraps every 131,072 chips (34 ms), so every
+difference of two chip counts is taken at 17 bits before it is extended. A
+window or a held decision may straddle the wrap.
+
+Once a job is cancelled, by an abort request or by the ring reset dropping the
+start request, its window no longer waits for capture: it reads its remaining
+chips at one a cycle and ends as usual, and the drain, the rotators and the
+energy stage empty behind it. The abort then ends within one window time and
+tail of the request, whether samples come or not. What the cancelled window
+writes goes nowhere, because the next job's first symbol writes the coherent
+banks without reading them, and its first interval the energy banks.
+
 The code buffer holds 2,048 chips. A symbol's code chips 256s to 256s + 255 are
 written as capture passes them. At 16 lanes the last group reads code chip 0 of
 the symbol when capture stands at most B + 760 + 107 chips past it, and the chip
@@ -175,8 +187,15 @@ Clocks
 ``clk`` (7.2338 ns) clocks everything but the ring, and ``ring_clk`` (40 ns) the
 ring node and registers. They are asynchronous. The start and abort requests,
 the job's end and the core's reset flag cross as levels through two-flop
-synchronizers. The configuration fields cross as static signals, read by the
-core where they stand, since the ring refuses writes while a job is busy.
+synchronizers. The configuration fields cross as static signals into the
+sequencer's copies (``job_code_number``, ``job_window_base``,
+``job_coherent_m1``, ``job_intervals_m1``), which load at the edge that takes
+the start request, on a clock gate that opens for that edge alone. The ring
+refuses configuration writes from the START write until the core is idle, so
+the fields are static when the copies load, and the core reads nothing else of
+them. A ring reset clears the ring's registers at any time, but it also drops
+the start request, and the core cancels the job within two cycles, while it
+still waits for a frame and no state decision reads a copy.
 
 Lanes, window, rotator, energy and path list each sit behind their own clock
 gate, enabled by the sequencer only while the unit has work. At idle (capture
@@ -263,6 +282,13 @@ their address, data and enable paths had at least 1.7 ns to spare in release
 1.2 at 6.5104 ns. So the tree clocks each macro one buffer stage ahead of its
 read registers: after the tree is built, each macro's clock pin moves from its
 leaf to the net that drives the leaf's buffer, where that net has a free load.
+A step is taken back when it gives the macro's clock pin a slew over 0.59 ns,
+the macros' limit, or costs another macro more than 0.05 ns of its lead
+(``SRAM_CLIMB_SLEW``, with placement parasitics at the slow corner). A macro
+far from the driver of the net above loads it with a long wire, which slows
+every branch below that driver: in run 39 of the deep-bank derivative sample
+bank 0's step left its own clock pin at 0.716 ns of slew in sign-off and the
+code buffer, on the same branch, 0.42 ns late for its read registers.
 ``make clock-report`` gives, at each corner, each macro's clock arrival
 against the mean arrival at its read registers.
 
@@ -613,23 +639,26 @@ plan gives it below. ``flow/spares.tcl`` places the groups after the first
 global placement, ahead of the scan stitch, and the settings stand in
 ``flow/config.mk``.
 
-================== ======= ====================================== =================================
-group              groups  cells of each                          serves
-================== ======= ====================================== =================================
-path list entry    16      2 NOR4, AND4, 2 XOR2, XNOR2, OR2 (x2),  OPTIONS.WIDE's second-neighbour
-                           NOR2B (x2), INV, BUF2                  term of that entry, or a fix of
-                                                                  the entry's neighbour logic
-candidate          1       3 BUF2, 2 AND2 (x2), 2 NOR2B (x2),      drivers of candidate bit 0 and
-                           delay cell, antenna diode, scan flop   the WIDE term to the entries
-ring node          1       NAND3, NOR2, MUX2, BUF4, NAND2, INV,   decode and hold of an OPTIONS bit
-                           AOI21, OAI21, antenna diode, scan      and the long wire to the list
-                           flop ``u_ring.wide_spare``
-ring read          1       AND4, OR2, NAND2, NOR2, INV, AOI21,     read path of a new register bit
-                           scan flop
-grid               44      NAND2, NOR2, 2 INV, AOI21, OAI21,       ordinary fixes anywhere in the
-                           XOR2, MUX2, BUF2, delay cell, and a    logic: gates, buffers, a hold
-                           scan flop in every second field        delay, a register
-================== ======= ====================================== =================================
+=============== ====== ====================================== ===================================
+group           groups cells of each                          serves
+=============== ====== ====================================== ===================================
+path list entry 16     2 NOR4, AND4, 2 XOR2, XNOR2, OR2 (x2), OPTIONS.WIDE's second-neighbour
+                       NOR2B (x2), INV, BUF2                  term of that entry, or a fix of
+                                                              the entry's neighbour logic
+candidate       1      3 BUF2, 2 AND2 (x2), 2 NOR2B (x2),     drivers of candidate bit 0 and
+                       delay cell, antenna diode, scan flop   the WIDE term to the entries
+ring node       1      NAND3, NOR2, MUX2, BUF4, NAND2, INV,   decode and hold of an OPTIONS bit
+                       AOI21, OAI21, antenna diode, scan
+                       flop ``u_ring.wide_spare``
+job copies      1      BUF4, delay cell, scan flop            the core's copy of an OPTIONS bit,
+                       ``u_seq.job_wide_spare``               taken with the job's configuration,
+                                                              and the long wire to the list
+ring read       1      AND4, OR2, NAND2, NOR2, INV, AOI21,    read path of a new register bit
+                       scan flop
+grid            44     NAND2, NOR2, 2 INV, AOI21, OAI21,      ordinary fixes anywhere in the
+                       XOR2, MUX2, BUF2, delay cell, and a    logic: gates, buffers, a hold
+                       scan flop in every second field        delay, a register
+=============== ====== ====================================== ===================================
 
 .. image:: srch_spares.png
    :alt: the base of run 16 with its spare cells highlighted
@@ -647,11 +676,15 @@ an entry whose neighbour term is held inverted takes NOR2B in place of OR2, and
 an entry whose previous-pair bit 6 is held nowhere takes two XOR2 or an XOR2
 and an XNOR2 more. The change sits in the list's critical loop, where release
 1.1's cells cost 0.159 ns of setup at their loads and one XOR driving across
-the list cost 0.62 ns (run 8, layout K), so each entry's group stands beside
-the driver of that entry's neighbour term. The ECO's net search
-(``scripts/eco_cut.py``) finds those 16 drivers in the netlist of the first
-global placement. The candidate's group, whose outputs go to every entry,
-stands in the middle of those 16 drivers. Up to release 1.2 it stood beside
+the list cost 0.62 ns (run 8, layout K), so each entry's group stands at the
+middle of the comparator cells that drive that entry's neighbour term, which
+the change joins. The ECO's net search (``scripts/eco_cut.py``) finds those
+16 terms in the netlist of the first global placement. The term's own driver
+is no anchor: global placement can leave it beside the entry's registers and
+repair then moves it over to the comparators, as it did for entries 5 and 9 of
+run 39's column, whose groups ended 189 and 195 um from their terms and whose
+ECO missed setup by 0.48 ns at 6.5104 ns. The candidate's group, whose outputs
+go to every entry, stands in the middle of the 16 groups. Up to release 1.2 it stood beside
 candidate bit 0's flop, which the spread placement of release 2.0 put in the
 other logic band, 530 um from the list, and the change then missed setup by
 1.5 ns at 6.5104 ns (``runs/r24-release-2.0.rst``). In run 14's ECO layout release 1.1's cells of each entry lay around the
@@ -697,10 +730,12 @@ builds them into its leaves with the other sinks, the scan stitch puts them on
 the chains of their clock, and D is tied low. A flop with a tied clock would
 fail the flow's check of unclocked ends, would never be stitched, and would
 change the frozen tree and possibly find its leaf full once connected. The
-flop that will hold WIDE is named ``u_ring.wide_spare``, so that the patched
-constraints and the ECO's crossing entry (``u_ring.wide*``) find it and
-sign-off's frozen figures, which key cells by name, see no cell added or
-removed. The ECO gives its output net the register's name.
+flop that will hold WIDE is named ``u_ring.wide_spare``, and the one that will
+hold the core's copy ``u_seq.job_wide_spare``, on a leaf of the copies' gated
+clock, so that the patched constraints and the ECO's crossing entry
+(``u_ring.wide*`` to ``u_seq.job_wide*``) find them and sign-off's frozen
+figures, which key cells by name, see no cell added or removed. The ECO gives
+their output nets the registers' names.
 
 Every input of a spare gate and the D pin of every spare flop are tied low.
 Spare inputs share ties: one tie for every 8 of them, at their middle, as
@@ -818,18 +853,18 @@ The layout gives every unit rows for its decap. Placement aims at a density of
 0.40, and every free gap of the rows takes decap, less 5% of it for the repair
 on extracted routes. Runs 19 to 23 led to that:
 
-============================== ======== ======== ======== ======== ========
-worst cycle (mV), 6.5104 ns    1.2      run 20   run 21   run 22   run 23
-============================== ======== ======== ======== ======== ========
-density, decap reserve         0.8      0.5, 0.2 0.4, 0.1 0.4, 0.05 0.4, 0.05
-decap (pF)                     1,649    2,458    2,732    2,879    2,900
-block                          57.8     42.9     40.0     38.4     38.3
-north-west quarter (1)         160.6    83.9     54.4     53.2     47.1
-window                         206.8    107.5    65.2     62.6     61.5
-lanes                          240.3    77.2     44.8     43.5     42.3
-rotators                       170.8    107.9    67.4     63.6     63.8
-energy stage                   89.7     65.5     53.2     50.3     48.7
-============================== ======== ======== ======== ======== ========
+=========================== ===== ======== ======== ========= =========
+worst cycle (mV), 6.5104 ns 1.2   run 20   run 21   run 22    run 23
+=========================== ===== ======== ======== ========= =========
+density, decap reserve      0.8   0.5, 0.2 0.4, 0.1 0.4, 0.05 0.4, 0.05
+decap (pF)                  1,649 2,458    2,732    2,879     2,900
+block                       57.8  42.9     40.0     38.4      38.3
+north-west quarter (1)      160.6 83.9     54.4     53.2      47.1
+window                      206.8 107.5    65.2     62.6      61.5
+lanes                       240.3 77.2     44.8     43.5      42.3
+rotators                    170.8 107.9    67.4     63.6      63.8
+energy stage                89.7  65.5     53.2     50.3      48.7
+=========================== ===== ======== ======== ========= =========
 
 (1) In release 1.2 the quarter of the window and lanes, x up to 842 um and y
 from 658 um; later runs split the core at its centre.

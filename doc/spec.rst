@@ -305,9 +305,11 @@ reporting ends as above, within 5,700 cycles of ``ring_rst_n`` falling, while a
 report in progress finishes. The node stays busy, refusing a new start, until
 the core is idle, and it sets neither DONE nor ABORTED for that job.
 
-Both ends of every handshake between the domains return to idle on either reset,
-so neither side sees a request or an answer that the other did not send. No port
-accepts a transfer while the logic behind it is in reset.
+Either reset returns the ends of the handshakes on its own side to idle at
+once, and the handshakes bring the other side's ends back (a core reset through
+the reset handshake, a ring reset through the dropped start request), so
+neither side sees a request or an answer that the other did not send. No port accepts a transfer while the logic behind it is in
+reset.
 
 Test modes
 ----------

@@ -227,35 +227,7 @@ The mutants check of ``signoff run signoff/srch.toml --only
 lock,design,bench,mutants`` needs every run to pass. Before the RTL freeze it
 was run with the last step of ``test=ring_reset`` replaced by a job that
 reports normally, on the RTL of commit ``3aea116``, which still had the fault
-described under Release 2.0
------------
-
-Release 2.0 adds the fast grade, 153.60 MHz, and locks the bench as it stood
-at release 1.2: ``tb/`` and the case data (``tests/cases/*.prog``, ``*.smp``
-and ``make_cases.py``) equal the specification's locked copies, and
-``signoff lock`` checks them. The locked bench is what shows that the fast
-grade keeps the function cycle-exact at the ports. It takes the core clock's
-period from sign-off (``+period_ns``), and the base passes it at 7.2338 ns and
-at 6.5104 ns after every RTL change of the release (``make design-check`` runs
-both in CI). The ECO revision is judged by its patched bench, whose hunks are
-those of release 1.2, at both grades (``make eco-design-check``).
-
-The case data spaces the samples in cycles, one chip every 36 cycles, so at
-6.5104 ns it stands for a sample stream 11% faster than a 40-times clock
-gives. The window and update overheads are counted in cycles and do not move.
-
-The only RTL change of the release gives each lane its own copy of the code
-pair register. The copies hold the same value, so no run sees a difference,
-and a mutant of one copy changes that lane's sums, which every run compares.
-Coverage and mutants do not depend on the period, since the bench counts
-cycles. CI runs them on the standard grade, and each of the four sign-off
-configurations runs them at its own period (``runs/``).
-
-Open items are listed in one file, ``tb/pending``, since the bench is locked.
-It is empty at the release, and every row that it held in between stood in
-the README.
-
-Release 1.0's fault, below:
+described under Release 1.0's fault, below:
 
 ============= ========== ======== =====
 draw          caught     needed   result
@@ -303,6 +275,34 @@ Three survivors remain. No sequence at the ports can show them:
   waiting. After a core reset every job writes each code word that it reads,
   from its own first frame on, before it reads it, so the extra write is never
   read.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the fast grade, 153.60 MHz, and locks the bench as it stood
+at release 1.2: ``tb/`` and the case data (``tests/cases/*.prog``, ``*.smp``
+and ``make_cases.py``) equal the specification's locked copies, and
+``signoff lock`` checks them. The locked bench is what shows that the fast
+grade keeps the function cycle-exact at the ports. It takes the core clock's
+period from sign-off (``+period_ns``), and the base passes it at 7.2338 ns and
+at 6.5104 ns after every RTL change of the release (``make design-check`` runs
+both in CI). The ECO revision is judged by its patched bench, whose hunks are
+those of release 1.2, at both grades (``make eco-design-check``).
+
+The case data spaces the samples in cycles, one chip every 36 cycles, so at
+6.5104 ns it stands for a sample stream 11% faster than a 40-times clock
+gives. The window and update overheads are counted in cycles and do not move.
+
+The only RTL change of the release gives each lane its own copy of the code
+pair register. The copies hold the same value, so no run sees a difference,
+and a mutant of one copy changes that lane's sums, which every run compares.
+Coverage and mutants do not depend on the period, since the bench counts
+cycles. CI runs them on the standard grade, and each of the four sign-off
+configurations runs them at its own period (``runs/``).
+
+Open items are listed in one file, ``tb/pending``, since the bench is locked.
+It is empty at the release, and every row that it held in between stood in
+the README.
 
 Release 1.1
 -----------
@@ -470,3 +470,19 @@ The derivative's RTL adds no survivor of its own: the mutants drawn in
 ``srch_coherent_pair`` and ``srch_drain_delay`` are caught, since a bank's
 wrong slot, address, select or hold field changes the path energies of every
 run, and the model stops a run on a slot that follows an access.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the wrap of the chip count, the abort of a window that waits
+for samples, the ring reset under a running job, and the cancel that meets a
+window start (``runs/r39-rtl-mends.rst``). The bench gains the cases
+``count_wrap`` and ``stalled_abort`` and plays a list of cases in one run,
+while the twelve locked cases stay as they were. The sign-off of every
+configuration passes coverage and mutants on the mended RTL: 99.9% of lines
+and 98.4% of branches (98.5% on the derivative), 27 of 30 mutants over all
+modules and 20 of 20 in control logic, with the three survivors of release
+2.2 listed above under the derivative. The one new uncovered branch is the
+``else`` of ``if (take)`` in the sequencer's configuration copies, whose
+clock gate opens only when ``take`` is high, so the branch is there for a
+reader of the RTL and never runs.

@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Setup slack is
 at the slow corner and hold slack at the fast one, the worst of both modes.
 From run 17 on, setup is at the fast grade's 6.5104 ns. Runs 32 to 36
 are of the column outline, runs 37 and 38 of the deep-bank derivative, whose
-area and cells count its eight macros' layout alike.
+area and cells count its eight macros' layout alike, and runs 39 to 44 of the
+three products with release 2.3's RTL.
 Figures marked (s) are sign-off's slack group, the others the flow's own.
 Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
 8 threads, and their letters name the layouts that the records compare. Area
@@ -110,6 +111,24 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
                                off, clock
                                skew 0.621 ns
 38    r37-deep-derivative      four deep      +0.184 (s)  0     +0.062 (s) 0         0     1,385,230    40,398
+                               configs signed
+                               off
+39    r39-rtl-mends            own checks and +0.028 (s)  0     +0.040 (s) 0         0     not counted  not
+                               trial sign-off                                                           counted
+                               (column)
+39    r39-rtl-mends            trial sign-off -0.085 (s)  -1.1  not read   0         0     not counted  not
+                               (derivative)                                                             counted
+40    r39-rtl-mends            trial sign-off +0.082 (s)  0     +0.047 (s) 0         0     not counted  not
+                               (derivative)                                                             counted
+41    r39-rtl-mends            trial sign-off -0.042 (s)  -0.39 +0.036 (s) 0         0     not counted  not
+                               (column)                                                                 counted
+43    r39-rtl-mends            four column    +0.036 (s)  0     +0.058 (s) 0         0     1,452,888    39,701
+                               configs signed
+                               off
+43    r39-rtl-mends            four deep      +0.104 (s)  0     +0.050 (s) 0         0     1,389,951    40,630
+                               configs signed
+                               off
+44    r39-rtl-mends            four base      +0.234 (s)  0     +0.033 (s) 0         0     1,451,201    39,862
                                configs signed
                                off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

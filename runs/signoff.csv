@@ -6,21 +6,21 @@ srch,bench_load_end_ns,1.27561e+06
 srch,bench_load_start_ns,151064
 srch,bench_update_latency_cycles,5689
 srch,bench_window_cycles,5684
-srch,cell_area_um2,699223
+srch,cell_area_um2,696102
 srch,core_area_um2,2.73548e+06
 srch,die_area_um2,2.79379e+06
-srch,excepted_endpoints,420
+srch,excepted_endpoints,224
 srch,exceptions,16
-srch,hold_slack_ns,0.036109
+srch,hold_slack_ns,0.032851
 srch,max_delays_ns,7.2338
 srch,period_ns,7.2338
-srch,power_mw,20.9818
-srch,setup_slack_ns,0.881863
-srch,synth_cells,32234
-srch,timed_endpoints,36524
+srch,power_mw,19.9031
+srch,setup_slack_ns,0.940354
+srch,synth_cells,32224
+srch,timed_endpoints,36798
 srch,update_overhead_cycles,227.667
 srch,window_overhead_cycles,222.667
-srch,wire_length_um,2.5849e+06
+srch,wire_length_um,2.49533e+06
 srch-eco,bench_idle_end_ns,1.42326e+06
 srch-eco,bench_idle_start_ns,1.27858e+06
 srch-eco,bench_lanes,12
@@ -28,23 +28,23 @@ srch-eco,bench_load_end_ns,1.27561e+06
 srch-eco,bench_load_start_ns,151064
 srch-eco,bench_update_latency_cycles,5689
 srch-eco,bench_window_cycles,5684
-srch-eco,cell_area_um2,699223
+srch-eco,cell_area_um2,696102
 srch-eco,core_area_um2,2.73548e+06
 srch-eco,die_area_um2,2.79379e+06
 srch-eco,eco_cells_added_or_moved,0
 srch-eco,eco_cells_changed,0
-srch-eco,excepted_endpoints,2660
+srch-eco,excepted_endpoints,228
 srch-eco,exceptions,16
-srch-eco,hold_slack_ns,0.036561
+srch-eco,hold_slack_ns,0.033131
 srch-eco,max_delays_ns,7.2338
 srch-eco,period_ns,7.2338
-srch-eco,power_mw,20.9838
-srch-eco,setup_slack_ns,0.881863
-srch-eco,synth_cells,32467
-srch-eco,timed_endpoints,36526
+srch-eco,power_mw,19.9048
+srch-eco,setup_slack_ns,0.940354
+srch-eco,synth_cells,32457
+srch-eco,timed_endpoints,36802
 srch-eco,update_overhead_cycles,227.667
 srch-eco,window_overhead_cycles,222.667
-srch-eco,wire_length_um,2.59408e+06
+srch-eco,wire_length_um,2.50327e+06
 srch_column,bench_idle_end_ns,1.42326e+06
 srch_column,bench_idle_start_ns,1.27858e+06
 srch_column,bench_lanes,12
@@ -52,21 +52,21 @@ srch_column,bench_load_end_ns,1.27561e+06
 srch_column,bench_load_start_ns,151064
 srch_column,bench_update_latency_cycles,5689
 srch_column,bench_window_cycles,5684
-srch_column,cell_area_um2,694311
+srch_column,cell_area_um2,697789
 srch_column,core_area_um2,2.72915e+06
 srch_column,die_area_um2,2.79133e+06
-srch_column,excepted_endpoints,420
+srch_column,excepted_endpoints,224
 srch_column,exceptions,16
-srch_column,hold_slack_ns,0.054144
+srch_column,hold_slack_ns,0.057661
 srch_column,max_delays_ns,7.2338
 srch_column,period_ns,7.2338
-srch_column,power_mw,20.8554
-srch_column,setup_slack_ns,0.854504
-srch_column,synth_cells,32076
-srch_column,timed_endpoints,36512
+srch_column,power_mw,20.4768
+srch_column,setup_slack_ns,0.759456
+srch_column,synth_cells,32233
+srch_column,timed_endpoints,36786
 srch_column,update_overhead_cycles,227.667
 srch_column,window_overhead_cycles,222.667
-srch_column,wire_length_um,2.70661e+06
+srch_column,wire_length_um,2.71611e+06
 srch_column-eco,bench_idle_end_ns,1.42326e+06
 srch_column-eco,bench_idle_start_ns,1.27858e+06
 srch_column-eco,bench_lanes,12
@@ -74,23 +74,23 @@ srch_column-eco,bench_load_end_ns,1.27561e+06
 srch_column-eco,bench_load_start_ns,151064
 srch_column-eco,bench_update_latency_cycles,5689
 srch_column-eco,bench_window_cycles,5684
-srch_column-eco,cell_area_um2,694311
+srch_column-eco,cell_area_um2,697789
 srch_column-eco,core_area_um2,2.72915e+06
 srch_column-eco,die_area_um2,2.79133e+06
 srch_column-eco,eco_cells_added_or_moved,0
 srch_column-eco,eco_cells_changed,0
-srch_column-eco,excepted_endpoints,2660
+srch_column-eco,excepted_endpoints,228
 srch_column-eco,exceptions,16
-srch_column-eco,hold_slack_ns,0.054174
+srch_column-eco,hold_slack_ns,0.05766
 srch_column-eco,max_delays_ns,7.2338
 srch_column-eco,period_ns,7.2338
-srch_column-eco,power_mw,20.8568
-srch_column-eco,setup_slack_ns,0.854504
-srch_column-eco,synth_cells,32510
-srch_column-eco,timed_endpoints,36514
+srch_column-eco,power_mw,20.4783
+srch_column-eco,setup_slack_ns,0.759456
+srch_column-eco,synth_cells,32541
+srch_column-eco,timed_endpoints,36790
 srch_column-eco,update_overhead_cycles,227.667
 srch_column-eco,window_overhead_cycles,222.667
-srch_column-eco,wire_length_um,2.71736e+06
+srch_column-eco,wire_length_um,2.72471e+06
 srch_column_fast,bench_idle_end_ns,1.28103e+06
 srch_column_fast,bench_idle_start_ns,1.15083e+06
 srch_column_fast,bench_lanes,12
@@ -98,21 +98,21 @@ srch_column_fast,bench_load_end_ns,1.14806e+06
 srch_column_fast,bench_load_start_ns,136062
 srch_column_fast,bench_update_latency_cycles,5689
 srch_column_fast,bench_window_cycles,5684
-srch_column_fast,cell_area_um2,694311
+srch_column_fast,cell_area_um2,697789
 srch_column_fast,core_area_um2,2.72915e+06
 srch_column_fast,die_area_um2,2.79133e+06
-srch_column_fast,excepted_endpoints,420
+srch_column_fast,excepted_endpoints,224
 srch_column_fast,exceptions,16
-srch_column_fast,hold_slack_ns,0.054144
+srch_column_fast,hold_slack_ns,0.057661
 srch_column_fast,max_delays_ns,6.5104
 srch_column_fast,period_ns,6.5104
-srch_column_fast,power_mw,23.1404
-srch_column_fast,setup_slack_ns,0.131104
-srch_column_fast,synth_cells,32076
-srch_column_fast,timed_endpoints,36512
+srch_column_fast,power_mw,22.7195
+srch_column_fast,setup_slack_ns,0.036056
+srch_column_fast,synth_cells,32233
+srch_column_fast,timed_endpoints,36786
 srch_column_fast,update_overhead_cycles,227.667
 srch_column_fast,window_overhead_cycles,222.667
-srch_column_fast,wire_length_um,2.70661e+06
+srch_column_fast,wire_length_um,2.71611e+06
 srch_column_fast-eco,bench_idle_end_ns,1.28103e+06
 srch_column_fast-eco,bench_idle_start_ns,1.15083e+06
 srch_column_fast-eco,bench_lanes,12
@@ -120,23 +120,23 @@ srch_column_fast-eco,bench_load_end_ns,1.14806e+06
 srch_column_fast-eco,bench_load_start_ns,136062
 srch_column_fast-eco,bench_update_latency_cycles,5689
 srch_column_fast-eco,bench_window_cycles,5684
-srch_column_fast-eco,cell_area_um2,694311
+srch_column_fast-eco,cell_area_um2,697789
 srch_column_fast-eco,core_area_um2,2.72915e+06
 srch_column_fast-eco,die_area_um2,2.79133e+06
 srch_column_fast-eco,eco_cells_added_or_moved,0
 srch_column_fast-eco,eco_cells_changed,0
-srch_column_fast-eco,excepted_endpoints,2660
+srch_column_fast-eco,excepted_endpoints,228
 srch_column_fast-eco,exceptions,16
-srch_column_fast-eco,hold_slack_ns,0.054174
+srch_column_fast-eco,hold_slack_ns,0.05766
 srch_column_fast-eco,max_delays_ns,6.5104
 srch_column_fast-eco,period_ns,6.5104
-srch_column_fast-eco,power_mw,23.1418
-srch_column_fast-eco,setup_slack_ns,0.131104
-srch_column_fast-eco,synth_cells,32510
-srch_column_fast-eco,timed_endpoints,36514
+srch_column_fast-eco,power_mw,22.7211
+srch_column_fast-eco,setup_slack_ns,0.036056
+srch_column_fast-eco,synth_cells,32541
+srch_column_fast-eco,timed_endpoints,36790
 srch_column_fast-eco,update_overhead_cycles,227.667
 srch_column_fast-eco,window_overhead_cycles,222.667
-srch_column_fast-eco,wire_length_um,2.71736e+06
+srch_column_fast-eco,wire_length_um,2.72471e+06
 srch_deep,bench_idle_end_ns,1.42326e+06
 srch_deep,bench_idle_start_ns,1.27858e+06
 srch_deep,bench_lanes,12
@@ -144,22 +144,22 @@ srch_deep,bench_load_end_ns,1.27562e+06
 srch_deep,bench_load_start_ns,151064
 srch_deep,bench_update_latency_cycles,5691
 srch_deep,bench_window_cycles,5686
-srch_deep,cell_area_um2,702648
+srch_deep,cell_area_um2,707369
 srch_deep,core_area_um2,2.61068e+06
 srch_deep,die_area_um2,2.66764e+06
-srch_deep,excepted_endpoints,932
+srch_deep,excepted_endpoints,736
 srch_deep,exceptions,18
-srch_deep,hold_slack_ns,0.062389
+srch_deep,hold_slack_ns,0.049832
 srch_deep,max_delays_ns,7.2338
 srch_deep,multicycles,3
 srch_deep,period_ns,7.2338
-srch_deep,power_mw,20.5044
-srch_deep,setup_slack_ns,0.907802
-srch_deep,synth_cells,33497
-srch_deep,timed_endpoints,36788
+srch_deep,power_mw,20.6425
+srch_deep,setup_slack_ns,0.827802
+srch_deep,synth_cells,33461
+srch_deep,timed_endpoints,36976
 srch_deep,update_overhead_cycles,229.667
 srch_deep,window_overhead_cycles,224.667
-srch_deep,wire_length_um,2.46915e+06
+srch_deep,wire_length_um,2.42341e+06
 srch_deep-eco,bench_idle_end_ns,1.42326e+06
 srch_deep-eco,bench_idle_start_ns,1.27858e+06
 srch_deep-eco,bench_lanes,12
@@ -167,24 +167,24 @@ srch_deep-eco,bench_load_end_ns,1.27562e+06
 srch_deep-eco,bench_load_start_ns,151064
 srch_deep-eco,bench_update_latency_cycles,5691
 srch_deep-eco,bench_window_cycles,5686
-srch_deep-eco,cell_area_um2,702648
+srch_deep-eco,cell_area_um2,707369
 srch_deep-eco,core_area_um2,2.61068e+06
 srch_deep-eco,die_area_um2,2.66764e+06
 srch_deep-eco,eco_cells_added_or_moved,0
 srch_deep-eco,eco_cells_changed,0
-srch_deep-eco,excepted_endpoints,3172
+srch_deep-eco,excepted_endpoints,740
 srch_deep-eco,exceptions,18
-srch_deep-eco,hold_slack_ns,0.062302
+srch_deep-eco,hold_slack_ns,0.049832
 srch_deep-eco,max_delays_ns,7.2338
 srch_deep-eco,multicycles,3
 srch_deep-eco,period_ns,7.2338
-srch_deep-eco,power_mw,20.5058
-srch_deep-eco,setup_slack_ns,0.893349
-srch_deep-eco,synth_cells,33659
-srch_deep-eco,timed_endpoints,36790
+srch_deep-eco,power_mw,20.6435
+srch_deep-eco,setup_slack_ns,0.827463
+srch_deep-eco,synth_cells,33719
+srch_deep-eco,timed_endpoints,36980
 srch_deep-eco,update_overhead_cycles,229.667
 srch_deep-eco,window_overhead_cycles,224.667
-srch_deep-eco,wire_length_um,2.47741e+06
+srch_deep-eco,wire_length_um,2.43181e+06
 srch_deep_fast,bench_idle_end_ns,1.28103e+06
 srch_deep_fast,bench_idle_start_ns,1.15083e+06
 srch_deep_fast,bench_lanes,12
@@ -192,22 +192,22 @@ srch_deep_fast,bench_load_end_ns,1.14807e+06
 srch_deep_fast,bench_load_start_ns,136062
 srch_deep_fast,bench_update_latency_cycles,5691
 srch_deep_fast,bench_window_cycles,5686
-srch_deep_fast,cell_area_um2,702648
+srch_deep_fast,cell_area_um2,707369
 srch_deep_fast,core_area_um2,2.61068e+06
 srch_deep_fast,die_area_um2,2.66764e+06
-srch_deep_fast,excepted_endpoints,932
+srch_deep_fast,excepted_endpoints,736
 srch_deep_fast,exceptions,18
-srch_deep_fast,hold_slack_ns,0.062389
+srch_deep_fast,hold_slack_ns,0.049832
 srch_deep_fast,max_delays_ns,6.5104
 srch_deep_fast,multicycles,3
 srch_deep_fast,period_ns,6.5104
-srch_deep_fast,power_mw,22.7593
-srch_deep_fast,setup_slack_ns,0.184402
-srch_deep_fast,synth_cells,33497
-srch_deep_fast,timed_endpoints,36788
+srch_deep_fast,power_mw,22.9132
+srch_deep_fast,setup_slack_ns,0.104402
+srch_deep_fast,synth_cells,33461
+srch_deep_fast,timed_endpoints,36976
 srch_deep_fast,update_overhead_cycles,229.667
 srch_deep_fast,window_overhead_cycles,224.667
-srch_deep_fast,wire_length_um,2.46915e+06
+srch_deep_fast,wire_length_um,2.42341e+06
 srch_deep_fast-eco,bench_idle_end_ns,1.28103e+06
 srch_deep_fast-eco,bench_idle_start_ns,1.15083e+06
 srch_deep_fast-eco,bench_lanes,12
@@ -215,24 +215,24 @@ srch_deep_fast-eco,bench_load_end_ns,1.14807e+06
 srch_deep_fast-eco,bench_load_start_ns,136062
 srch_deep_fast-eco,bench_update_latency_cycles,5691
 srch_deep_fast-eco,bench_window_cycles,5686
-srch_deep_fast-eco,cell_area_um2,702648
+srch_deep_fast-eco,cell_area_um2,707369
 srch_deep_fast-eco,core_area_um2,2.61068e+06
 srch_deep_fast-eco,die_area_um2,2.66764e+06
 srch_deep_fast-eco,eco_cells_added_or_moved,0
 srch_deep_fast-eco,eco_cells_changed,0
-srch_deep_fast-eco,excepted_endpoints,3172
+srch_deep_fast-eco,excepted_endpoints,740
 srch_deep_fast-eco,exceptions,18
-srch_deep_fast-eco,hold_slack_ns,0.062302
+srch_deep_fast-eco,hold_slack_ns,0.049832
 srch_deep_fast-eco,max_delays_ns,6.5104
 srch_deep_fast-eco,multicycles,3
 srch_deep_fast-eco,period_ns,6.5104
-srch_deep_fast-eco,power_mw,22.7608
-srch_deep_fast-eco,setup_slack_ns,0.169948
-srch_deep_fast-eco,synth_cells,33659
-srch_deep_fast-eco,timed_endpoints,36790
+srch_deep_fast-eco,power_mw,22.9143
+srch_deep_fast-eco,setup_slack_ns,0.104063
+srch_deep_fast-eco,synth_cells,33719
+srch_deep_fast-eco,timed_endpoints,36980
 srch_deep_fast-eco,update_overhead_cycles,229.667
 srch_deep_fast-eco,window_overhead_cycles,224.667
-srch_deep_fast-eco,wire_length_um,2.47741e+06
+srch_deep_fast-eco,wire_length_um,2.43181e+06
 srch_fast,bench_idle_end_ns,1.28103e+06
 srch_fast,bench_idle_start_ns,1.15083e+06
 srch_fast,bench_lanes,12
@@ -240,21 +240,21 @@ srch_fast,bench_load_end_ns,1.14806e+06
 srch_fast,bench_load_start_ns,136062
 srch_fast,bench_update_latency_cycles,5689
 srch_fast,bench_window_cycles,5684
-srch_fast,cell_area_um2,699223
+srch_fast,cell_area_um2,696102
 srch_fast,core_area_um2,2.73548e+06
 srch_fast,die_area_um2,2.79379e+06
-srch_fast,excepted_endpoints,420
+srch_fast,excepted_endpoints,224
 srch_fast,exceptions,16
-srch_fast,hold_slack_ns,0.036109
+srch_fast,hold_slack_ns,0.032851
 srch_fast,max_delays_ns,6.5104
 srch_fast,period_ns,6.5104
-srch_fast,power_mw,23.2911
-srch_fast,setup_slack_ns,0.159227
-srch_fast,synth_cells,32234
-srch_fast,timed_endpoints,36524
+srch_fast,power_mw,22.0935
+srch_fast,setup_slack_ns,0.233968
+srch_fast,synth_cells,32224
+srch_fast,timed_endpoints,36798
 srch_fast,update_overhead_cycles,227.667
 srch_fast,window_overhead_cycles,222.667
-srch_fast,wire_length_um,2.5849e+06
+srch_fast,wire_length_um,2.49533e+06
 srch_fast-eco,bench_idle_end_ns,1.28103e+06
 srch_fast-eco,bench_idle_start_ns,1.15083e+06
 srch_fast-eco,bench_lanes,12
@@ -262,20 +262,20 @@ srch_fast-eco,bench_load_end_ns,1.14806e+06
 srch_fast-eco,bench_load_start_ns,136062
 srch_fast-eco,bench_update_latency_cycles,5689
 srch_fast-eco,bench_window_cycles,5684
-srch_fast-eco,cell_area_um2,699223
+srch_fast-eco,cell_area_um2,696102
 srch_fast-eco,core_area_um2,2.73548e+06
 srch_fast-eco,die_area_um2,2.79379e+06
 srch_fast-eco,eco_cells_added_or_moved,0
 srch_fast-eco,eco_cells_changed,0
-srch_fast-eco,excepted_endpoints,2660
+srch_fast-eco,excepted_endpoints,228
 srch_fast-eco,exceptions,16
-srch_fast-eco,hold_slack_ns,0.036561
+srch_fast-eco,hold_slack_ns,0.033131
 srch_fast-eco,max_delays_ns,6.5104
 srch_fast-eco,period_ns,6.5104
-srch_fast-eco,power_mw,23.2932
-srch_fast-eco,setup_slack_ns,0.159074
-srch_fast-eco,synth_cells,32467
-srch_fast-eco,timed_endpoints,36526
+srch_fast-eco,power_mw,22.0953
+srch_fast-eco,setup_slack_ns,0.233968
+srch_fast-eco,synth_cells,32457
+srch_fast-eco,timed_endpoints,36802
 srch_fast-eco,update_overhead_cycles,227.667
 srch_fast-eco,window_overhead_cycles,222.667
-srch_fast-eco,wire_length_um,2.59408e+06
+srch_fast-eco,wire_length_um,2.50327e+06
