@@ -48,6 +48,14 @@ In run 11 the largest difference was 3.7 ps on the base and 3.7 ps on the ECO
 revision (``runs/r11-outline-53.rst``). ``make signoff`` runs both on each
 revision.
 
+The register that the delivered SDC names is picked over both corners, where
+sign-off picks one for each corner. When it lies in the window or the
+rotators, its clock pin carries that region's droop margin as setup
+uncertainty, and so do the port delays that name it. In release 2.3 that is
+the case for the column's base revision at 138.24 MHz: its delivered
+constraints time ``scan_out`` 0.21 ns tighter at the fast corner than sign-off
+does, and ``make delivered-timing`` fails there (``README.md``, open items).
+
 Timing views
 ------------
 

@@ -184,4 +184,11 @@ sign-off picks a lane register at the fast corner. Both mend in
 ``flow/srch_func.sdc``, which every layout reads; they stand open in the
 README until the next layout of all three products.
 
+The kit's decks (``make OUTLINE=... kit-drc`` and ``kit-drc-extra``, and
+``REVISION=eco kit-drc-extra``) on the final GDS: 0 markers of the metal
+tables and the strict antenna deck on the three base revisions, 0 markers of
+the extra rules on the three base revisions (3,638, 3,547 and 3,697 s on one
+core), and 0 markers of the extra rules on the three ECO revisions (3,641,
+3,509 and 3,686 s).
+
 Not run: a release run on a clean clone, the kit's density rules and fill.

@@ -122,6 +122,10 @@ Closed in release 2.3:
   all nine chains, clock report, idle power, gate activity, droop, outline,
   views, delivered timing), but for the two column items below: the droop on
   both of the column's revisions, the delivered views on its base revision.
+- The kit's metal tables and strict antenna deck (`make kit-drc`) and its
+  extra rules (`make kit-drc-extra`) give 0 markers on the base revision's GDS
+  of all three products (extra rules in 3,638, 3,547 and 3,697 s on one core
+  each), and on the ECO revisions' GDS (3,641, 3,509 and 3,686 s).
 - The specification and interface state what the design does where they were
   false (status after a core reset, the sample-rate bound, the previous-frame
   rule with short frames) and give the rules they left open (when a frame
@@ -170,8 +174,7 @@ Open:
   a trial with the older spare anchors read 3.2 to 3.4 ns of latency. The
   column's and the derivative's `SRAM_SKEW_BOUND` and every outline's
   `SRAM_CLIMB_SLEW` act on the tree's estimate with placement parasitics.
-- The kit's density rules were not run, and no GDS has metal fill. The kit's
-  extra rules were not run on the new GDS.
+- The kit's density rules were not run, and no GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
   budget of 57.6 mV that the block sets itself. The rotators and the window
