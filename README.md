@@ -133,6 +133,11 @@ Closed in release 2.3:
   reset, when LATE is set, when the ring takes words after its reset, what
   the window time and update latency count).
 
+**Release 2.3 is commit `2c7ffdc`.** Its layouts rebuild from the sources of
+`c1dc75d`, which the later commits leave as they are: every stage's stamp of
+all six layouts was checked against them in the working build. CI (`.ci/run`
+with an empty HOME) passed in about 20 minutes on a clean clone of `c1dc75d`.
+
 Open:
 
 - Column at 138.24 MHz, droop: the window region's worst cycle reads 70.6 mV,
