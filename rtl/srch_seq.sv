@@ -372,7 +372,13 @@ module srch_seq #(
   end
 
   // classify, stage 1: r against the current frame
+  // Capture loads frame_count and previous_count at the edge that raises
+  // frame_written, and has_previous follows one edge later. In that cycle a
+  // frame start written while the job runs already makes the previous count a
+  // frame start of the job, so the flag that stage 1 takes describes the same
+  // frame starts as the counts it takes beside it.
   logic               has_previous;
+  logic               previous_in_job;
   logic [16:0]        since_frame;
   logic signed [18:0] c1_r_frame;
   logic [16:0]        c1_base;
@@ -394,6 +400,7 @@ module srch_seq #(
 
   // chip counts wrap at 2^17, so differences are taken at that width
   assign since_frame = count - frame_count;
+  assign previous_in_job = has_previous || (frame_written && state == RUN);
 
   // 4^k = 1 mod 3, so the base-4 digits add up to s mod 3
   assign symbol_pairs = 4'(symbol_q[1:0]) + 4'(symbol_q[3:2]) + 4'(symbol_q[5:4]) + 4'(symbol_q[7:6]);
@@ -441,7 +448,7 @@ module srch_seq #(
       c1_symbol_low       <= symbol_q[2:0];
       c1_count            <= count;
       c1_bit              <= bit_q;
-      c1_has_previous     <= has_previous;
+      c1_has_previous     <= previous_in_job;
     end
   end
 
