@@ -31,7 +31,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # the outline is the variable OUTLINE (sign-off's mode variable, the flow's
 # setting): base, column or deep (doc/plan.rst, Column outline and Deep-bank
 # derivative, for their rows).
-set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 12.0 rotator 20.0} deep {window 12.0 rotator 16.0}}
+set droop_excess_mv_by_outline {base {window 12.0 rotator 16.0} column {window 16.0 rotator 20.0} deep {window 12.0 rotator 16.0}}
 if {![info exists ::env(OUTLINE)] || ![dict exists $droop_excess_mv_by_outline $::env(OUTLINE)]} {
   error "srch_func.sdc: OUTLINE, the layout's outline (base, column or deep), is not set"
 }
