@@ -18,6 +18,66 @@ read_spef -corner slow $final/spef/slow.spef
 read_spef -corner fast $final/spef/fast.spef
 read_constraints $::env(FUNC_SDC)
 
+# reference register outside the droop regions
+# The pick above is made over both corners at once, where sign-off picks at
+# each corner alone, and on the column's run 43 it fell on a rotator register.
+# That register's clock pin carries the droop region's extra setup uncertainty,
+# which then tightened every output budget by up to 0.28 ns against sign-off.
+# So where the pick lies in a droop region, the core's ports count from the
+# register nearest the mean among those that carry no uncertainty of their own.
+proc rising_arrival {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 6 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    error "sdc.tcl: no rising arrival of clk at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+set droop_pins {}
+if {[info exists ::droop_registers]} {
+  foreach region [dict keys $::droop_registers] {
+    foreach pin [get_pins [dict get $::droop_registers $region]] {
+      dict set droop_pins [get_full_name $pin] $region
+    }
+  }
+}
+set core_reference ""
+set core_pick ""
+if {[dict size $droop_pins]} {
+  regexp {\-reference_pin (\S+)} $::core -> core_reference_object
+  set core_reference [get_full_name $core_reference_object]
+}
+if {[dict exists $droop_pins $core_reference]} {
+  set scenes [sta::scenes]
+  set sinks {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    dict set sinks [get_full_name $pin] [lmap scene $scenes { rising_arrival $pin $scene }]
+  }
+  set means {}
+  foreach index [lsearch -all $scenes *] {
+    set times [lmap times [dict values $sinks] { lindex $times $index }]
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set best ""
+  dict for {pin times} $sinks {
+    if {[dict exists $droop_pins $pin]} continue
+    set gap [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]]
+    if {$best eq "" || $gap < $best || ($gap == $best && $pin < $core_pick)} {
+      set best $gap
+      set core_pick $pin
+    }
+  }
+  if {$core_pick eq ""} {
+    error "sdc.tcl: every register of clk lies in a droop region"
+  }
+  puts "sdc.tcl: the core's ports count from $core_pick ([format %.1f [expr {$best * 1000}]] ps from the mean at worst), not $core_reference ([dict get $droop_pins $core_reference] region)"
+}
+
 # Paragraphs of a constraints file and of the constraints files that it sources
 proc constraint_paragraphs {file} {
   set paragraphs {}
@@ -90,6 +150,11 @@ foreach {mode sdc} [list $::env(MODE) $::env(FUNC_SDC)] {
   puts $out "# built and each corner's delivered SPEF, and writes it back with write_sdc."
   puts $out "# Port delays count from the register nearest the mean clock arrival at"
   puts $out "# the slow and fast corners."
+  if {$core_pick ne ""} {
+    puts $out "# The core clock's ports count from the register nearest that mean among"
+    puts $out "# those outside the droop regions, whose clock pins carry extra setup"
+    puts $out "# uncertainty."
+  }
   puts $out "# The driving cell names no library, so that each corner takes its own."
   puts $out "#"
   puts $out "# Exceptions and case analysis as the mode's constraints give them, with"
@@ -99,6 +164,9 @@ foreach {mode sdc} [list $::env(MODE) $::env(FUNC_SDC)] {
     puts $out $line
   }
   foreach line $lines {
+    if {$core_pick ne "" && [string first "-clock \[get_clocks {clk}\]" $line] >= 0} {
+      set line [string map [list "-reference_pin \[get_pins {$core_reference}\]" "-reference_pin \[get_pins {$core_pick}\]"] $line]
+    }
     if {[string match "set_driving_cell *" $line]} {
       regsub { -library \S+} $line {} line
     }
