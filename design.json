@@ -32,7 +32,7 @@
     "plusargs": [
       "+test=workload",
       "+test=decisions,count_wrap",
-      "+test=frame_boundary",
+      "+test=frame_boundary,frame_start_sweep",
       "+test=saturation",
       "+test=code_change",
       "+test=abort,stalled_abort",

@@ -43,14 +43,18 @@ start of the case. A failure in any case fails the run, which ends with
 window come from the workload's run, which plays one case, and a run of several
 cases fails if it reaches the step that prints them.
 
-The bench holds twelve runs, so the cases ``count_wrap`` and ``stalled_abort``
-play after the decision and abort cases. A run is named by its plusargs. Cycles
-are the length of each case's sample stream as the generator writes it.
-Seconds are the wall time of the run in the bench check of ``signoff run
+The bench holds twelve runs, so the cases ``count_wrap``, ``stalled_abort``
+and ``frame_start_sweep`` play after the decision, abort and frame boundary
+cases. A run is named by its plusargs. Cycles are the length of each case's
+sample stream as the generator writes it. Seconds are the wall time of the run in the bench check of ``signoff run
 signoff/srch.toml --only lock,design,bench -j 12``, 25.3 s for all twelve,
 taken while other jobs loaded the machine. The row of
 ``test=abort,stalled_abort`` comes from a later run of the same command,
-after ``stalled_abort`` gained its sweeps, whose bench check took 18 s.
+after ``stalled_abort`` gained its sweeps, whose bench check took 18 s. The
+row of ``test=frame_boundary,frame_start_sweep`` comes from the bench check
+of ``signoff run signoff/srch.toml --only
+lock,design,bench,coverage,mutants -j 6`` after ``frame_start_sweep`` was
+added, which took 18.9 s for all twelve while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +78,14 @@ after ``stalled_abort`` gained its sweeps, whose bench check took 18 s.
        dropped during the scan and the report. Then ``count_wrap``: a window
        during which the 17-bit chip count wraps, and a decision held just
        before the next wrap whose window starts after it, described below.
-   * - ``test=frame_boundary``
-     - 94,746
-     - 0.71
+   * - ``test=frame_boundary,frame_start_sweep``
+     - 94,746 + 166,940
+     - 1.28
      - Window base 1,023 and the last symbols of a frame that is not a multiple
-       of 2,048 chips, with random ``path_ready``.
+       of 2,048 chips, with random ``path_ready``. Then ``frame_start_sweep``:
+       six jobs, each with one decision for the last symbol of its first
+       frame, transferred from one cycle before to four cycles after the
+       second sample of its second frame's start, described below.
    * - ``test=saturation``
      - 1,101,156
      - 6.05
@@ -219,6 +226,63 @@ at 7.2338 ns stops in the ABORT job of delay 25::
 The checks at the ports do not see that fault. With the simulator's assertions
 switched off the run passes on that RTL, and gate-level runs, which carry no
 assertion, do not check it.
+
+Decisions at a frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame start counts for a decision transferred two or more cycles after the
+second sample of the frame's first chip, and an earlier decision is related to
+the frame before (``doc/spec.rst``, Samples and the chip count). The case
+``frame_start_sweep`` puts the decision of a job on both sides of that cycle.
+It runs six jobs with N_c = N_i = 1 and B = 133 on frames of 1,024 chips, so
+symbol 3 is the last symbol of a frame. Each job is started while BUSY is low
+and begins at the next frame start F0. Its one decision, for symbol 3 of that
+frame, transfers at a set offset from the clk edge that takes the second
+sample of chip F0 + 1,024, the first chip of the job's second frame: -1 in the
+first job, 0 in the second and so on to 4. Counted from the second frame, r is
+about -900, so at every offset the decision belongs to the job's first frame,
+at r = 123 or 124. It is held, its window starts at R_E, and the job must
+report the model's list. Samples come every 18 cycles from 40 chips before the
+second frame until the report, and every 4 cycles otherwise. The program and
+samples are written by ``make_cases.py`` like those of the other cases.
+
+The program marks the swept decisions, and the bench fails the case when one
+of them does not transfer in the first cycle it is offered, since the sweep
+would then miss its cycle. A copy of the case that offered a second marked
+decision while the first one's window ran failed on that check::
+
+    BENCH FAIL at 173243.4 ns, cycle 23948: symbol 3 transferred 10442 cycles after it was first offered
+
+On the RTL of ``badc8da`` capture loaded the new frame counts at the edge two
+cycles after the sample, and ``has_previous`` in ``srch_seq`` followed one
+edge later. The decision transferred at that edge reached classification
+stage 1 with the new counts and ``has_previous`` still low, and it was dropped
+as before the job, with ``dec_ready`` low for 3 cycles. The run
+``test=frame_boundary,frame_start_sweep`` fails there in the fourth job
+(offset 2), and the later jobs of the case then miss their cycles. A
+monitor of ``srch_seq`` in a copy of the bench showed
+``frame_written`` rising at the edge of offset 2, and stage 1 taking
+``has_previous`` low there on that RTL and high on the mended one::
+
+    BENCH FAIL at 684217.0 ns, cycle 94583: held symbol 3 ran -4750 cycles from its start
+    BENCH FAIL at 973591.5 ns, cycle 134585: report incomplete, 16 entries missing
+
+Copies of the case with other offsets passed on that RTL at offsets -3 to 1
+and 3 to 8, and one with offset 2 alone failed, so offset 2 is the only one
+of these that shows the fault. On the RTL of ``16558df``, which takes a frame
+start written while the job runs as the job's previous frame in the cycle it
+is written, every job reports in full. The run passes on the base at 7.2338
+and 6.5104 ns, on the deep-bank derivative and on the ECO revision
+(``signoff run --only lock,design,bench`` of ``srch``, ``srch_fast`` and
+``srch_deep``, and ``--only design,bench`` of ``srch_eco``). The case adds
+166,940 cycles to its run. The bench built by the ``srch`` run above took
+0.39 s for ``+test=frame_start_sweep`` alone and 0.25 s for
+``+test=frame_boundary`` alone. The run of the table's seconds, with coverage
+and mutants, passes both: 99.9% of lines and 98.4% of branches, 27 of 30
+mutants over all modules and 20 of 20 in control logic, with the three
+survivors listed under the derivative below. ``eco/wide.patch`` carries the
+same change as before, and its hunk that adds run ``wide`` to the generator's
+list of runs now follows ``frame_start_sweep``.
 
 Mutants
 -------

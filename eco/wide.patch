@@ -282,7 +282,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
          self.start_samples()
          return job
  
-@@ -1250,11 +1279,16 @@
+@@ -1253,11 +1282,16 @@
      sc = Scenario('ring_registers', 20, frame_length, first, count, piecewise([(0, PACE)]))
      sc.set_air(Air(sc.rng, frame_length, first, 0, random_paths(sc.rng, 2), 4.0, lambda k: 1))
      power_up(sc)
@@ -300,7 +300,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
      for register in range(1, 16):
          sc.ring_write(register, 0xFFFF)
      for register in range(16):
-@@ -1314,13 +1348,12 @@
+@@ -1317,13 +1351,12 @@
      sc.ring_write(CONTROL, 1)
      sc.ring_read(STATUS, BUSY)
      for register, value in ((CODE_LO, header(0, 2, STATUS)), (CODE_HI, 0x42), (WINDOW_BASE, 0x2B7), (COHERENT, 6),
@@ -315,7 +315,7 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
  
  
  def short_list():
-@@ -1594,8 +1627,66 @@
+@@ -1644,8 +1677,66 @@
      return sc
  
  
@@ -378,8 +378,8 @@ diff -u a/tests/cases/make_cases.py b/tests/cases/make_cases.py
 +
 +
  RUNS = [workload, decisions, frame_boundary, saturation, code_change, abort, core_reset, short_reset,
--        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort]
-+        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort, wide]
+-        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort, frame_start_sweep]
++        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort, frame_start_sweep, wide]
  
  
  def main():
@@ -405,7 +405,7 @@ diff -u a/tb/srch_tb.sv b/tb/srch_tb.sv
    // The cases are written for one lane count, and every window is held to it.
    int lanes = 16;
    int window_groups = 16;
-@@ -1064,8 +1076,9 @@
+@@ -1069,8 +1081,9 @@
      end else if (!list_cases(list)) begin
        $display("BENCH FAIL: empty case name in +test=%s", list);
      end else begin

@@ -340,6 +340,11 @@ module srch_tb;
           tracking = 1'b1;
           accept_cycle = cycle;
           transfers++;
+
+          // A swept decision must transfer in the cycle it is first offered, or the sweep misses its cycle.
+          if (tracked.flags[17] && tracked.first_valid != cycle)
+            fail($sformatf("symbol %0d transferred %0d cycles after it was first offered", tracked.symbol,
+                           cycle - tracked.first_valid));
         end
       end
     end

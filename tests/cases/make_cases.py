@@ -546,10 +546,11 @@ class Scenario:
             return 'processing'
         return 'idle'
 
-    def decide(self, symbol, bit, expect=None, cut=False):
+    def decide(self, symbol, bit, expect=None, cut=False, exact=False):
         """Offer one decision now; its outcome follows the rules at its acceptance.
 
         With cut, the job may be cancelled around the acceptance, and the bench leaves the outcome unchecked.
+        With exact, the bench fails the case unless the decision transfers in the first cycle it is offered.
         """
         offer = (self.now[0] + 1, self.now[1] + 2)
         accept = (max(offer[0], self.busy[0]), max(offer[1], self.busy[1]))
@@ -598,6 +599,8 @@ class Scenario:
         code = OUTCOME_CODE[outcome]
         if cut:
             code, flags, field = OUTCOME_CUT, 0, 0
+        if exact:
+            flags |= 1 << 17
         self.emit(DECISION, flags | (code << 12) | (bit << 8) | symbol, field)
         return outcome
 
@@ -1594,8 +1597,55 @@ def stalled_abort():
     return sc
 
 
+# Transfer cycles of the decisions of frame_start_sweep, counted from the edge that takes the second sample of
+# the first chip of the job's second frame. The frame start counts for a decision from offset 2 on.
+SWEEP_OFFSETS = range(-1, 5)
+
+
+def frame_start_sweep():
+    """Decisions for a job's first frame, transferred in the cycles around the start of its second frame."""
+    frame_length = 1024
+    base = 133
+    number = 0x4C2B19
+    symbol = frame_length // SYMBOL - 1
+    first = 1000
+    frame = lambda k: first + 2 * frame_length * k
+    chip = lambda k, c: frame(k) + 2 * c
+
+    # Job k has frames 2k and 2k + 1. Samples come at the nominal rate from 40 chips before the second
+    # frame's start until its window and report are over, and every 4 cycles in between.
+    jobs = len(SWEEP_OFFSETS)
+    count = frame(2 * jobs) + 2 * 100
+    points = [(0, 4)]
+    for k in range(jobs):
+        points += [(chip(2 * k + 1, -40), 18), (chip(2 * k + 1, 340), 4)]
+    sc = Scenario('frame_start_sweep', 26, frame_length, first, count, piecewise(points))
+    air = Air(sc.rng, frame_length, first, base, random_paths(sc.rng, 5), 4.0, lambda k: number)
+    sc.set_air(air)
+    power_up(sc)
+
+    for k, offset in enumerate(SWEEP_OFFSETS):
+        job = sc.start(number, base, 1, 1, configure=k == 0)
+        assert job.frame_sample == frame(2 * k), f'frame_start_sweep: job {k} waits for a later frame'
+
+        # Counted from the second frame, r is about -900, so the decision always takes the first frame, at
+        # r = 123 or 124. It is held, and its window starts at R_E. It transfers in the cycle after the anchor.
+        start = frame(2 * k + 1)
+        assert sc.times[start + 1] - sc.times[start] == 18
+        sc.at(start, 18 + offset - 1)
+        sc.decide(symbol, air.bit(2 * k, symbol), expect='early', exact=True)
+        sc.expect_report(job)
+        sc.wait_decisions()
+        sc.wait_report(job)
+
+        # a short poll, so that the next START comes before the next frame
+        job.state = 'ended'
+        sc.poll_status(DONE, attempts=10)
+    return sc
+
+
 RUNS = [workload, decisions, frame_boundary, saturation, code_change, abort, core_reset, short_reset,
-        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort]
+        ring_reset, ring_registers, random_jobs, short_list, count_wrap, stalled_abort, frame_start_sweep]
 
 
 def main():
