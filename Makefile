@@ -175,23 +175,27 @@ $(FINAL_DIR)/views/srch_%.lib: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/%.spe
 	CORNER=$* CORNER_LIBS="$($*_LIBS)" IN_DB=$< $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1
 	test -s $@
 
-# the delivered constraints of each grade and mode, resolved on each corner's
-# delivered parasitics: srch_MODE.sdc for the standard grade and
-# srch_fast_MODE.sdc for the fast one
-$(FINAL_DIR)/srch_func.sdc: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/slow.spef $(FINAL_DIR)/spef/fast.spef flow/sdc.tcl $(SDC_FILES)
+# the delivered constraints of each grade, mode and corner, each resolved in a
+# session of its own on the corner's delivered parasitics:
+# srch_MODE_CORNER.sdc for the standard grade and srch_fast_MODE_CORNER.sdc
+# for the fast one
+DELIVERED_SDC := $(foreach name,srch srch_fast,$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(FINAL_DIR)/$(name)_$(mode)_$(corner).sdc)))
+$(FINAL_DIR)/srch_func_slow.sdc: $(LAYOUT_DIR)/9_final.odb $(foreach corner,$(CORNERS),$(FINAL_DIR)/spef/$(corner).spef) flow/sdc.tcl $(SDC_FILES)
 	for grade in standard fast; do \
 	  period=$$([ $$grade = fast ] && echo $(PERIOD_fast) || echo $(PERIOD_standard)); \
 	  name=$$([ $$grade = fast ] && echo srch_fast || echo srch); \
 	  for mode in func shift; do \
 	    sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
-	    CLK_PERIOD=$$period SDC_NAME=$$name GRADE=$$grade MODE=$$mode FUNC_SDC=$$sdc IN_DB=$< REPORTS=$(LAYOUT_DIR)/reports \
-	      $(LAYOUT) flow/sdc.tcl > $(LAYOUT_DIR)/sdc_$${grade}_$$mode.log 2>&1 \
-	      || { tail -5 $(LAYOUT_DIR)/sdc_$${grade}_$$mode.log; exit 1; }; \
+	    for corner in $(CORNERS); do \
+	      libs="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac)"; \
+	      CLK_PERIOD=$$period SDC_NAME=$$name GRADE=$$grade MODE=$$mode FUNC_SDC=$$sdc CORNER=$$corner CORNER_LIBS="$$libs" \
+	        IN_DB=$< REPORTS=$(LAYOUT_DIR)/reports \
+	        $(LAYOUT) flow/sdc.tcl > $(LAYOUT_DIR)/sdc_$${grade}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(LAYOUT_DIR)/sdc_$${grade}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
-	test -s $(FINAL_DIR)/srch_shift.sdc
-	test -s $(FINAL_DIR)/srch_fast_func.sdc
-	test -s $(FINAL_DIR)/srch_fast_shift.sdc
+	for file in $(DELIVERED_SDC); do test -s $$file || { echo "no $$file"; exit 1; }; done
 
 $(FINAL_DIR)/srch.gds: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/srch.def flow/gds.py
 	DEF=$(FINAL_DIR)/srch.def GDS=$(FINAL_DIR)/srch.tmp.gds $(PYTHON_EXE) flow/gds.py
@@ -209,7 +213,7 @@ $(SPARES_PICTURE): $(BASE_BUILD)/layout/9_final.odb $(BASE_BUILD)/final/srch.def
 	QT_QPA_PLATFORM=offscreen DEF=$(BASE_BUILD)/final/srch.def IMAGE=$@ IMAGE_WIDTH=960 HIGHLIGHT='*spare*' \
 	  openroad -exit flow/picture.tcl > $(BASE_BUILD)/layout/picture_spares.log 2>&1
 
-final: $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch_func.sdc $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE) \
+final: $(FINAL_DIR)/srch.gds $(FINAL_DIR)/srch_func_slow.sdc $(foreach corner,$(CORNERS),$(FINAL_DIR)/views/srch_$(corner).lib) $(LAYOUT_PICTURE) \
   $(if $(filter base,$(REVISION)),$(SPARES_PICTURE))
 
 # the ECO's cells in the path list, highlighted

@@ -22,20 +22,24 @@ view                            contents
 ``srch_fast.lib``
 ``srch.v``                      final netlist with the scan chains stitched
 ``spef/CORNER.spef``            parasitics of each corner
-``srch_func.sdc``,              constraints by mode, resolved on the routed
-``srch_shift.sdc``              layout
+``srch_MODE_CORNER.sdc``        constraints of each mode (``func``, ``shift``) and
+                                corner (``slow``, ``typical``, ``fast``), resolved
+                                on the routed layout; ``srch_fast_MODE_CORNER.sdc``
+                                for the fast grade
 =============================== ==================================================
 
 The constraints that sign-off reads (``flow/srch_func.sdc``,
 ``flow/srch_shift.sdc``) count the port delays from the mean clock arrival at
 the block's registers, through a helper of the sign-off installation that the
-chip top does not have. The delivered SDC of each mode is written from a
-timing session on the routed database with the clock tree built and the wires
+chip top does not have. Each delivered SDC is written from a timing session on
+the routed database with the clock tree built and one corner's wires
 extracted, so each port delay names the register whose clock arrives nearest
-that mean as its ``-reference_pin``, and every value is a number. The files
-source nothing. A header lists each exception and case analysis with its
-reason, since the written constraints carry no comments. The driving cell names
-no library, so each corner takes its own.
+that mean at that corner as its ``-reference_pin``, and every value is a
+number. Sign-off makes the same pick one corner at a time, and the register
+can differ between corners, so the chip top reads each corner's own file. The
+files source nothing. A header lists each exception and case analysis with
+its reason, since the written constraints carry no comments. The driving cell
+names no library, so the corner's library serves.
 
 Two checks hold the views together. ``make check-views`` fails when the LEF's
 pins, directions or supply uses differ from the netlist's ports or the DEF's
@@ -48,13 +52,10 @@ In run 11 the largest difference was 3.7 ps on the base and 3.7 ps on the ECO
 revision (``runs/r11-outline-53.rst``). ``make signoff`` runs both on each
 revision.
 
-The register that the delivered SDC names is picked over both corners, where
-sign-off picks one for each corner. When it lies in the window or the
-rotators, its clock pin carries that region's droop margin as setup
-uncertainty, and so do the port delays that name it. In release 2.3 that is
-the case for the column's base revision at 138.24 MHz: its delivered
-constraints time ``scan_out`` 0.21 ns tighter at the fast corner than sign-off
-does, and ``make delivered-timing`` fails there (``README.md``, open items).
+Where the picked register lies in the window or the rotators, its clock pin
+carries that region's droop margin as setup uncertainty, and so do the port
+delays that name it. Sign-off times the ports the same way, so the delivered
+budgets are then tighter by that margin in both.
 
 Timing views
 ------------
@@ -108,7 +109,7 @@ The views leave out the following:
   hold arc, because the functional constraints cut hold from the reset pins.
 * Scan shift. Only the functional mode has a view, so ``scan_en`` and
   ``test_mode`` have no arcs. The shift mode is timed on the delivered netlist,
-  SPEF and ``srch_shift.sdc``.
+  SPEF and ``srch_shift_CORNER.sdc``.
 * On-chip variation. The arcs do not contain the 5% derate of the block's
   sign-off: their early and late clock-to-output times differ by at most 6 ps.
   The chip top's own derate on the block's arcs covers variation inside it.

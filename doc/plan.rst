@@ -257,7 +257,8 @@ The two clocks stay as they are, with ``clk`` at 6.5104 ns, ``ring_clk`` at
 variable ``CLK_PERIOD``, which sign-off sets for each mode and the flow in
 ``flow/config.mk``. The scan ports' half period and the bounds of the resets
 and crossings follow it, and the hand-off gets resolved constraints for each
-grade and mode (``srch_MODE.sdc`` and ``srch_fast_MODE.sdc``).
+grade, mode and corner (``srch_MODE_CORNER.sdc`` and
+``srch_fast_MODE_CORNER.sdc``).
 
 At 6.5104 ns less 0.22 ns of uncertainty the port budgets leave the block:
 

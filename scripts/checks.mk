@@ -254,7 +254,10 @@ delivered-timing:
 delivered-timing-bad:
 	mkdir -p $(DELIVERED_BAD)
 	for mode in func shift; do \
-	  sed -f tests/cases/delivered_sdc_bad.sed $(DELIVERED_SDC_DIR)/srch$(GRADE_SUFFIX)_$$mode.sdc > $(DELIVERED_BAD)/srch$(GRADE_SUFFIX)_$$mode.sdc; \
+	  for corner in slow fast; do \
+	    sed -f tests/cases/delivered_sdc_bad.sed $(DELIVERED_SDC_DIR)/srch$(GRADE_SUFFIX)_$${mode}_$$corner.sdc \
+	      > $(DELIVERED_BAD)/srch$(GRADE_SUFFIX)_$${mode}_$$corner.sdc; \
+	  done; \
 	done
 	! $(MAKE) --no-print-directory delivered-timing DELIVERED_SDC_DIR=$(DELIVERED_BAD) DELIVERED_TIMING_DIR=$(DELIVERED_BAD) \
 	  > $(DELIVERED_BAD)/make.log 2>&1

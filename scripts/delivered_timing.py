@@ -24,7 +24,7 @@ def fail(message):
 def parse():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of srch.v and spef/CORNER.spef")
-    parser.add_argument("--sdc-dir", required=True, help="folder of NAME_MODE.sdc")
+    parser.add_argument("--sdc-dir", required=True, help="folder of NAME_MODE_CORNER.sdc")
     parser.add_argument("--name", default="srch", help="the constraints' name: srch, or srch_fast for the fast grade")
     parser.add_argument("--report", required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--out", required=True, help="folder for the timer's logs")
@@ -42,7 +42,7 @@ def time_views(args):
             inputs = {
                 "NETLIST": views / "srch.v",
                 "SPEF": views / "spef" / f"{corner}.spef",
-                "SDC": Path(args.sdc_dir) / f"{args.name}_{mode}.sdc",
+                "SDC": Path(args.sdc_dir) / f"{args.name}_{mode}_{corner}.sdc",
             }
             missing = [str(path) for path in inputs.values() if not path.is_file()]
             if missing:

@@ -238,7 +238,7 @@ derivative (`build/deep/srch` and `build/deep/eco/srch`):
 
 | command | builds |
 |---|---|
-| `make final THREADS=8` | the base: synthesis, layout with spares and decap, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode, in `build/srch/final` |
+| `make final THREADS=8` | the base: synthesis, layout with spares and decap, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode and corner, in `build/srch/final` |
 | `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the metal-only ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final` |
 | `make signoff THREADS=8` | both revisions of the three products, then the whole sign-off of each in both grades (the twelve configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECOs' equivalence proofs |
 | `make feed-points`, `make check-feed-points` | the outline's IR feed points from its grid (`signoff/srch_feed_base.toml`, `srch_feed_column.toml`, `srch_feed_deep.toml`), and the committed file held to the grid |
