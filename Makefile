@@ -50,7 +50,7 @@ export DESIGN_JSON := $(DESIGN)
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 STAGE_FILES := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: all synth floorplan place cts route final signoff fast-design eco ci column-lock equivalence early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
+.PHONY: all synth floorplan place cts route final signoff fast-design eco eco-verify-bad ci column-lock equivalence early check-floorplan check-floorplan-bad design-check eco-design-check picture congestion congestion-map check-guards tool-versions FORCE
 all: place
 
 # Stamps hold a hash of the files and settings that a stage reads. A stamp is
@@ -130,9 +130,19 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.stamp
 	OUT_DB=$@.tmp OUT_DEF=$(LAYOUT_DIR)/8_eco.def OUT_NETLIST=$(LAYOUT_DIR)/8_eco.v REPORTS=$(LAYOUT_DIR)/reports \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/8_eco.log
 	for wide in 0 1; do \
-	  python3 scripts/eco_cut.py --verify --wide $$wide --netlist $(LAYOUT_DIR)/8_eco.v --liberty $(word 1,$(TYPICAL_LIBS)) | tail -1; \
+	  python3 scripts/eco_cut.py --verify --wide $$wide --netlist $(LAYOUT_DIR)/8_eco.v --liberty $(word 1,$(TYPICAL_LIBS)) \
+	    > $(LAYOUT_DIR)/eco_verify_$$wide.log || { grep FAIL $(LAYOUT_DIR)/eco_verify_$$wide.log; exit 1; }; \
+	  tail -1 $(LAYOUT_DIR)/eco_verify_$$wide.log; \
 	done
 	mv $@.tmp $@
+
+# the ECO's net check on a spoiled copy of its netlist, which must fail
+eco-verify-bad: $(LAYOUT_DIR)/8_eco.odb
+	python3 tests/cases/eco_verify_bad.py $(LAYOUT_DIR)/8_eco.v $(LAYOUT_DIR)/eco_verify_bad.v
+	! python3 scripts/eco_cut.py --verify --wide 1 --netlist $(LAYOUT_DIR)/eco_verify_bad.v \
+	  --liberty $(word 1,$(TYPICAL_LIBS)) > $(LAYOUT_DIR)/eco_verify_bad.log
+	grep -q '^eco_cut: entry 0: FAIL .* still carries the term of width 1' $(LAYOUT_DIR)/eco_verify_bad.log
+	@echo "eco-verify-bad: the load left on the term of width 1 was caught, as it must be"
 endif
 
 floorplan: $(LAYOUT_DIR)/3_grid.odb
@@ -257,7 +267,7 @@ signoff-outline: final eco build/fast/design.json build/fast/design_deep.json
 	$(MAKE) checks-routed delivered-timing || status=1; \
 	$(MAKE) GRADE=fast checks-grade delivered-timing $(ROUTED_CHECK_INPUTS) || status=1; \
 	$(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG)_eco,$(SIGNOFF_CONFIG)_fast_eco); \
-	$(MAKE) REVISION=eco equivalence checks-routed delivered-timing || status=1; \
+	$(MAKE) REVISION=eco equivalence eco-verify-bad checks-routed delivered-timing || status=1; \
 	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(call ROUTED_CHECK_INPUTS_OF,$(OUTLINE_BUILD)/eco/srch) || status=1; \
 	exit $$status
 

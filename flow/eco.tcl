@@ -384,6 +384,19 @@ for {set entry 0} {$entry < 16} {incr entry} {
   }
   move_loads $near $widened [list [[driver_of $widened] getName]]
   touch $near $widened
+
+  # A clone of the term's gate keeps its own loads, which take the widened
+  # term too.
+  foreach clone [lrange $eco_cut(near,$entry) 1 end] {
+    lassign $clone name polarity
+    if {$polarity ne $near_polarity} {
+      error "eco: entry $entry's neighbour term has copies of both polarities ($name)"
+    }
+    set copy [find_net $name]
+    move_loads $copy $widened {}
+    touch $copy
+    puts "eco: entry $entry: the loads of [$copy getName], a clone of [$near getName], take the widened term"
+  }
 }
 puts "eco: [llength $used] spare gates and the spare flops u_ring.wide_spare and u_seq.job_wide_spare take the change"
 

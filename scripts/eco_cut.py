@@ -159,16 +159,35 @@ def main():
         return pack([function(bit) for bit in range(width)])
 
     # neighbour terms of a changed netlist
+    # With WIDE set, a net that still carries the term of width 1 may feed
+    # only the change's own gates (the spares): any other load, such as a
+    # clone of the term's gate that was left out, misses the second neighbour.
     if options.verify:
         span = 1 + options.wide
         signatures = set(value.values())
+        readers = {}
+        for cell, name, pins in instances:
+            outputs = set(cells.get(cell, {})) | {'Q', 'Q_N'}
+            for pin, net in pins.items():
+                if net and pin not in outputs:
+                    readers.setdefault(clean(net), []).append(clean(name))
         failed = 0
         for i in range(ENTRIES):
-            wanted = term(lambda bit, i=i: valid[i][bit] & int(1 <= (cand[bit] - entry[i][bit]) <= span
-                                                                and entry[i][bit] < cand[bit]))
+            def neighbour(width, i=i):
+                return term(lambda bit: valid[i][bit] & int(1 <= (cand[bit] - entry[i][bit]) <= width
+                                                            and entry[i][bit] < cand[bit]))
+            wanted = neighbour(span)
             found = wanted in signatures or wanted ^ ones in signatures
             failed += not found
             print(f'eco_cut: entry {i}: neighbour term of width {span} {"found" if found else "FAIL not found"}')
+            if options.wide:
+                narrow = neighbour(1)
+                for net, signature in value.items():
+                    if signature in (narrow, narrow ^ ones):
+                        others = [reader for reader in readers.get(net, []) if not reader.startswith('spare_')]
+                        if others:
+                            failed += 1
+                            print(f'eco_cut: entry {i}: FAIL {net} still carries the term of width 1 to {others[0]}')
         print(f'eco_cut: {"FAIL" if failed else "PASS"} {ENTRIES - failed} of {ENTRIES} entries with WIDE = {options.wide}')
         sys.exit(1 if failed else 0)
     if not options.out:
@@ -204,14 +223,15 @@ def main():
             elif signature == wanted ^ ones:
                 found.setdefault(target, []).append((net, 'inverted'))
 
-    # The neighbour term is cut where it starts: at the net among its copies
-    # whose driver reads no other copy.
-    def root(matches):
+    # The neighbour term is cut where it starts: at the nets among its copies
+    # whose drivers read no other copy. Timing repair may have cloned the
+    # term's gate, and then each clone is such a start and serves loads of its
+    # own.
+    def roots(matches):
         nets = {net for net, _ in matches}
-        for net, polarity in matches:
-            if net in drivers and not nets & set(drivers[net][2].values()) - {net}:
-                return net, polarity
-        return matches[0]
+        found = [(net, polarity) for net, polarity in matches
+                 if net in drivers and not nets & set(drivers[net][2].values()) - {net}]
+        return found or matches[:1]
 
     def tcl(net):
         return '{' + net + '}'
@@ -225,7 +245,7 @@ def main():
             if target.startswith('near'):
                 if not matches:
                     sys.exit(f'eco_cut: FAIL no net carries {target}')
-                matches = [root(matches)]
+                matches = roots(matches)
             elif not matches:
                 print(f'eco_cut: no net carries {target}')
                 continue
