@@ -86,7 +86,10 @@ For each entry the change forms
 from the mismatch nets (two NOR4 and an AND4, an XOR2 for bit 0, and an
 inverter where the base holds a bit as a match) and ORs it into the entry's
 ``near`` net, whose loads move to the new gate (an OR2, or a NOR2B where the
-base holds ``near`` inverted). Where the base holds bit 6 of the previous pair
+base holds ``near`` inverted). Timing repair may clone the gate that forms
+``near``, and a clone serves loads of its own, so the search gives every net
+of the term whose driver reads no other copy of it, and the loads of each
+clone move to the new gate too. Where the base holds bit 6 of the previous pair
 nowhere, an XOR2 and an XOR2 or XNOR2 next to the entry form it from the
 entry's bit, the candidate's bit and the borrow, the borrow last because it
 arrives last. In the ring node a NAND3 and a NOR2 decode register 7, a MUX2
@@ -129,8 +132,11 @@ the candidate and ring groups each hold a spare diode for the long wire
 between them.
 Fill and decap stay where they are. ``scripts/eco_cut.py --verify`` then looks
 for the neighbour term of each entry in the changed netlist, of width 1 with
-WIDE at 0 and of width 2 with WIDE at 1, which takes seconds where the proofs
-take minutes. The final stage, the parasitics, views, GDS and picture are
+WIDE at 0 and of width 2 with WIDE at 1, and with WIDE at 1 it fails where a
+net that still carries the term of width 1 feeds any cell but the change's
+own spares. That takes seconds where the proofs take minutes, and ``make
+REVISION=eco eco-verify-bad`` hands it a netlist in which one load of entry
+0's widened term went back to the old term. The final stage, the parasitics, views, GDS and picture are
 those of the base flow, run by ``make REVISION=eco``.
 
 .. image:: srch_eco_cells.png
@@ -281,3 +287,18 @@ spare gates and both spare flops take the change, 281, 287 and 284 nets
 change, no cell is added, removed, moved or resized, and the changed paths
 keep +1.02, +0.84 and +0.62 ns at 6.5104 ns in the flow
 (``runs/r39-rtl-mends.rst``).
+
+Release 2.4
+-----------
+
+On the derivative's run 45 layout, timing repair had cloned the gates of the
+neighbour terms of entries 1 and 14, and each clone fed the list's suppress
+logic on its own. The search cut each term at its first net only, so with
+WIDE set those two entries still suppressed at one half-chip: sign-off's
+equivalence check found 560 path-list registers apart from the patched RTL,
+and a random simulation of the list's next state differed in 5 to 8 of 4,096
+patterns. The search now gives each clone, and the loads of both clones take
+the widened terms. On the release layouts (run 45) 107, 107 and 114 spare
+gates and both spare flops take the change, 281, 281 and 292 nets change, no
+cell is added, removed, moved or resized, and the changed paths keep +0.69,
++0.58 and +0.62 ns at 6.5104 ns in the flow (``runs/r45-first-frame-decision.rst``).

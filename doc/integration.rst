@@ -48,9 +48,12 @@ timing view's pins differ from the netlist's. ``make delivered-timing`` times
 each mode at the slow and fast corners in a fresh session that reads only the
 netlist, the corner's SPEF, the delivered SDC and the kit's and macros'
 Liberty, and fails where setup or hold WNS lies more than 5 ps from sign-off's.
-In run 11 the largest difference was 3.7 ps on the base and 3.7 ps on the ECO
-revision (``runs/r11-outline-53.rst``). ``make signoff`` runs both on each
-revision.
+In run 45 the largest difference was 0.5 ps on the base and 0.2 ps on the
+column, on both revisions at both grades, and 0.2 ps on the derivative at
+6.5104 ns. At 7.2338 ns the derivative's fast corner differs by 43 ps on the
+base revision and 42 ps on the ECO revision, because the two timers pick
+different registers near the mean (``runs/r45-first-frame-decision.rst``).
+``make signoff`` runs both checks on each revision.
 
 Where the picked register lies in the window or the rotators, its clock pin
 carries that region's droop margin as setup uncertainty, and so do the port

@@ -1164,7 +1164,7 @@ check reads the same line (``scripts/checks.mk``).
 outline  row                         reason
 ======== =========================== ===================================
 base     {window 12.0 rotator 16.0}  run 28 (Decoupling, above)
-column   {window 12.0 rotator 20.0}  run 34
+column   {window 16.0 rotator 20.0}  runs 34 and 43
 deep     {window 12.0 rotator 16.0}  runs 37 and 38 (Deep droop margins, below)
 ======== =========================== ===================================
 
@@ -1173,6 +1173,10 @@ and within its 12.0 mV, and 73.1 mV in the rotators, 15.5 mV over. That left
 only 0.5 mV in hand under the base's 16.0 mV, where each placement moves the
 figures by up to 6 mV. So the column's rotators hold 20.0 mV, 4.5 mV in hand,
 which is 255 ps of extra setup uncertainty at 6.5104 ns and 284 ps at 7.2338 ns.
+Run 43 read 70.6 mV in the column's window at 7.2338 ns, 13.0 mV over the
+budget and beyond the 12.0 mV that the row then held, so the window holds
+16.0 mV, 3 mV in hand. On run 45 the column's window reads 60.0 mV and its
+rotators 72.1 mV at 7.2338 ns.
 
 Deep-bank derivative
 --------------------

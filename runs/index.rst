@@ -5,8 +5,9 @@ Each run that decided something has a record beside this table. Setup slack is
 at the slow corner and hold slack at the fast one, the worst of both modes.
 From run 17 on, setup is at the fast grade's 6.5104 ns. Runs 32 to 36
 are of the column outline, runs 37 and 38 of the deep-bank derivative, whose
-area and cells count its eight macros' layout alike, and runs 39 to 44 of the
-three products with release 2.3's RTL.
+area and cells count its eight macros' layout alike, runs 39 to 44 of the
+three products with release 2.3's RTL, and run 45 of the three with release
+2.4's.
 Figures marked (s) are sign-off's slack group, the others the flow's own.
 Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
 8 threads, and their letters name the layouts that the records compare. Area
@@ -129,6 +130,15 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
                                configs signed
                                off
 44    r39-rtl-mends            four base      +0.234 (s)  0     +0.033 (s) 0         0     1,451,201    39,862
+                               configs signed
+                               off
+45    r45-first-frame-decision four base      +0.167 (s)  0     +0.071 (s) 0         0     1,449,510    39,397
+                               configs signed
+                               off
+45    r45-first-frame-decision four column    +0.097 (s)  0     +0.058 (s) 0         0     1,456,814    40,336
+                               configs signed
+                               off
+45    r45-first-frame-decision four deep      +0.104 (s)  0     +0.070 (s) 0         0     1,391,896    40,887
                                configs signed
                                off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

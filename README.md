@@ -9,7 +9,7 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-Release 2.3 delivers the block as three products, each handed off in two
+Release 2.4 delivers the block as three products, each handed off in two
 revisions and two speed grades, all from one RTL. The base outline is a 1.6:1
 block. The column outline holds the same RTL, constraints and targets in a
 1:1.6 core that stands on its short side, for a chip that stacks its four
@@ -21,23 +21,24 @@ two `RM_IHPSG13_1P_512x64_c2_bm_bist` for four 256x64, each shared by two
 Doppler bins (`doc/plan.rst`, Deep-bank derivative). Their pictures are
 `doc/srch_column_layout.png` and `doc/srch_deep_layout.png`.
 
-Release 2.3 mends three faults of release 2.2's RTL, common to all three
-products: a window during which the 17-bit chip count wrapped never ended, an
-abort of a job whose window waited for samples that had stopped never ended,
-and a ring reset cleared the job configuration while the core still read it.
-The core now takes chip-count differences at 17 bits, lets a cancelled job's
-window read on without waiting for capture, and copies the configuration into
-its own registers as it takes the start request (`doc/plan.rst`, Clocks and
-Window timing; `doc/spec.rst`, Jobs, aborts and resets). All six layouts are
-new (runs 43 and 44, `runs/r39-rtl-mends.rst`), and the specification and
-interface state what the design does where they were false or left a rule
-open.
+Release 2.4 mends a fault of release 2.3's sequencer, common to all three
+products: a decision for a job's first frame, transferred exactly two cycles
+after the second sample of the job's second frame start, was dropped as a
+symbol before the job. The sequencer's first classification stage now takes a
+frame start written in that cycle as the job's previous frame
+(`rtl/srch_seq.sv`), and the bench case `frame_start_sweep` fails on release
+2.3's RTL and passes on release 2.4's. All six layouts are new (run 45,
+`runs/r45-first-frame-decision.rst`). The column's window holds a larger droop
+margin, the delivered constraints come as one file for each grade, mode and
+corner, resolved one corner at a time as sign-off reads them, and the ECO
+rewires every clone of a neighbour term's gate.
 
-Release 2.2 is commit `bf8dce5`, release 2.1 commit `54c7a31`, release 2.0
-commit `b355ceb`. Release 1.2 is commit `bd12627`, release 1.1 commit
-`4e34e5c` and release 1.0 commit `0d8d7a6`; a clone of the project's own
-repository may also carry the tags `v2.0`, `v1.2`, `v1.1` and `v1.0`, as a
-convenience only. Their layouts carry the RTL faults above.
+Release 2.3 is commit `2c7ffdc`, release 2.2 commit `bf8dce5`, release 2.1
+commit `54c7a31`, release 2.0 commit `b355ceb`. Release 1.2 is commit
+`bd12627`, release 1.1 commit `4e34e5c` and release 1.0 commit `0d8d7a6`; a
+clone of the project's own repository may also carry the tags `v2.0`,
+`v1.2`, `v1.1` and `v1.0`, as a convenience only. Their layouts carry the RTL
+faults that the later releases mend.
 
 Each product has two revisions: the base, and the ECO revision, which adds the
 ring bit OPTIONS.WIDE to widen the path list's neighbour suppression to two
@@ -61,111 +62,102 @@ whose registers lie in two groups far apart.
 
 ## Targets and results
 
-The figures come from `signoff run --record` on run 44 (base) and run 43
-(column, derivative), built by `make OUTLINE=... final eco THREADS=8` from
-the sources of commit `c1dc75d`, and from the project's own checks on the same layouts
-(`runs/r39-rtl-mends.rst`). Release 2.2's figures are in brackets where they
-moved.
+The figures come from `signoff run --record` on run 45, built by `make
+OUTLINE=... final eco THREADS=8` from the sources of commit `4683464`, and from
+the project's own checks on the same layouts (`runs/r45-first-frame-decision.rst`).
+Release 2.3's figures are in brackets where they moved.
 
 | target | specification | base, 138.24 / 153.60 MHz | column, 138.24 / 153.60 MHz | derivative, 138.24 / 153.60 MHz | status |
 |---|---|---|---|---|---|
-| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.940 / +0.234 ns (func), +6.145 / +5.422 ns (shift) [+0.882 / +0.159] | +0.759 / +0.036 ns (func), +6.087 / +5.364 ns (shift) [+0.855 / +0.131] | +0.828 / +0.104 ns (func), +6.129 / +5.406 ns (shift) [+0.908 / +0.184] | met |
-| hold, fast corner | 0.05 ns uncertainty, both modes; at least +0.027 ns | +0.0329 ns | +0.0577 ns | +0.0498 ns | met |
+| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.890 / +0.167 ns (func), +5.789 / +5.066 ns (shift) [+0.940 / +0.234] | +0.820 / +0.097 ns (func), +6.082 / +5.358 ns (shift) [+0.759 / +0.036] | +0.810 / +0.104 ns (func), +5.863 / +5.139 ns (shift) [+0.828 / +0.104] | met |
+| hold, fast corner | 0.05 ns uncertainty, both modes; at least +0.027 ns | +0.0708 ns | +0.0582 ns | +0.0702 ns | met |
 | ring clock | 25 MHz, asynchronous | crossings pass; the configuration reaches the core only through its copies | the same | the same | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.124 ns | port skew 0.190 ns | port skew 0.115 ns | met |
-| skew, insertion delay (own report, `make clock-report`, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.499/0.293/0.203 ns, insertion 2.319/1.439/0.957 ns at slow/typical/fast | skew 0.532/0.301/0.193 ns, insertion 2.576/1.582/1.057 ns | skew 0.450/0.298/0.221 ns, insertion 2.938/1.825/1.211 ns | met |
-| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 19.90 / 22.09 mW, clock 4.16 / 4.62 mW [20.98 / 23.29] | 20.48 / 22.72 mW, clock 4.46 / 4.95 mW [20.86 / 23.14] | 20.64 / 22.91 mW, clock 4.91 / 5.46 mW [20.50 / 22.76] | met |
-| idle standard-cell power | at most 15% of full load | 9.5% (1.816 of 19.118 mW) / 9.4% (1.995 of 21.221 mW) | 9.6% (1.888 of 19.686 mW) / 9.4% (2.064 of 21.841 mW) | 10.6% (2.100 of 19.815 mW) / 10.5% (2.310 of 21.995 mW) | met |
-| placed cells, with and without spares and their ties | against release 2.2 | 39,862; 38,914 without 948 [40,483; 39,540] | 39,701; 38,821 without 880 [39,660; 38,785] | 40,630; 39,655 without 975 [40,398; 39,428] | reported |
-| static IR drop | 3% per rail, feed points of the outline | 0.081% / 0.090% | 0.068% / 0.075% | 0.086% / 0.096% | met |
-| outline | 1.6:1 or 1:1.6 +/- 1%, 53% +/- 0.5, die at most 2,794,000 um2 (derivative 2,700,000 um2) | core 2097.60 x 1304.10 um, 53.05%, die 2,793,791 um2 | core 1305.60 x 2090.34 um (1:1.6011), 53.24%, die 2,791,335 um2 | core 2043.36 x 1277.64 um (1.5993:1), 53.24%, die 2,667,636 um2 | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.137 ns | port skew 0.243 ns | port skew 0.106 ns | met |
+| skew, insertion delay (own report, `make clock-report`, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.528/0.321/0.217 ns, insertion 1.972/1.244/0.846 ns at slow/typical/fast | skew 0.510/0.322/0.212 ns, insertion 2.498/1.555/1.036 ns | skew 0.425/0.284/0.204 ns, insertion 2.633/1.646/1.091 ns | met |
+| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.23 / 22.46 mW, clock 4.45 / 4.94 mW [19.90 / 22.09] | 20.39 / 22.62 mW, clock 4.78 / 5.31 mW [20.48 / 22.72] | 20.57 / 22.83 mW, clock 4.65 / 5.16 mW [20.64 / 22.91] | met |
+| idle standard-cell power | at most 15% of full load | 10.3% (2.003 of 19.441 mW) / 10.2% (2.202 of 21.578 mW) | 9.9% (1.946 of 19.600 mW) / 9.8% (2.130 of 21.747 mW) | 9.9% (1.949 of 19.741 mW) / 9.8% (2.141 of 21.911 mW) | met |
+| placed cells, with and without spares and their ties | against release 2.3 | 39,397; 38,449 without 948 [39,862; 38,914] | 40,336; 39,456 without 880 [39,701; 38,821] | 40,887; 39,912 without 975 [40,630; 39,655] | reported |
+| static IR drop | 3% per rail, feed points of the outline | 0.058% / 0.065% | 0.074% / 0.082% | 0.089% / 0.098% | met |
+| outline | 1.6:1 or 1:1.6 +/- 1%, 53% +/- 0.5, die at most 2,794,000 um2 (derivative 2,700,000 um2) | core 2097.60 x 1304.10 um, 52.99%, die 2,793,791 um2 | core 1305.60 x 2090.34 um (1:1.6011), 53.38%, die 2,791,335 um2 | core 2043.36 x 1277.64 um (1.5993:1), 53.32%, die 2,667,636 um2 | met |
 | window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | 225, 230 | met |
 | abort of a job, however samples come | `doc/spec.rst`: within 5,700 cycles, BUSY low within 1,050 `ring_clk` cycles | bench case `stalled_abort` passes | the same RTL | the same | met |
+| decisions at a frame start | `doc/spec.rst`, Samples and the chip count | bench case `frame_start_sweep` passes | the same RTL | the same | met |
 | DRC, LVS, antennas, routing | no violation | pass | pass | pass | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.4%; 27 of 30, 20 of 20 | the same RTL and bench | 99.9% / 98.5%; 27 of 30, 20 of 20 | met; three survivors in `doc/verification.rst` |
-| supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 64.2 mV, rotators 68.8 mV, within their 12.0 and 16.0 mV margins; 62.4 and 68.4 mV at 153.60 MHz | window 70.6 mV (13.0 mV over, 1.0 mV beyond its 12.0 mV margin), rotators 74.9 mV (within 20.0 mV) at 138.24 MHz; window 68.6 mV, rotators 72.3 mV, within their margins, at 153.60 MHz | window 59.1 mV, rotators 64.1 mV, within their 12.0 and 16.0 mV margins; 57.5 and 62.4 mV at 153.60 MHz | met, but for the column's window at 138.24 MHz (open) |
-| delivered views against sign-off (own check, within 5 ps) | the project's | pass at both grades | pass at 153.60 MHz; at 138.24 MHz the fast corner's setup reads 2.316 ns against sign-off's 2.529 ns (open) | pass at both grades | met, but for the column at 138.24 MHz (open) |
+| supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 60.3 mV, rotators 65.5 mV, within their 12.0 and 16.0 mV margins; 58.8 and 63.6 mV at 153.60 MHz | window 60.0 mV, rotators 72.1 mV, within their 16.0 and 20.0 mV margins; 58.2 and 69.8 mV at 153.60 MHz | window 58.7 mV, rotators 69.6 mV, within their 12.0 and 16.0 mV margins (57.3 and 67.5 mV at 153.60 MHz), but the north-west quarter reads 61.0 mV (58.6 mV), which no margin covers (open) | met, but for the derivative's north-west quarter (open) |
+| delivered views against sign-off (own check, within 5 ps) | the project's | pass at both grades, within 0.5 ps | pass at both grades, within 0.2 ps | pass at 153.60 MHz; at 138.24 MHz the fast corner's setup reads 2.624 ns against sign-off's 2.667 ns, and 2.666 against 2.624 ns on the ECO revision (open) | met, but for the derivative at 138.24 MHz (open) |
 
 ### ECO revision
 
 | target | specification | base, `srch-eco` / `srch_fast-eco` | column, `srch_column-eco` / `srch_column_fast-eco` | derivative, `srch_deep-eco` / `srch_deep_fast-eco` | status |
 |---|---|---|---|---|---|
 | function | OPTIONS.WIDE sets W = 2 for a job; the core reads its own copy of WIDE, taken with the job's configuration | bench run `wide` at both periods; equiv in sign-off | the same | the same | met |
-| metal only | 0 cells added, removed, moved or resized | 106 spare gates and the spare flops `u_ring.wide_spare` and `u_seq.job_wide_spare` take the change; 281 nets change | 111 spare gates and both spare flops; 287 nets change | 110 spare gates and both spare flops; 284 nets change | met |
+| metal only | 0 cells added, removed, moved or resized | 107 spare gates and the spare flops `u_ring.wide_spare` and `u_seq.job_wide_spare` take the change; 281 nets change | 107 spare gates and both spare flops; 281 nets change | 114 spare gates and both spare flops; 292 nets change | met |
 | frozen | base layers, clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1 | frozen check 8 of 8 | frozen check 8 of 8 | frozen check 8 of 8 | met |
-| new flops | on existing leaves of their clocks and on the scan chains | `u_ring.wide_spare` on `clknet_leaf_3__00516_` (chain 8), `u_seq.job_wide_spare` on `clknet_leaf_2__00529_` | `clknet_leaf_3__00516_`, `clknet_leaf_3__00529_` | `clknet_leaf_5__00388_`, `clknet_leaf_5__00401_` | met |
-| setup, hold, power | as the base | +0.940 / +0.234 ns, hold +0.0331 ns; 19.90 / 22.10 mW | +0.759 / +0.036 ns, hold +0.0577 ns; 20.48 / 22.72 mW | +0.827 / +0.104 ns, hold +0.0498 ns; 20.64 / 22.91 mW | met |
+| new flops | on existing leaves of their clocks and on the scan chains | `u_ring.wide_spare` on `clknet_leaf_5__00516_` (chain 8), `u_seq.job_wide_spare` on `clknet_leaf_4__00529_` | `clknet_leaf_3__00516_`, `clknet_leaf_5__00529_` | `clknet_leaf_5__00388_`, `clknet_leaf_5__00401_` | met |
+| setup, hold, power | as the base | +0.887 / +0.164 ns, hold +0.0708 ns; 20.23 / 22.46 mW | +0.820 / +0.097 ns, hold +0.0582 ns; 20.39 / 22.62 mW | +0.810 / +0.104 ns, hold +0.0702 ns; 20.57 / 22.84 mW | met |
 
 All three ECOs use the 32 NOR4 of the entry groups, the job group's BUF4
-drives the copy of WIDE to the path list, and the change's paths keep +1.02,
-+0.84 and +0.62 ns at 6.5104 ns in the flow (base, column, derivative).
+drives the copy of WIDE to the path list, and the change's paths keep +0.69,
++0.58 and +0.62 ns at 6.5104 ns in the flow (base, column, derivative). In the
+derivative, timing repair had cloned the gates of two entries' neighbour terms,
+and the loads of both clones take the widened terms too.
 
 ## What is closed and what is open
 
-Closed in release 2.3:
+Closed in release 2.4:
 
-- The three faults of release 2.2's RTL and a fourth that their mend brought
-  to light (a cancel that meets the registering of a window start) are mended
-  in every product. The bench's cases `count_wrap` and `stalled_abort` fail on
-  release 2.2's RTL and pass on release 2.3's; the sweep of cancels against a
-  window start fails on the assertion `idle_window` without the fourth mend
-  (`doc/verification.rst`). The crossings check of every configuration lists
-  each configuration register to its copy in the core and nowhere else.
-- All twelve configurations give SIGNOFF PASS with `--record` on the new
-  layouts: base run 44, column and derivative run 43, both revisions each
-  (`runs/r39-rtl-mends.rst`). Each ECO revision changes metal and vias alone
-  (0 cells changed, frozen 8 of 8), and its final netlist is EQUIVALENT to the
-  patched RTL in sign-off's equivalence check and in `make REVISION=eco
-  equivalence`.
+- The sequencer's fault is mended in every product. The bench case
+  `frame_start_sweep` transfers a decision for the last symbol of a job's
+  first frame from one cycle before to four cycles after the second sample of
+  the job's second frame start. On release 2.3's RTL the job at two cycles
+  drops its decision and reports nothing, and on release 2.4's all six jobs
+  report the model's list (`doc/verification.rst`). The twelve locked cases
+  are byte-equal.
+- All twelve configurations give SIGNOFF PASS with `--record` on the run 45
+  layouts, both revisions of each product (`runs/r45-first-frame-decision.rst`).
+  Each ECO revision changes metal and vias alone (0 cells changed, frozen 8 of
+  8), and its final netlist is EQUIVALENT to the patched RTL in sign-off's
+  equivalence check and in `make REVISION=eco equivalence`.
+- The column's window droop: its row of the droop table holds 16.0 mV, and
+  the window reads 60.0 mV at 138.24 MHz, 2.4 mV over the budget.
+- The delivered views of the column at 138.24 MHz: the delivered constraints
+  of each corner count the port delays from the register that sign-off picks
+  at that corner, and every figure lies within 0.2 ps of sign-off's.
 - The project's own checks pass on all six routed layouts at both grades
   (four-state reset on RTL and netlist, gate assertions, scan shift through
   all nine chains, clock report, idle power, gate activity, droop, outline,
-  views, delivered timing), but for the two column items below: the droop on
-  both of the column's revisions, the delivered views on its base revision.
-- The kit's metal tables and strict antenna deck (`make kit-drc`) and its
-  extra rules (`make kit-drc-extra`) give 0 markers on the base revision's GDS
-  of all three products (extra rules in 3,638, 3,547 and 3,697 s on one core
-  each), and on the ECO revisions' GDS (3,641, 3,509 and 3,686 s).
-- The specification and interface state what the design does where they were
-  false (status after a core reset, the sample-rate bound, the previous-frame
-  rule with short frames) and give the rules they left open (when a frame
-  start and a captured chip count, the abort's bound, the status after either
-  reset, when LATE is set, when the ring takes words after its reset, what
-  the window time and update latency count).
+  views, delivered timing), but for the two derivative items below.
+- KIT_TEXT
 
-**Release 2.3 is commit `2c7ffdc`.** Its layouts rebuild from the sources of
-`c1dc75d`, which the later commits leave as they are: every stage's stamp of
-all six layouts was checked against them in the working build. CI (`.ci/run`
-with an empty HOME) passed in about 20 minutes on a clean clone of `c1dc75d`.
+**Release 2.4 is commit `RELEASE`.** Its layouts rebuild from the sources of
+`SOURCES`, which the later commits leave as they are: every stage's stamp of
+all six layouts was checked against them in the working build. CI_TEXT
 
 Open:
 
-- Column at 138.24 MHz, droop: the window region's worst cycle reads 70.6 mV,
-  13.0 mV over the 57.6 mV budget and 1.0 mV beyond the 12.0 mV that the
-  column's row of the droop table holds as setup margin (`make OUTLINE=column
-  droop-estimate` fails; at 153.60 MHz the window reads 68.6 mV, within it).
-  The window's registers keep +0.76 ns of setup at that grade, where the
-  13.0 mV cost 78 to 85 ps, but the table itself must read 14.0 mV. The table
-  stands in `flow/srch_func.sdc`, which every layout reads, so the change
-  waits for the next layout of all three products.
-- Column at 138.24 MHz, base revision, delivered views: the fast corner's
-  setup reads 2.316 ns in the delivered constraints against 2.529 ns in sign-off
-  (`make OUTLINE=column delivered-timing` fails by 212 ps). The delivered
-  constraints carry one reference register for the port budgets, picked over
-  both corners, and for this layout it is a rotator register, whose clock pin
-  carries the rotators' droop margin (0.28 ns more setup uncertainty at that
-  grade); sign-off picks a lane register at the fast corner. The delivered
-  budgets of `scan_out` are therefore 0.21 ns tighter than sign-off's at the
-  fast corner, pessimistic only. A pick outside the droop regions is again a
-  change of `flow/srch_func.sdc` for the next layout.
+- Derivative, droop: the north-west quarter's worst cycle reads 61.0 mV at
+  138.24 MHz and 58.6 mV at 153.60 MHz, 3.4 and 1.0 mV over the 57.6 mV
+  budget, and the droop table covers only the window and the rotators (`make
+  OUTLINE=deep droop-estimate` fails at both grades). The estimate gives the
+  3.4 mV 20 to 22 ps on the quarter's longest register path, where the
+  derivative keeps +0.810 ns of setup at 138.24 MHz and +0.104 ns at 153.60
+  MHz. A quarter is an area, not a set of registers by name, so a margin for
+  it needs a rule of the constraints that the layout does not hold yet.
+- Derivative at 138.24 MHz, delivered views: the fast corner's setup reads
+  2.624 ns in the delivered constraints against 2.667 ns in sign-off on the
+  base revision, and 2.666 ns against 2.624 ns on the ECO revision (`make
+  OUTLINE=deep delivered-timing` fails by 43 and 42 ps). At that corner the
+  two timers pick different registers near the mean arrival for the port
+  delays, each within a picosecond of it: a rotator register against a lane
+  register on the base revision, a window register against a rotator register
+  on the ECO revision. The window's and the rotators' clock pins carry their
+  droop margins as setup uncertainty, so the port budgets move with the pick.
+  The pick is only stable once no register's clock pin carries uncertainty of
+  its own, that is once the droop margin is held otherwise.
 - A release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone) was
-  not run for release 2.3; the twelve `--record` runs above were run in the
-  working build.
-- A fault of the sequencer found while the specification's figures were
-  worked out, and not mended in this release: `has_previous` follows the
-  frame count one cycle late, so a decision transferred exactly two cycles
-  after the second sample of the job's second frame start, whose symbol
-  belongs to the job's first frame, is dropped as before the job.
+  not run for release 2.3 or 2.4; the twelve `--record` runs above were run in
+  the working build.
 - The cancel that meets a window start is shown only by the RTL assertion
   `idle_window`: the ports do not show it, and gate-level runs carry no
   assertion.
