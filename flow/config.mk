@@ -72,8 +72,8 @@ export PIN_HORIZONTAL_LAYER := Metal3
 # 1.4 points of utilization on the core of run 10 (placed 1.404 mm2, routed
 # 1.441 mm2), so the placed design aims at 51.5% +/- 1 point.
 export UTILIZATION_TARGET := 53
-export UTILIZATION_RESERVE := 1.5
-export UTILIZATION_TOLERANCE := 1
+export UTILIZATION_RESERVE ?= 1.5
+export UTILIZATION_TOLERANCE ?= 1
 
 # scan
 export SCAN_CHAINS_CLK := 8

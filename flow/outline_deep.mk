@@ -10,6 +10,14 @@
 # 1292.76 um, 2,667,636 um2, under the 2,700,000 um2 of the limits.
 export CORE_WIDTH := 2043.36
 export CORE_HEIGHT := 1277.64
+
+# The floorplan check's placed utilization: the derivative's clock tree, hold
+# buffers and antenna cells took 0.79 points after placement on run 45
+# (placed 52.53%, routed 53.32%), not the 1.4 points of the base's run 10, so
+# its placed design aims at 52.2% +/- 0.5 point, the outline check's 53.0%
+# +/- 0.5 less that growth.
+export UTILIZATION_RESERVE := 0.8
+export UTILIZATION_TOLERANCE := 0.5
 # the outline check's aspect ratio, width to height
 export ASPECT_RATIO := 1.6
 
