@@ -133,7 +133,7 @@ Closed in release 2.4:
   rules (`make kit-drc-extra`) 0 markers on all six GDS (3,259 to 7,649 s on
   one core each, while other jobs shared the machine).
 
-**Release 2.4 is commit `RELEASE`.** Its layouts rebuild from the sources of
+**Release 2.4 is commit `00aadd1`.** Its layouts rebuild from the sources of
 `4683464`, which the later commits leave as they are: every stage's stamp of
 all six layouts was checked against them in the working build, and `make
 OUTLINE=... final eco` ran no stage again. CI (`.ci/run` with an empty HOME)
