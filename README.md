@@ -122,8 +122,8 @@ Closed in release 2.4:
 - The column's window droop: its row of the droop table holds 16.0 mV, and
   the window reads 60.0 mV at 138.24 MHz, 2.4 mV over the budget.
 - The delivered views of the column at 138.24 MHz: the delivered constraints
-  of each corner count the port delays from the register that sign-off picks
-  at that corner, and every figure lies within 0.2 ps of sign-off's.
+  are resolved one corner at a time, as sign-off reads them, and on the
+  column every figure lies within 0.2 ps of sign-off's.
 - The project's own checks pass on all six routed layouts at both grades
   (four-state reset on RTL and netlist, gate assertions, scan shift through
   all nine chains, clock report, idle power, gate activity, droop, outline,
@@ -136,7 +136,8 @@ Closed in release 2.4:
 **Release 2.4 is commit `00aadd1`.** Its layouts rebuild from the sources of
 `4683464`, which the later commits leave as they are: every stage's stamp of
 all six layouts was checked against them in the working build, and `make
-OUTLINE=... final eco` ran no stage again. CI (`.ci/run` with an empty HOME)
+OUTLINE=... final eco` ran no layout stage again (only the ECO revisions'
+delivered constraints, since the patch writes their sources anew). CI (`.ci/run` with an empty HOME)
 passed in 13 minutes on a clean clone of `2d7c18f`.
 
 Open:
