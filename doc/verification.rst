@@ -284,6 +284,15 @@ survivors listed under the derivative below. ``eco/wide.patch`` carries the
 same change as before, and its hunk that adds run ``wide`` to the generator's
 list of runs now follows ``frame_start_sweep``.
 
+The case has limits. It sweeps one sample spacing (18 cycles) around the
+frame start, and it does not cover the rule that a job waits four or more
+cycles for its first frame. On a faulty RTL the job that misses its decision
+leaves the later jobs off their cycles, so the offset that fails was found
+with separate copies of the case, which are not committed. The check of the
+first offered cycle holds only the marked decisions: a decision of another
+case may still slip a cycle unseen. The mutants check's draw did not touch the
+mended line, so its figures do not show what the case adds.
+
 Mutants
 -------
 
