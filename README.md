@@ -169,6 +169,10 @@ Open:
 - A release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone) was
   not run for release 2.3 or 2.4; the twelve `--record` runs above were run in
   the working build.
+- The case `frame_start_sweep` sweeps one sample spacing around the frame
+  start, and only its marked decisions are held to the cycle they are first
+  offered; the mutants' draw did not touch the mended line
+  (`doc/verification.rst`, Decisions at a frame start).
 - The cancel that meets a window start is shown only by the RTL assertion
   `idle_window`: the ports do not show it, and gate-level runs carry no
   assertion.
