@@ -169,4 +169,13 @@ CI (``.ci/run`` with an empty HOME) passed in 762 s on a clean clone of
 ``2d7c18f``; the first run, on ``77ded4d``, failed the derivative's floorplan
 check as above.
 
-Not run: a release run on a clean clone, the kit's density rules and fill.
+Release run: on a clean clone of ``687c8dc`` with an empty build folder,
+``make OUTLINE=... final eco THREADS=8`` rebuilt all six layouts with the same
+DEF, byte for byte, as the working build's, and ``signoff run --release``
+gave SIGNOFF PASS in all twelve configurations, three at a time, the record
+check among them::
+
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_deep-eco: 32 passed; not applicable: rebuilt, levels
+
+Not run: the kit's density rules and fill.

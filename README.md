@@ -133,6 +133,11 @@ Closed in release 2.4:
   rules (`make kit-drc-extra`) 0 markers on all six GDS (3,259 to 7,649 s on
   one core each, while other jobs shared the machine).
 
+- `signoff run --release` gives SIGNOFF PASS in all twelve configurations on
+  a clean clone of `687c8dc` with an empty build folder, the record check
+  among them. The clone's `make OUTLINE=... final eco THREADS=8` rebuilt all
+  six layouts with the same DEF, byte for byte, as the working build's.
+
 **Release 2.4 is commit `00aadd1`.** Its layouts rebuild from the sources of
 `4683464`, which the later commits leave as they are: every stage's stamp of
 all six layouts was checked against them in the working build, and `make
@@ -166,9 +171,6 @@ Open:
   set. The derivative grew 0.79 points after placement on that run, so its
   check now holds 52.2% +/- 0.5 (`flow/outline_deep.mk`), set from the run
   that it judges.
-- A release run (`make signoff SIGNOFF_ARGS=--release` on a clean clone) was
-  not run for release 2.3 or 2.4; the twelve `--record` runs above were run in
-  the working build.
 - The case `frame_start_sweep` sweeps one sample spacing around the frame
   start, and only its marked decisions are held to the cycle they are first
   offered; the mutants' draw did not touch the mended line
