@@ -328,7 +328,10 @@ estimate_parasitics -placement
 # LOOP_SETUP_MARGIN in hand at the list's entries. The constraints that
 # sign-off reads are unchanged.
 proc hold_loop_margin {} {
-  set_clock_uncertainty -setup [expr {0.22 + $::env(LOOP_SETUP_MARGIN)}] [get_pins {u_pathlist.entry_*/CLK}]
+  set pins [get_pins {u_pathlist.entry_*/CLK}]
+  set_clock_uncertainty -setup [expr {0.22 + $::env(LOOP_SETUP_MARGIN)}] $pins
+  # a pin's uncertainty replaces the clock's for both checks
+  set_clock_uncertainty -hold 0.05 $pins
 }
 hold_loop_margin
 

@@ -47,7 +47,9 @@ proc read_modes {} {
 # Hold repair aims at HOLD_MARGIN, at SRAM_HOLD_MARGIN into the SRAMs and at
 # RESET_HOLD_MARGIN into the reset synchronizers. For the repair alone their
 # clock pins carry the difference on top of the constraints' 0.05 ns of hold
-# uncertainty, in both modes. In shift mode a reset port drives the
+# uncertainty, in both modes. A pin's uncertainty replaces the clock's for
+# both checks, so these pins keep the constraints' 0.22 ns of setup
+# uncertainty beside it. In shift mode a reset port drives the
 # synchronizers' RESET_B through its input buffer alone, and the port's
 # minimum delay counts from the mean clock arrival, so these flops see the
 # tree's spread directly.
@@ -79,6 +81,7 @@ proc with_hold_margins {command} {
   foreach mode {func shift} {
     set_mode $mode
     foreach {pins margin} $margins {
+      set_clock_uncertainty -setup 0.22 $pins
       set_clock_uncertainty -hold [expr {0.05 + $margin - $::env(HOLD_MARGIN)}] $pins
     }
   }
@@ -87,7 +90,7 @@ proc with_hold_margins {command} {
   foreach mode {func shift} {
     set_mode $mode
     foreach {pins margin} $margins {
-      unset_clock_uncertainty -hold $pins
+      unset_clock_uncertainty -setup -hold $pins
     }
   }
   set_mode func

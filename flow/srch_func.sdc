@@ -42,8 +42,13 @@ set droop_registers {window {u_window.*/CLK} rotator {g_rotator*.u_rotator.*/CLK
 if {$::env(OUTLINE) eq "deep"} {
   dict set droop_registers rotator {g_rotator*.u_rotator.*/CLK u_drain_delay.*/CLK u_coherent_bank*.*/CLK}
 }
+# A pin's uncertainty replaces the clock's for both checks, so these pins
+# are given the clock's 50 ps of hold uncertainty as well: droop is held in
+# setup alone.
 foreach {region excess_mv} $droop_excess_mv {
-  set_clock_uncertainty -setup [expr {0.22 + $clk_period * 0.00196 * $excess_mv}] [get_pins [dict get $droop_registers $region]]
+  set pins [get_pins [dict get $droop_registers $region]]
+  set_clock_uncertainty -setup [expr {0.22 + $clk_period * 0.00196 * $excess_mv}] $pins
+  set_clock_uncertainty -hold 0.05 $pins
 }
 
 # mode
