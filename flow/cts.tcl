@@ -461,6 +461,9 @@ foreach inst [$block getInsts] {
           $name [$trunk getName] $slew $cost $loser]
         break
       }
+      # how near the bounds each step that stands comes, for the log
+      puts [format "cts: %s steps up to %s: slew %.3f ns (bound %s), %.3f ns taken from the lead of %s (bound 0.05)" \
+        $name [$trunk getName] $slew $slew_bound $cost [expr {$loser eq "" ? "none" : $loser}]]
     }
     set lead [sram_lead $name]
   }
