@@ -160,6 +160,9 @@ export SRAM_CLOCK_LEAD := 0.2
 # the column, sample bank 1 ended 0.34 ns behind its read registers in
 # sign-off, after the other sample banks' steps on its branch.
 export SRAM_CLIMB_SLEW := 0.59
+# A step that SRAM_CLIMB_SLEW refuses may take the net above through one
+# buffer of this cell at the net's driver (flow/cts.tcl, buffered_step).
+export SRAM_CLIMB_BUFFER := sg13g2_buf_8
 
 # Setup kept in hand at the path list's entries in the flow's repair, for the
 # ECO's gates in the loop (flow/cts.tcl). With 0.35 ns, run 29's ECO missed

@@ -410,6 +410,43 @@ proc lead_cost {before after name} {
   }
   list $worst $loser
 }
+# Where the net above would drive the macro's clock pin over SRAM_CLIMB_SLEW,
+# the macro may still take that net through one buffer of its own
+# (SRAM_CLIMB_BUFFER), placed at the net's driver so that it, not the
+# tree's buffer, drives the long wire to the macro. The buffer stands if the
+# pin's slew, the other macros' leads and the skew bound hold and the
+# macro's lead grows by at least 0.02 ns; it is the macro's last step.
+proc buffered_step {name clock_pin trunk below lead leads_before direct_slew} {
+  global skew_bound slew_bound latest_register
+  set block [ord::get_db_block]
+  set driver [net_driver $trunk]
+  lassign [$driver getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(SRAM_CLIMB_BUFFER) -load_pins [get_pins $name/A_CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  set net [$clock_pin getNet]
+  set buffer [net_driver $net]
+  estimate_parasitics -placement
+  set slew [get_property [get_pins $name/A_CLK] slew_max]
+  lassign [lead_cost $leads_before [macro_leads] $name] cost loser
+  set new_lead [sram_lead $name]
+  set ahead [expr {$skew_bound eq "" ? 0.0 : $latest_register - [late_arrival [get_pins $name/A_CLK]]}]
+  if {$slew <= $slew_bound && $cost <= 0.05 && ($skew_bound eq "" || $ahead <= $skew_bound) && $new_lead >= $lead + 0.02} {
+    puts [format "cts: %s takes %s through %s, since straight it would give its clock pin a slew of %.3f ns: slew %.3f ns (bound %s), %.3f ns taken from the lead of %s (bound 0.05), %s" \
+      $name [$trunk getName] [$buffer getName] $direct_slew $slew $slew_bound $cost [expr {$loser eq "" ? "none" : $loser}] \
+      [expr {$skew_bound eq "" ? "no skew bound" : [format "%.3f ns ahead of the latest register (bound %s)" $ahead $skew_bound]}]]
+    return 1
+  }
+  puts [format "cts: %s takes no buffer from %s: slew %.3f ns, %.3f ns taken from the lead of %s, lead %.3f ns against %.3f ns without it" \
+    $name [$trunk getName] $slew $cost [expr {$loser eq "" ? "none" : $loser}] $new_lead $lead]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $clock_pin connect $below
+  estimate_parasitics -placement
+  return 0
+}
 if {$skew_bound ne ""} {
   set latest_register 0.0
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -452,6 +489,10 @@ foreach inst [$block getInsts] {
     if {$slew_bound ne ""} {
       set slew [get_property [get_pins $name/A_CLK] slew_max]
       lassign [lead_cost $leads_before [macro_leads] $name] cost loser
+      if {$slew > $slew_bound && $cost <= 0.05 && [buffered_step $name $clock_pin $trunk $below $lead $leads_before $slew]} {
+        set lead [sram_lead $name]
+        break
+      }
       if {$slew > $slew_bound || $cost > 0.05} {
         $clock_pin disconnect
         $clock_pin connect $below
