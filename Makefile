@@ -264,10 +264,10 @@ signoff:
 signoff-outline: final eco build/fast/design.json build/fast/design_deep.json
 	mkdir -p build/signoff
 	status=0; $(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG)_fast); \
-	$(MAKE) checks-routed delivered-timing || status=1; \
+	$(MAKE) checks-routed delivered-timing uncertainty-pairs || status=1; \
 	$(MAKE) GRADE=fast checks-grade delivered-timing $(ROUTED_CHECK_INPUTS) || status=1; \
 	$(call SIGNOFF_PAIR,$(SIGNOFF_CONFIG)_eco,$(SIGNOFF_CONFIG)_fast_eco); \
-	$(MAKE) REVISION=eco equivalence eco-verify-bad checks-routed delivered-timing || status=1; \
+	$(MAKE) REVISION=eco equivalence eco-verify-bad checks-routed delivered-timing uncertainty-pairs || status=1; \
 	$(MAKE) REVISION=eco GRADE=fast checks-grade delivered-timing $(call ROUTED_CHECK_INPUTS_OF,$(OUTLINE_BUILD)/eco/srch) || status=1; \
 	exit $$status
 
@@ -391,7 +391,7 @@ tool-versions:
 # of the base outline, then the column's and the deep-bank derivative's flows
 # through placement, their floorplans, their equivalence, their feed points
 # and the early sign-off of their constraints
-ci: design-check eco-design-check deep-design-check column-lock tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad check-feed-points check-feed-points-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad
+ci: design-check eco-design-check deep-design-check column-lock tool-versions delay-per-mv delay-per-mv-bad synth place check-guards equivalence early check-floorplan check-floorplan-bad check-feed-points check-feed-points-bad xprop xprop-netlist xprop-bad gate-assertions gate-assertions-bad scan-shift scan-shift-bad uncertainty-pairs-bad
 	$(MAKE) OUTLINE=column synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
 	$(MAKE) OUTLINE=deep synth place equivalence early check-floorplan check-floorplan-bad check-feed-points
 

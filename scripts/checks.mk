@@ -58,7 +58,7 @@ checks-grade: idle-power gate-activity droop-estimate
 # the same on the routed layout's outputs, of the revision that this make builds
 checks-routed:
 	$(MAKE) checks $(ROUTED_CHECK_INPUTS)
-checks-bad: xprop-bad gate-assertions-bad gate-activity-bad scan-shift-bad clock-report-bad idle-power-bad droop-estimate-bad check-outline-bad check-views-bad size-table-bad delivered-timing-bad delay-per-mv-bad
+checks-bad: xprop-bad gate-assertions-bad gate-activity-bad scan-shift-bad clock-report-bad idle-power-bad droop-estimate-bad check-outline-bad check-views-bad size-table-bad delivered-timing-bad delay-per-mv-bad uncertainty-pairs-bad
 
 # four-state reset check, on the RTL and on the synthesized netlist
 xprop:
@@ -265,6 +265,25 @@ delivered-timing-bad:
 	  grep -q "^FAIL delivered_timing: $$item: .* ps apart$$" $(DELIVERED_BAD)/delivered_timing.log || { echo "the spoiled constraints passed $$item"; exit 1; }; \
 	done
 	@echo "delivered-timing-bad: the spoiled uncertainty and ring input delay were caught, as they must be"
+
+# Clock uncertainty of both checks on every clock and pin that has one, in
+# the delivered constraints of both grades, modes and corners: a pin's
+# uncertainty replaces its clock's for setup and hold alike, so a pin given
+# one check alone is timed with none for the other.
+.PHONY: uncertainty-pairs uncertainty-pairs-bad
+uncertainty-pairs:
+	mkdir -p $(CHECKS)
+	scripts/uncertainty_pairs.py $(foreach grade,srch srch_fast,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(FINAL_DIR)/$(grade)_$(mode)_$(corner).sdc))) \
+	  | tee $(CHECKS)/uncertainty_pairs.log
+
+# a pin with a setup margin alone must fail it
+uncertainty-pairs-bad:
+	mkdir -p build/checks
+	! scripts/uncertainty_pairs.py tests/cases/uncertainty_bad.sdc > build/checks/uncertainty_pairs_bad.log 2>&1
+	grep -q '^FAIL uncertainty_pairs: .*u_window.step_last.* has -setup and no -hold$$' build/checks/uncertainty_pairs_bad.log || \
+	  { echo "the pin with a setup margin alone passed"; exit 1; }
+	! grep -q 'bank2_pin' build/checks/uncertainty_pairs_bad.log || { echo "the pin with both checks failed"; exit 1; }
+	@echo "uncertainty-pairs-bad: the pin with a setup margin alone failed, as it must"
 
 # capacitance and leakage of the decap cells, from the kit's transistor netlists
 .PHONY: decap-capacitance
