@@ -185,12 +185,13 @@ $(FINAL_DIR)/views/srch_%.lib: $(LAYOUT_DIR)/9_final.odb $(FINAL_DIR)/spef/%.spe
 	CORNER=$* CORNER_LIBS="$($*_LIBS)" IN_DB=$< $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1
 	test -s $@
 
-# the delivered constraints of each grade, mode and corner, each resolved in a
-# session of its own on the corner's delivered parasitics:
+# the delivered constraints of each grade, mode and corner, each resolved in
+# OpenROAD from the delivered DEF, in a session of its own on the corner's
+# delivered parasitics:
 # srch_MODE_CORNER.sdc for the standard grade and srch_fast_MODE_CORNER.sdc
 # for the fast one
 DELIVERED_SDC := $(foreach name,srch srch_fast,$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(FINAL_DIR)/$(name)_$(mode)_$(corner).sdc)))
-$(FINAL_DIR)/srch_func_slow.sdc: $(LAYOUT_DIR)/9_final.odb $(foreach corner,$(CORNERS),$(FINAL_DIR)/spef/$(corner).spef) flow/sdc.tcl $(SDC_FILES)
+$(FINAL_DIR)/srch_func_slow.sdc: $(FINAL_DIR)/srch.def $(foreach corner,$(CORNERS),$(FINAL_DIR)/spef/$(corner).spef) flow/sdc.tcl $(SDC_FILES)
 	for grade in standard fast; do \
 	  period=$$([ $$grade = fast ] && echo $(PERIOD_fast) || echo $(PERIOD_standard)); \
 	  name=$$([ $$grade = fast ] && echo srch_fast || echo srch); \
@@ -199,8 +200,8 @@ $(FINAL_DIR)/srch_func_slow.sdc: $(LAYOUT_DIR)/9_final.odb $(foreach corner,$(CO
 	    for corner in $(CORNERS); do \
 	      libs="$$(case $$corner in slow) echo $(SLOW_LIBS);; fast) echo $(FAST_LIBS);; *) echo $(TYPICAL_LIBS);; esac)"; \
 	      CLK_PERIOD=$$period SDC_NAME=$$name GRADE=$$grade MODE=$$mode FUNC_SDC=$$sdc CORNER=$$corner CORNER_LIBS="$$libs" \
-	        IN_DB=$< REPORTS=$(LAYOUT_DIR)/reports \
-	        $(LAYOUT) flow/sdc.tcl > $(LAYOUT_DIR)/sdc_$${grade}_$${mode}_$$corner.log 2>&1 \
+	        IN_DEF=$< REPORTS=$(LAYOUT_DIR)/reports \
+	        openroad -threads $(THREADS) -exit flow/sdc.tcl > $(LAYOUT_DIR)/sdc_$${grade}_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(LAYOUT_DIR)/sdc_$${grade}_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	  done; \

@@ -6,21 +6,42 @@ set_thread_count $::env(THREADS)
 # one corner
 # Port delays count from the register nearest the mean clock arrival, which
 # the constraints pick as they are read. Sign-off times one corner at a time
-# and picks a register for each, so each file is resolved in a session of one
-# corner with its delivered parasitics. A pick over both corners differed from
-# sign-off's where either lay in a droop region, whose clock pins carry extra
-# setup uncertainty.
+# in OpenROAD, on the delivered DEF, and picks a register for each, so each
+# file is resolved the same way: in OpenROAD, from the delivered DEF, in a
+# session of one corner with its delivered parasitics. Thousands of registers
+# lie within a few picoseconds of the mean, so the pick follows the timer's
+# least digits, and the port delays then count from another register's
+# clock path, with its own common path and, in a droop region, its own
+# uncertainty.
 set corner $::env(CORNER)
 define_corners $corner
 foreach lib $::env(CORNER_LIBS) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(IN_DB)
-source flow/checks.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IN_DEF)
 
 set final $::env(FINAL_DIR)
 read_spef -corner $corner $final/spef/$corner.spef
-read_constraints $::env(FUNC_SDC)
+# The constraints must fit the design: a warning or error while they are read
+# stops the run.
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+set log [sta::redirect_string_end]
+puts -nonewline $log
+if {$failed} {
+  error "constraints of $::env(FUNC_SDC) could not be read: $message"
+}
+if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $log line]} {
+  error "constraints of $::env(FUNC_SDC) do not fit the design: $line"
+}
+if {![llength [all_clocks]]} {
+  error "constraints of $::env(FUNC_SDC) created no clock"
+}
 
 # Paragraphs of a constraints file and of the constraints files that it sources
 proc constraint_paragraphs {file} {
