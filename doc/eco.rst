@@ -302,3 +302,16 @@ the widened terms. On the release layouts (run 45) 107, 107 and 114 spare
 gates and both spare flops take the change, 281, 281 and 292 nets change, no
 cell is added, removed, moved or resized, and the changed paths keep +0.69,
 +0.58 and +0.62 ns at 6.5104 ns in the flow (``runs/r45-first-frame-decision.rst``).
+
+Release 2.5
+-----------
+
+The base's and the derivative's layouts changed with the buffered SRAM clock
+steps, and the column's did not. On the release layouts (run 46) 107, 107 and
+112 spare gates and both spare flops take the change, 283, 281 and 289 nets
+change, no cell is added, removed, moved or resized, and the changed paths
+keep +0.81, +0.58 and +0.68 ns at 6.5104 ns in the flow
+(``runs/r46-hold-uncertainty-sram-buffers.rst``). In the derivative, timing repair
+cloned the gate of entry 14's neighbour term alone this time, and the loads
+of that clone (``net9668``) take the widened term.
+

@@ -31,12 +31,19 @@ view                            contents
 The constraints that sign-off reads (``flow/srch_func.sdc``,
 ``flow/srch_shift.sdc``) count the port delays from the mean clock arrival at
 the block's registers, through a helper of the sign-off installation that the
-chip top does not have. Each delivered SDC is written from a timing session on
-the routed database with the clock tree built and one corner's wires
-extracted, so each port delay names the register whose clock arrives nearest
-that mean at that corner as its ``-reference_pin``, and every value is a
-number. Sign-off makes the same pick one corner at a time, and the register
-can differ between corners, so the chip top reads each corner's own file. The
+chip top does not have. Each delivered SDC is written from an OpenROAD
+session on the delivered DEF with the clock tree built and one corner's
+delivered SPEF, so each port delay names the register whose clock arrives
+nearest that mean at that corner as its ``-reference_pin``, and every value
+is a number. Sign-off makes the same pick one corner at a time in OpenROAD,
+and the register can differ between corners, so the chip top reads each
+corner's own file. Thousands of registers lie within a few picoseconds of
+the mean, so the pick follows the timer's least digits: the layout tool's
+own timer picked other registers than sign-off's. In the constraints, the
+clock pins of the window's and the rotators' registers carry their droop
+margin as setup uncertainty and the specification's 50 ps as hold
+uncertainty; ``make uncertainty-pairs`` fails where a clock or pin of the
+delivered files has one of the two alone. The
 files source nothing. A header lists each exception and case analysis with
 its reason, since the written constraints carry no comments. The driving cell
 names no library, so the corner's library serves.
@@ -48,12 +55,10 @@ timing view's pins differ from the netlist's. ``make delivered-timing`` times
 each mode at the slow and fast corners in a fresh session that reads only the
 netlist, the corner's SPEF, the delivered SDC and the kit's and macros'
 Liberty, and fails where setup or hold WNS lies more than 5 ps from sign-off's.
-In run 45 the largest difference was 0.5 ps on the base and 0.2 ps on the
-column, on both revisions at both grades, and 0.2 ps on the derivative at
-6.5104 ns. At 7.2338 ns the derivative's fast corner differs by 43 ps on the
-base revision and 42 ps on the ECO revision, because the two timers pick
-different registers near the mean (``runs/r45-first-frame-decision.rst``).
-``make signoff`` runs both checks on each revision.
+In run 46 every figure of the three products, on both revisions at both
+grades, lies within 0.05 ps of sign-off's
+(``runs/r46-hold-uncertainty-sram-buffers.rst``). ``make signoff`` runs both
+checks, and ``make uncertainty-pairs``, on each revision.
 
 Where the picked register lies in the window or the rotators, its clock pin
 carries that region's droop margin as setup uncertainty, and so do the port

@@ -290,6 +290,13 @@ far from the driver of the net above loads it with a long wire, which slows
 every branch below that driver: in run 39 of the deep-bank derivative sample
 bank 0's step left its own clock pin at 0.716 ns of slew in sign-off and the
 code buffer, on the same branch, 0.42 ns late for its read registers.
+Where the slew alone refuses a step, the macro may take the net above
+through one buffer of its own (``SRAM_CLIMB_BUFFER``, ``sg13g2_buf_8``),
+placed at that net's driver, so that the buffer and not the tree's driver
+drives the long wire. The buffer stands only where the pin's slew, the other
+macros' leads and the skew bound hold and the lead grows by at least 0.02 ns,
+and it is that macro's last step. The log of ``flow/cts.tcl`` gives each
+step's slew, lead cost and skew against their bounds.
 ``make clock-report`` gives, at each corner, each macro's clock arrival
 against the mean arrival at its read registers.
 
@@ -889,7 +896,9 @@ placement thus moves the figures by up to 6 mV, so the window now holds
 204 ps at 6.5104 ns, 170 and 227 ps at 7.2338 ns. On run 26 the rotators'
 worst setup end at 6.5104 ns, a ``coherent_pin`` register behind its SRAM,
 had +0.23 ns with 7.0 mV, and the window's worst, a sample bank's pin
-register, +0.30 ns with 6.0 mV.
+register, +0.30 ns with 6.0 mV. A pin's uncertainty replaces the clock's
+for both checks, so these pins are given the specification's 50 ps of hold
+uncertainty beside their setup margin: droop is held in setup alone.
 It is a lumped estimate, not a sign-off figure: it has no
 grid resistance, inductance or package, and sign-off judges the static drop
 alone.

@@ -6,8 +6,8 @@ at the slow corner and hold slack at the fast one, the worst of both modes.
 From run 17 on, setup is at the fast grade's 6.5104 ns. Runs 32 to 36
 are of the column outline, runs 37 and 38 of the deep-bank derivative, whose
 area and cells count its eight macros' layout alike, runs 39 to 44 of the
-three products with release 2.3's RTL, and run 45 of the three with release
-2.4's.
+three products with release 2.3's RTL, run 45 of the three with release
+2.4's, and run 46 of the three with release 2.5's constraints and flow.
 Figures marked (s) are sign-off's slack group, the others the flow's own.
 Runs 3 to 6 used the flow of the uncommitted working tree of 2026-12-22 at
 8 threads, and their letters name the layouts that the records compare. Area
@@ -140,5 +140,14 @@ run   record                   stage reached  setup WNS   TNS   hold WNS   overf
                                off
 45    r45-first-frame-decision four deep      +0.104 (s)  0     +0.070 (s) 0         0     1,391,896    40,887
                                configs signed
+                               off
+46    r46-hold-uncertainty-    four base      +0.263 (s)  0     +0.068 (s) 0         0     1,450,141    39,410
+      sram-buffers             configs signed
+                               off
+46    r46-hold-uncertainty-    four column    +0.097 (s)  0     +0.058 (s) 0         0     1,456,814    40,336
+      sram-buffers             configs signed
+                               off
+46    r46-hold-uncertainty-    four deep      +0.128 (s)  0     +0.067 (s) 0         0     1,391,798    40,858
+      sram-buffers             configs signed
                                off
 ===== ======================== ============== =========== ===== ========== ========= ===== ============ ========

@@ -9,7 +9,7 @@ results coherently over up to 16 symbols in four Doppler bins, and reports the
 
 ![routed layout](doc/srch_layout.png)
 
-Release 2.4 delivers the block as three products, each handed off in two
+Release 2.5 delivers the block as three products, each handed off in two
 revisions and two speed grades, all from one RTL. The base outline is a 1.6:1
 block. The column outline holds the same RTL, constraints and targets in a
 1:1.6 core that stands on its short side, for a chip that stacks its four
@@ -21,24 +21,24 @@ two `RM_IHPSG13_1P_512x64_c2_bm_bist` for four 256x64, each shared by two
 Doppler bins (`doc/plan.rst`, Deep-bank derivative). Their pictures are
 `doc/srch_column_layout.png` and `doc/srch_deep_layout.png`.
 
-Release 2.4 mends a fault of release 2.3's sequencer, common to all three
-products: a decision for a job's first frame, transferred exactly two cycles
-after the second sample of the job's second frame start, was dropped as a
-symbol before the job. The sequencer's first classification stage now takes a
-frame start written in that cycle as the job's previous frame
-(`rtl/srch_seq.sv`), and the bench case `frame_start_sweep` fails on release
-2.3's RTL and passes on release 2.4's. All six layouts are new (run 45,
-`runs/r45-first-frame-decision.rst`). The column's window holds a larger droop
-margin, the delivered constraints come as one file for each grade, mode and
-corner, resolved one corner at a time as sign-off reads them, and the ECO
-rewires every clone of a neighbour term's gate.
+The functional constraints hold each region's supply droop margin as extra
+setup uncertainty on the clock pins of the window's and the rotators'
+registers, and give those pins the specification's 50 ps of hold uncertainty
+beside it, since a pin's uncertainty replaces its clock's for both checks
+(`flow/srch_func.sdc`). `make uncertainty-pairs` holds every clock and pin of
+the delivered constraints to both checks. Each SRAM is clocked ahead of its
+read registers; where the tree's net above would give its clock pin too much
+slew, the macro takes that net through a buffer of its own (`doc/plan.rst`,
+Fast grade). The release's layouts are run 46
+(`runs/r46-hold-uncertainty-sram-buffers.rst`).
 
-Release 2.3 is commit `2c7ffdc`, release 2.2 commit `bf8dce5`, release 2.1
+Release 2.4 is commit `00aadd1`, release 2.3 commit `2c7ffdc`, release 2.2 commit `bf8dce5`, release 2.1
 commit `54c7a31`, release 2.0 commit `b355ceb`. Release 1.2 is commit
 `bd12627`, release 1.1 commit `4e34e5c` and release 1.0 commit `0d8d7a6`; a
 clone of the project's own repository may also carry the tags `v2.0`,
-`v1.2`, `v1.1` and `v1.0`, as a convenience only. Their layouts carry the RTL
-faults that the later releases mend.
+`v1.2`, `v1.1` and `v1.0`, as a convenience only. The layouts of releases 2.3
+and earlier carry RTL faults that later releases mend, and release 2.4's
+constraints give the droop regions' clock pins no hold uncertainty.
 
 Each product has two revisions: the base, and the ECO revision, which adds the
 ring bit OPTIONS.WIDE to widen the path list's neighbour suppression to two
@@ -62,115 +62,134 @@ whose registers lie in two groups far apart.
 
 ## Targets and results
 
-The figures come from `signoff run --record` on run 45, built by `make
-OUTLINE=... final eco THREADS=8` from the sources of commit `4683464`, and from
-the project's own checks on the same layouts (`runs/r45-first-frame-decision.rst`).
-Release 2.3's figures are in brackets where they moved.
+The figures come from `signoff run --record` (signoff 1.6d) on run 46, built by
+`make OUTLINE=... final eco THREADS=8` from the sources of commit `e6c4ac2`
+with gatesyn 0.19.0 and laypnr 0.25.0, and from the project's own checks on
+the same layouts, with the delivered constraints of commit `cccaa3c`
+(`runs/r46-hold-uncertainty-sram-buffers.rst`). Release 2.4's figures are in
+brackets where they moved.
 
 | target | specification | base, 138.24 / 153.60 MHz | column, 138.24 / 153.60 MHz | derivative, 138.24 / 153.60 MHz | status |
 |---|---|---|---|---|---|
-| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.890 / +0.167 ns (func), +5.789 / +5.066 ns (shift) [+0.940 / +0.234] | +0.820 / +0.097 ns (func), +6.082 / +5.358 ns (shift) [+0.759 / +0.036] | +0.810 / +0.104 ns (func), +5.863 / +5.139 ns (shift) [+0.828 / +0.104] | met |
-| hold, fast corner | 0.05 ns uncertainty, both modes; at least +0.027 ns | +0.0708 ns | +0.0582 ns | +0.0702 ns | met |
+| core clock, setup, slow corner | 7.2338 or 6.5104 ns, uncertainty 0.22 ns, 5% OCV | +0.970 / +0.263 ns (func), +5.798 / +5.075 ns (shift) [+0.890 / +0.167] | +0.820 / +0.097 ns (func), +6.082 / +5.358 ns (shift) | +0.835 / +0.128 ns (func), +5.917 / +5.193 ns (shift) [+0.810 / +0.104] | met |
+| hold, fast corner | 0.05 ns uncertainty, both modes, on every clock pin; at least +0.027 ns | +0.0680 ns [+0.0708] | +0.0582 ns | +0.0668 ns [+0.0702] | met |
 | ring clock | 25 MHz, asynchronous | crossings pass; the configuration reaches the core only through its copies | the same | the same | met |
-| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.137 ns | port skew 0.243 ns | port skew 0.106 ns | met |
-| skew, insertion delay (own report, `make clock-report`, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.528/0.321/0.217 ns, insertion 1.972/1.244/0.846 ns at slow/typical/fast | skew 0.510/0.322/0.212 ns, insertion 2.498/1.555/1.036 ns | skew 0.425/0.284/0.204 ns, insertion 2.633/1.646/1.091 ns | met |
-| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.23 / 22.46 mW, clock 4.45 / 4.94 mW [19.90 / 22.09] | 20.39 / 22.62 mW, clock 4.78 / 5.31 mW [20.48 / 22.72] | 20.57 / 22.83 mW, clock 4.65 / 5.16 mW [20.64 / 22.91] | met |
-| idle standard-cell power | at most 15% of full load | 10.3% (2.003 of 19.441 mW) / 10.2% (2.202 of 21.578 mW) | 9.9% (1.946 of 19.600 mW) / 9.8% (2.130 of 21.747 mW) | 9.9% (1.949 of 19.741 mW) / 9.8% (2.141 of 21.911 mW) | met |
-| placed cells, with and without spares and their ties | against release 2.3 | 39,397; 38,449 without 948 [39,862; 38,914] | 40,336; 39,456 without 880 [39,701; 38,821] | 40,887; 39,912 without 975 [40,630; 39,655] | reported |
-| static IR drop | 3% per rail, feed points of the outline | 0.058% / 0.065% | 0.074% / 0.082% | 0.089% / 0.098% | met |
-| outline | 1.6:1 or 1:1.6 +/- 1%, 53% +/- 0.5, die at most 2,794,000 um2 (derivative 2,700,000 um2) | core 2097.60 x 1304.10 um, 52.99%, die 2,793,791 um2 | core 1305.60 x 2090.34 um (1:1.6011), 53.38%, die 2,791,335 um2 | core 2043.36 x 1277.64 um (1.5993:1), 53.32%, die 2,667,636 um2 | met |
+| port budgets | samples 2.9, decisions 3.6, report 3.25, ring 20 ns | port skew 0.142 ns | port skew 0.243 ns | port skew 0.106 ns | met |
+| skew, insertion delay (own report, `make clock-report`, with the SRAMs' clock pins) | 0.6 ns, 3.0 ns at every corner | skew 0.555/0.330/0.217 ns, insertion 1.990/1.247/0.842 ns at slow/typical/fast | skew 0.510/0.322/0.212 ns, insertion 2.498/1.555/1.036 ns | skew 0.424/0.288/0.216 ns, insertion 2.629/1.645/1.091 ns | met |
+| full-load power | at most 22.0 mW (138.24 MHz), 23.5 mW (153.60 MHz) | 20.36 / 22.60 mW, clock 4.52 / 5.02 mW [20.23 / 22.46] | 20.39 / 22.62 mW, clock 4.78 / 5.31 mW | 20.58 / 22.84 mW, clock 4.69 / 5.21 mW [20.57 / 22.83] | met |
+| idle standard-cell power | at most 15% of full load | 10.5% (2.049 of 19.565 mW) / 10.4% (2.252 of 21.716 mW) | 9.9% (1.946 of 19.600 mW) / 9.8% (2.130 of 21.747 mW) | 10.0% (1.973 of 19.746 mW) / 9.9% (2.167 of 21.916 mW) | met |
+| placed cells, with and without spares and their ties | against release 2.4 | 39,410; 38,462 without 948 [39,397; 38,449] | 40,336; 39,456 without 880 | 40,858; 39,883 without 975 [40,887; 39,912] | reported |
+| static IR drop | 3% per rail, feed points of the outline | 0.059% / 0.066% | 0.074% / 0.082% | 0.084% / 0.093% | met |
+| outline | 1.6:1 or 1:1.6 +/- 1%, 53% +/- 0.5, die at most 2,794,000 um2 (derivative 2,700,000 um2) | core 2097.60 x 1304.10 um, 53.01%, die 2,793,791 um2 | core 1305.60 x 2090.34 um (1:1.6011), 53.38%, die 2,791,335 um2 | core 2043.36 x 1277.64 um (1.5993:1), 53.31%, die 2,667,636 um2 | met |
 | window, update overhead | at most 300 cycles each | 223, 228 | 223, 228 | 225, 230 | met |
 | abort of a job, however samples come | `doc/spec.rst`: within 5,700 cycles, BUSY low within 1,050 `ring_clk` cycles | bench case `stalled_abort` passes | the same RTL | the same | met |
 | decisions at a frame start | `doc/spec.rst`, Samples and the chip count | bench case `frame_start_sweep` passes | the same RTL | the same | met |
 | DRC, LVS, antennas, routing | no violation | pass | pass | pass | met |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.9% / 98.4%; 27 of 30, 20 of 20 | the same RTL and bench | 99.9% / 98.5%; 27 of 30, 20 of 20 | met; three survivors in `doc/verification.rst` |
-| supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 60.3 mV, rotators 65.5 mV, within their 12.0 and 16.0 mV margins; 58.8 and 63.6 mV at 153.60 MHz | window 60.0 mV, rotators 72.1 mV, within their 16.0 and 20.0 mV margins; 58.2 and 69.8 mV at 153.60 MHz | window 58.7 mV, rotators 69.6 mV, within their 12.0 and 16.0 mV margins (57.3 and 67.5 mV at 153.60 MHz), but the north-west quarter reads 61.0 mV (58.6 mV), which no margin covers (open) | met, but for the derivative's north-west quarter (open) |
-| delivered views against sign-off (own check, within 5 ps) | the project's | pass at both grades, within 0.5 ps | pass at both grades, within 0.2 ps | pass at 153.60 MHz; at 138.24 MHz the fast corner's setup reads 2.624 ns against sign-off's 2.667 ns, and 2.666 against 2.624 ns on the ECO revision (open) | met, but for the derivative at 138.24 MHz (open) |
+| supply droop (own estimate) | 57.6 mV per region, worst cycle, or a setup margin that the constraints hold | window 61.6 mV, rotators 65.4 mV, within their 12.0 and 16.0 mV margins; 60.0 and 64.0 mV at 153.60 MHz | window 60.0 mV, rotators 72.1 mV, within their 16.0 and 20.0 mV margins; 58.2 and 69.8 mV at 153.60 MHz | window 59.9 mV, rotators 69.8 mV, within their 12.0 and 16.0 mV margins (58.5 and 67.7 mV at 153.60 MHz), but the north-west quarter reads 60.3 mV (58.0 mV), which no margin covers (open) | met, but for the derivative's north-west quarter (open) |
+| delivered views against sign-off (own check, within 5 ps) | the project's | pass at both grades, both revisions, within 0.05 ps | the same | the same [43 ps at 138.24 MHz] | met |
 
 ### ECO revision
 
 | target | specification | base, `srch-eco` / `srch_fast-eco` | column, `srch_column-eco` / `srch_column_fast-eco` | derivative, `srch_deep-eco` / `srch_deep_fast-eco` | status |
 |---|---|---|---|---|---|
 | function | OPTIONS.WIDE sets W = 2 for a job; the core reads its own copy of WIDE, taken with the job's configuration | bench run `wide` at both periods; equiv in sign-off | the same | the same | met |
-| metal only | 0 cells added, removed, moved or resized | 107 spare gates and the spare flops `u_ring.wide_spare` and `u_seq.job_wide_spare` take the change; 281 nets change | 107 spare gates and both spare flops; 281 nets change | 114 spare gates and both spare flops; 292 nets change | met |
+| metal only | 0 cells added, removed, moved or resized | 107 spare gates and the spare flops `u_ring.wide_spare` and `u_seq.job_wide_spare` take the change; 283 nets change | 107 spare gates and both spare flops; 281 nets change | 112 spare gates and both spare flops; 289 nets change | met |
 | frozen | base layers, clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1 | frozen check 8 of 8 | frozen check 8 of 8 | frozen check 8 of 8 | met |
 | new flops | on existing leaves of their clocks and on the scan chains | `u_ring.wide_spare` on `clknet_leaf_5__00516_` (chain 8), `u_seq.job_wide_spare` on `clknet_leaf_4__00529_` | `clknet_leaf_3__00516_`, `clknet_leaf_5__00529_` | `clknet_leaf_5__00388_`, `clknet_leaf_5__00401_` | met |
-| setup, hold, power | as the base | +0.887 / +0.164 ns, hold +0.0708 ns; 20.23 / 22.46 mW | +0.820 / +0.097 ns, hold +0.0582 ns; 20.39 / 22.62 mW | +0.810 / +0.104 ns, hold +0.0702 ns; 20.57 / 22.84 mW | met |
+| setup, hold, power | as the base | +0.970 / +0.263 ns, hold +0.0680 ns; 20.36 / 22.60 mW | +0.820 / +0.097 ns, hold +0.0582 ns; 20.39 / 22.62 mW | +0.835 / +0.128 ns, hold +0.0668 ns; 20.58 / 22.84 mW | met |
 
 All three ECOs use the 32 NOR4 of the entry groups, the job group's BUF4
-drives the copy of WIDE to the path list, and the change's paths keep +0.69,
-+0.58 and +0.62 ns at 6.5104 ns in the flow (base, column, derivative). In the
-derivative, timing repair had cloned the gates of two entries' neighbour terms,
-and the loads of both clones take the widened terms too.
+drives the copy of WIDE to the path list, and the change's paths keep +0.81,
++0.58 and +0.68 ns at 6.5104 ns in the flow (base, column, derivative). In the
+derivative, timing repair cloned the gate of entry 14's neighbour term, and
+the loads of the clone take the widened term too.
 
 ## What is closed and what is open
 
-Closed in release 2.4:
+Closed in release 2.5:
 
-- The sequencer's fault is mended in every product. The bench case
-  `frame_start_sweep` transfers a decision for the last symbol of a job's
-  first frame from one cycle before to four cycles after the second sample of
-  the job's second frame start. On release 2.3's RTL the job at two cycles
-  drops its decision and reports nothing, and on release 2.4's all six jobs
-  report the model's list (`doc/verification.rst`). The twelve locked cases
-  are byte-equal.
-- All twelve configurations give SIGNOFF PASS with `--record` on the run 45
-  layouts, both revisions of each product (`runs/r45-first-frame-decision.rst`).
-  Each ECO revision changes metal and vias alone (0 cells changed, frozen 8 of
-  8), and its final netlist is EQUIVALENT to the patched RTL in sign-off's
-  equivalence check and in `make REVISION=eco equivalence`.
-- The column's window droop: its row of the droop table holds 16.0 mV, and
-  the window reads 60.0 mV at 138.24 MHz, 2.4 mV over the budget.
-- The delivered views of the column at 138.24 MHz: the delivered constraints
-  are resolved one corner at a time, as sign-off reads them, and on the
-  column every figure lies within 0.2 ps of sign-off's.
+- Clock uncertainty on pins: the clock pins of the window's and the
+  rotators' registers carry their droop margin as setup uncertainty and the
+  specification's 50 ps as hold uncertainty (`flow/srch_func.sdc`), 2,226
+  pins in the base and the column and 2,317 in the derivative, as each
+  sign-off run's constraints as read show. The flow's own pin uncertainties
+  (the path list's loop margin, the hold margins at the SRAMs and reset
+  synchronizers) give both checks too. `make uncertainty-pairs` passes on the
+  delivered constraints of all six revisions, both grades, both modes and
+  all corners.
+- All twelve configurations give SIGNOFF PASS with `--record` on the run 46
+  layouts, both revisions of each product
+  (`runs/r46-hold-uncertainty-sram-buffers.rst`). Each ECO revision changes
+  metal and vias alone (0 cells changed, frozen 8 of 8), and its final
+  netlist is EQUIVALENT to the patched RTL in sign-off's equivalence check
+  and in `make REVISION=eco equivalence`.
+- The SRAM clocks: the base's sample banks 1 and 2 and the derivative's
+  sample bank 2 take a buffer of their own where the tree's net would have
+  given their clock pins too much slew, and lead their read registers by
+  0.202, 0.165 and 0.201 ns in the flow's estimate (0.155, 0.091 and 0.069 ns
+  without). The derivative's 153.60 MHz setup reads +0.128 ns, now bound by
+  sample bank 0's window pin 7; its bank 2 paths keep about 0.13 ns more.
+- The delivered constraints are resolved in OpenROAD from the delivered DEF,
+  as sign-off reads them, and pick sign-off's reference registers:
+  `make delivered-timing` gives every figure of all six revisions at both
+  grades within 0.05 ps of sign-off's. This closes release 2.4's open item
+  of the derivative at 138.24 MHz (43 and 42 ps).
 - The project's own checks pass on all six routed layouts at both grades
   (four-state reset on RTL and netlist, gate assertions, scan shift through
   all nine chains, clock report, idle power, gate activity, droop, outline,
-  views, delivered timing), but for the two derivative items below.
+  views, delivered timing, uncertainty pairs), but for the derivative's
+  droop below.
 - The kit's metal tables and strict antenna deck (`make kit-drc`) give 0
-  markers on the base revision's GDS of all three products, and its extra
-  rules (`make kit-drc-extra`) 0 markers on all six GDS (3,259 to 7,649 s on
-  one core each, while other jobs shared the machine).
+  markers on the base revision's GDS of all three products (the base's and
+  the derivative's run 46 GDS; the column's GDS is run 45's, byte for byte).
+  The kit's extra rules (`make kit-drc-extra`) on the base's and the
+  derivative's run 46 GDS, both revisions, had not ended when this release
+  was written (they take one to two hours each on one core); on release 2.4
+  they gave 0 markers on all six GDS.
+- A clean clone of `80d6300` with an empty build folder rebuilt all six
+  layouts with the same DEF, byte for byte, as the working build's.
 
-- `signoff run --release` gives SIGNOFF PASS in all twelve configurations on
-  a clean clone of `687c8dc` with an empty build folder, the record check
-  among them. The clone's `make OUTLINE=... final eco THREADS=8` rebuilt all
-  six layouts with the same DEF, byte for byte, as the working build's.
+The layouts of release 2.5 rebuild from the sources of `e6c4ac2` and its
+delivered constraints from those of `cccaa3c`; the later commits change only
+records and documents. CI (`.ci/run` with an empty HOME) passed in 1,163 s
+on a clean clone of `cccaa3c`, while sign-off runs shared the machine.
 
-**Release 2.4 is commit `00aadd1`.** Its layouts rebuild from the sources of
-`4683464`, which the later commits leave as they are: every stage's stamp of
-all six layouts was checked against them in the working build, and `make
-OUTLINE=... final eco` ran no layout stage again (only the ECO revisions'
-delivered constraints, since the patch writes their sources anew). CI (`.ci/run` with an empty HOME)
-passed in 13 minutes on a clean clone of `2d7c18f`.
+Known issues, by the names that other versions of the sign-off command give
+them (this machine's signoff 1.6d does not report them):
+
+- `NAME:sdc:uncertainty/func` for NAME `srch`, `srch-eco`, `srch_fast`,
+  `srch_fast-eco`, `srch_column`, `srch_column-eco`, `srch_column_fast`,
+  `srch_column_fast-eco`, `srch_deep` and `srch_deep-eco` (reported on
+  release 2.4): the constraints give `-setup` and `-hold` on
+  every pin that carries an uncertainty, and `make uncertainty-pairs`, which
+  stands in for the item here, passes on all six revisions; the command that
+  reports the item was not run on this release.
+- `srch_deep_fast:slack:setup/func/slow_1p08V_125C` and its ECO revision:
+  on two other machines `make signoff` on a clean checkout of `b299af6` read
+  -0.069 ns (sample bank 2's `A_DOUT[46]` to `u_window.bank2_pin[46]`, 19 of
+  12,465 endpoints, 0.315 ns in all) against the recorded +0.104 ns. On this
+  machine the same commit rebuilds the same layout, byte for byte, at 4 and
+  8 threads and on 6 cores, and sign-off reads +0.104 ns, with that pin at
+  +0.115 ns; a uniform shift of this machine's slacks does not give the
+  other machines' list, so they built another layout, and why was not found
+  here. Run 46 reads +0.128 ns there, and the bank 2 paths keep about 0.13 ns
+  more than before; whether that is enough on those machines is not known.
 
 Open:
 
-- Derivative, droop: the north-west quarter's worst cycle reads 61.0 mV at
-  138.24 MHz and 58.6 mV at 153.60 MHz, 3.4 and 1.0 mV over the 57.6 mV
+- Derivative, droop: the north-west quarter's worst cycle reads 60.3 mV at
+  138.24 MHz and 58.0 mV at 153.60 MHz, 2.7 and 0.4 mV over the 57.6 mV
   budget, and the droop table covers only the window and the rotators (`make
-  OUTLINE=deep droop-estimate` fails at both grades, on both revisions). The estimate gives the
-  3.4 mV 20 to 22 ps on the quarter's longest register path, where the
-  derivative keeps +0.810 ns of setup at 138.24 MHz and +0.104 ns at 153.60
-  MHz. A quarter is an area, not a set of registers by name, so a margin for
-  it needs a rule of the constraints that the layout does not hold yet.
-- Derivative at 138.24 MHz, delivered views: the fast corner's setup reads
-  2.624 ns in the delivered constraints against 2.667 ns in sign-off on the
-  base revision, and 2.666 ns against 2.624 ns on the ECO revision (`make
-  OUTLINE=deep delivered-timing` fails by 43 and 42 ps). At that corner the
-  two timers pick different registers near the mean arrival for the port
-  delays, each within a picosecond of it: a rotator register against a lane
-  register on the base revision, a window register against a rotator register
-  on the ECO revision. The window's and the rotators' clock pins carry their
-  droop margins as setup uncertainty, so the port budgets move with the pick.
-  The pick is only stable once no register's clock pin carries uncertainty of
-  its own, that is once the droop margin is held otherwise.
-- The derivative's floorplan check failed on run 45's placement in CI: 52.53%
-  placed against the 51.5% +/- 1 point that the base's growth after placement
-  set. The derivative grew 0.79 points after placement on that run, so its
-  check now holds 52.2% +/- 0.5 (`flow/outline_deep.mk`), set from the run
-  that it judges.
+  OUTLINE=deep droop-estimate` fails at both grades, on both revisions). The
+  estimate gives the 2.7 mV 16 to 17 ps on the quarter's longest register
+  path, where the derivative keeps +0.835 ns of setup at 138.24 MHz and
+  +0.128 ns at 153.60 MHz. A quarter is an area, not a set of registers by
+  name, so a margin for it needs a rule of the constraints that the layout
+  does not hold yet.
+- The derivative's floorplan check holds its placement to 52.2% +/- 0.5
+  (`flow/outline_deep.mk`), a band set from the derivative's own growth
+  after placement on run 45 (0.79 points), not from an earlier run.
 - The case `frame_start_sweep` sweeps one sample spacing around the frame
   start, and only its marked decisions are held to the cycle they are first
   offered; the mutants' draw did not touch the mended line
@@ -187,7 +206,8 @@ Open:
   placement with buffers allowed 320 um apart 4.62 mW (`flow/outline_base.mk`);
   a trial with the older spare anchors read 3.2 to 3.4 ns of latency. The
   column's and the derivative's `SRAM_SKEW_BOUND` and every outline's
-  `SRAM_CLIMB_SLEW` act on the tree's estimate with placement parasitics.
+  `SRAM_CLIMB_SLEW` and buffered SRAM clock step act on the tree's estimate
+  with placement parasitics.
 - The kit's density rules were not run, and no GDS has metal fill.
 - The droop figures are this project's lumped estimate (`make
   droop-estimate`), with no grid resistance, inductance or package, against a
@@ -235,7 +255,7 @@ period, its guards on spoiled inputs, equivalence of the placed netlist with
 the RTL, the early sign-off of both grades' constraints, the floorplan, tie,
 spare and scan check, the feed points, the four-state reset check, the clock
 gates' assertions and the scan shift through every chain, each with its
-spoiled case; and then the column's and the derivative's flows through
+spoiled case, and the uncertainty-pairs check's spoiled case; and then the column's and the derivative's flows through
 detailed placement, each with its floorplan check and spoiled case, the
 equivalence of its placed netlist, its feed points and the early sign-off of
 its constraints in both grades.
@@ -249,9 +269,10 @@ derivative (`build/deep/srch` and `build/deep/eco/srch`):
 |---|---|
 | `make final THREADS=8` | the base: synthesis, layout with spares and decap, GDS, LEF, netlist, SPEF and timing view of each corner, resolved SDC of each mode and corner, in `build/srch/final` |
 | `make eco THREADS=8` | the base, then `eco/wide.patch` applied to a copy of the sources and the metal-only ECO revision taken from the base's routed database to the same views, in `build/eco/srch/final`; `make REVISION=eco eco-verify-bad` feeds the ECO's net check a spoiled netlist that must fail |
-| `make signoff THREADS=8` | both revisions of the three products, then the whole sign-off of each in both grades (the twelve configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks and the ECOs' equivalence proofs |
+| `make signoff THREADS=8` | both revisions of the three products, then the whole sign-off of each in both grades (the twelve configurations), the project's own checks on each routed layout with the clock-dependent ones (idle power, gate activity, droop, delivered timing) at both periods, the views checks, the uncertainty pairs of the delivered constraints and the ECOs' equivalence proofs |
 | `make feed-points`, `make check-feed-points` | the outline's IR feed points from its grid (`signoff/srch_feed_base.toml`, `srch_feed_column.toml`, `srch_feed_deep.toml`), and the committed file held to the grid |
 | `make slot-table`, `make slot-table-bad` | the deep-bank derivative's slot table against its RTL, and the spoiled pin register that must fail it |
+| `make uncertainty-pairs`, `make uncertainty-pairs-bad` | every clock and pin of the revision's delivered constraints with both a setup and a hold uncertainty, and the spoiled case (a pin with a setup margin alone) that must fail |
 | `make droop-estimate`, `make delay-per-mv`, `make clock-report` | the lumped droop by region, the slow library's delay per mV, and skew, insertion and each SRAM's clock lead at every corner; `GRADE=fast` takes the clock-dependent checks to 6.5104 ns |
 | `make kit-drc`, `make kit-drc-extra`, `make metal-density` | the kit's metal tables and strict antenna deck, its extra rules, and each metal layer's density, on the outline's base GDS (`REVISION=eco` for the ECO) |
 | `make gate-activity`, `make repair-census`, `make size-table`, `make decap-capacitance` | activity and power by clock gate and unit, the layout's added cells by kind, cells by unit, and the decap cells' capacitance |
