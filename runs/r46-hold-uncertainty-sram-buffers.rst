@@ -174,14 +174,23 @@ The kit's decks (``make OUTLINE=... kit-drc``) on the run 46 GDS of the
 base's and the derivative's base revisions: 0 markers of the metal tables
 (1,567 and 1,561 s) and of the strict antenna deck (3,103 and 3,107 s), at
 the lowest priority while sign-off runs took the machine. The column's GDS is
-run 45's, byte for byte. The extra rules on the four new GDS had not ended
-when this record was written.
+run 45's, byte for byte. The extra rules (``make ... kit-drc-extra``) on the
+ECO revisions' GDS of the base and the derivative: 0 markers (11,267 and
+11,505 s on one core); on the two base revisions' GDS they had not ended when
+this record was written.
 
 CI (``.ci/run`` with an empty HOME) passed in 1,163 s on a clean clone of
 ``cccaa3c``, while sign-off runs and the kit's decks shared the machine.
 
-A clean clone of ``80d6300`` with an empty build folder rebuilt all six
-layouts, by ``make OUTLINE=... final eco THREADS=8``, with the same DEF, byte
-for byte, as the working build's.
+Release run: a clean clone of ``80d6300`` with an empty build folder rebuilt
+all six layouts, by ``make OUTLINE=... final eco THREADS=8``, with the same
+DEF, byte for byte, as the working build's. On that clone, brought to
+``72d4067`` (which adds only a check and the record), ``signoff run --release``
+gave SIGNOFF PASS in all twelve configurations, three at a time, the record
+check among them::
+
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_deep_fast: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS srch_deep-eco: 32 passed; not applicable: rebuilt, levels
 
 Not run: the kit's density rules and fill.

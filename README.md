@@ -143,15 +143,19 @@ Closed in release 2.5:
 - The kit's metal tables and strict antenna deck (`make kit-drc`) give 0
   markers on the base revision's GDS of all three products (the base's and
   the derivative's run 46 GDS; the column's GDS is run 45's, byte for byte).
-  The kit's extra rules (`make kit-drc-extra`) on the base's and the
-  derivative's run 46 GDS, both revisions, had not ended when this release
-  was written (they take one to two hours each on one core); on release 2.4
-  they gave 0 markers on all six GDS.
-- A clean clone of `80d6300` with an empty build folder rebuilt all six
-  layouts with the same DEF, byte for byte, as the working build's.
+  The kit's extra rules (`make kit-drc-extra`) give 0 markers on the ECO
+  revisions' run 46 GDS of the base and the derivative (11,267 and 11,505 s
+  on one core, while other jobs shared the machine); on their base
+  revisions' run 46 GDS they had not ended when this was written. The
+  column's GDS are run 45's, on which they gave 0 markers.
+- Release run: a clean clone of `80d6300` with an empty build folder rebuilt
+  all six layouts with the same DEF, byte for byte, as the working build's,
+  and on it, at `72d4067`, `signoff run --release` gave SIGNOFF PASS in all
+  twelve configurations, the record check among them.
 
-The layouts of release 2.5 rebuild from the sources of `e6c4ac2` and its
-delivered constraints from those of `cccaa3c`; the later commits change only
+**Release 2.5 is commit `28470aa`.** Its layouts rebuild from the sources of
+`e6c4ac2` and its delivered constraints from those of `cccaa3c`; the commits
+between them and the release, and those after it, change only checks,
 records and documents. CI (`.ci/run` with an empty HOME) passed in 1,163 s
 on a clean clone of `cccaa3c`, while sign-off runs shared the machine.
 
